@@ -1,0 +1,383 @@
+"""Writes the testbench cases, their expected output tiles and counter values.
+
+Usage: python3 model/gen_cases.py [--out tests/cases] [--case NAME ...]
+"""
+
+import argparse
+import random
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import fec_model as fm  # noqa: E402
+
+GENERATOR_NAME = "model/gen_cases.py"
+
+
+# BLOCKS
+def random_codeword(rng):
+    count = fm.INFO_BITS * fm.INFO_BITS
+    raw = rng.getrandbits(count).to_bytes((count + 7) // 8, "little")
+    bits = np.unpackbits(np.frombuffer(raw, dtype=np.uint8), bitorder="little")[:count]
+    return fm.encode_block(bits.reshape(fm.INFO_BITS, fm.INFO_BITS))
+
+
+def add_errors(block, errors):
+    received = block.copy()
+    for r, c in errors:
+        received[r, c] ^= 1
+    return received
+
+
+def random_errors(rng, count, rows=range(fm.SIZE), cols=range(fm.SIZE)):
+    rows = list(rows)
+    cols = list(cols)
+    picks = rng.sample(range(len(rows) * len(cols)), count)
+    return {(rows[p // len(cols)], cols[p % len(cols)]) for p in picks}
+
+
+# STAGED PATTERNS
+def _tile(supplier, receiver, supplier_is_row):
+    row, column = (supplier, receiver) if supplier_is_row else (receiver, supplier)
+    return row // 8, column // 8
+
+
+def _link(rng, suppliers, receivers, low, high, supplier_is_row, separate):
+    """Two errors of every supplier component, spread over the receivers in other tiles."""
+    # odd counts where possible, so a receiver fails with certainty or nearly so
+    cap = min(high, len(suppliers))
+    counts = [low] * len(receivers)
+    extra = 2 * len(suppliers) - low * len(receivers)
+    assert extra >= 0, "too many receivers"
+    for step in (2, 1):
+        index = 0
+        while extra >= step and any(count + step <= cap for count in counts):
+            if counts[index % len(counts)] + step <= cap:
+                counts[index % len(counts)] += step
+                extra -= step
+            index += 1
+    assert extra == 0, "too few receivers"
+    rng.shuffle(counts)
+
+    stubs = [receiver for receiver, count in zip(receivers, counts) for _ in range(count)]
+    rng.shuffle(stubs)
+
+    # both errors of a supplier in different tiles, so it posts two entries; with separate,
+    # no two suppliers share a tile either, so the sweep posts one entry a tile
+    tiles = [_tile(suppliers[k // 2], stubs[k], supplier_is_row) for k in range(len(stubs))]
+    users = Counter(tiles)
+
+    def cost(slots):
+        pairs = {k // 2 for k in slots}
+        total = sum(tiles[2 * p] == tiles[2 * p + 1] for p in pairs)
+        if separate:
+            total += sum(max(0, users[t] - 1) for t in {tiles[k] for k in slots})
+        return total
+
+    def swap(first, second):
+        for k in (first, second):
+            users[tiles[k]] -= 1
+        stubs[first], stubs[second] = stubs[second], stubs[first]
+        for k in (first, second):
+            tiles[k] = _tile(suppliers[k // 2], stubs[k], supplier_is_row)
+            users[tiles[k]] += 1
+
+    for _ in range(200):
+        clash = [k for k in range(len(stubs))
+                 if tiles[k] == tiles[k ^ 1] or (separate and users[tiles[k]] > 1)]
+        if not clash:
+            break
+        for k in clash:
+            other = rng.randrange(len(stubs))
+            if other == k:
+                continue
+            before = cost([k, other])
+            swap(k, other)
+            if cost([k, other]) > before:
+                swap(k, other)
+    else:
+        raise RuntimeError("no tile-disjoint assignment found")
+
+    return [(supplier, stubs[2 * s + k]) for s, supplier in enumerate(suppliers) for k in (0, 1)]
+
+
+def _staged_once(rng, rows, cols, row_groups, col_groups, absorb_rows, separate):
+    rows = list(rows)
+    cols = list(cols)
+    rng.shuffle(rows)
+    rng.shuffle(cols)
+    row_sets = []
+    for size in row_groups:
+        row_sets.append(rows[:size])
+        rows = rows[size:]
+    absorb = rows[:absorb_rows]
+    col_sets = []
+    for size in col_groups:
+        col_sets.append(cols[:size])
+        cols = cols[size:]
+
+    # first row group, two errors anywhere
+    errors = set()
+    used = set()
+    all_cols = [c for group in col_sets for c in group]
+    for r in row_sets[0]:
+        while True:
+            pair = rng.sample(all_cols, 2)
+            tiles = [(r // 8, c // 8) for c in pair]
+            if tiles[0] != tiles[1] and not (separate and used.intersection(tiles)):
+                break
+        used.update(tiles)
+        errors.update((r, c) for c in pair)
+
+    # column groups into the next row group
+    for stage, columns in enumerate(col_sets):
+        if stage + 1 < len(row_sets):
+            pairs = _link(rng, columns, row_sets[stage + 1], 1, 5, False, separate)
+        else:
+            pairs = _link(rng, columns, absorb, 3, 7, False, separate)
+        errors.update((r, c) for c, r in pairs)
+
+    # row groups into the column group of the same stage
+    for stage in range(1, len(row_sets)):
+        errors.update(_link(rng, row_sets[stage], col_sets[stage], 1, 5, True, separate))
+    return errors
+
+
+def staged_errors(rng, row_groups, col_groups, absorb_rows, rows=range(fm.SIZE), cols=range(fm.SIZE),
+                  separate=False):
+    """Errors that row group a clears in sweep 2a and column group b in sweep 2b+1.
+
+    Every clearing component holds its own two errors in two tiles plus errors, an odd count where
+    possible, that the previous sweep of the other direction clears, so it fails until then. The absorbing
+    rows hold only errors of the last column group. With separate, the entries of one sweep all
+    fall in different tiles. The pattern is decoded to confirm the schedule.
+    """
+    expected = []
+    for rows_in_group, cols_in_group in zip(row_groups, col_groups):
+        expected += [2 * rows_in_group, 2 * cols_in_group]
+    for _ in range(200):
+        try:
+            errors = _staged_once(rng, rows, cols, row_groups, col_groups, absorb_rows, separate)
+        except RuntimeError:
+            continue
+        result = fm.decode_block(add_errors(np.zeros((fm.SIZE, fm.SIZE), np.uint8), errors),
+                                 len(col_groups))
+        achieved = [sweep.corrected_bits for sweep in result.sweeps]
+        entries = [len(sweep.entries) for sweep in result.sweeps]
+        if achieved == expected and entries == expected and not result.failed and not result.block.any():
+            return errors
+    raise RuntimeError("no staged pattern met its schedule")
+
+
+def bank_class(t):
+    """Rows and columns whose tiles all sit in bank 0, for tile rows i with i mod 8 = t."""
+    rows = [8 * i + e for i in range(t, 32, 8) for e in range(8)]
+    cols = [8 * j + e for j in range((-t) % 8, 32, 8) for e in range(8)]
+    return rows, cols
+
+
+def grid(rng, size, rows=range(fm.SIZE), cols=range(fm.SIZE)):
+    chosen_rows = rng.sample(list(rows), size)
+    chosen_cols = rng.sample(list(cols), size)
+    return {(r, c) for r in chosen_rows for c in chosen_cols}
+
+
+# CASES
+def case_workload(rng):
+    return [(random_errors(rng, 48), "48 random bit errors") for _ in range(8)]
+
+
+def case_wbstress(rng):
+    blocks = []
+    for _ in range(4):
+        errors = staged_errors(rng, [88, 96, 44, 22], [144, 64, 32, 16], 6, separate=True)
+        blocks.append((errors, "staged pattern, rows 88/96/44/22 and columns 144/64/32/16 "
+                               "clear in turn, 6 absorbing rows, one entry a tile in each sweep"))
+    return blocks
+
+
+def case_onebank(rng):
+    blocks = []
+    for _ in range(2):
+        errors = set()
+        for t in range(8):
+            rows, cols = bank_class(t)
+            errors |= staged_errors(rng, [10, 14, 6], [20, 8, 4], 2, rows, cols)
+        blocks.append((errors, "staged pattern in bank-0 tiles only, per tile-row class "
+                               "rows 10/14/6 and columns 20/8/4, 2 absorbing rows"))
+    return blocks
+
+
+def case_parity(rng):
+    return [
+        ({(255, 255)}, "single error at (255, 255)"),
+        ({(17, 255)}, "single error at (17, 255)"),
+        ({(255, 200)}, "single error at (255, 200)"),
+        ({(0, 0)}, "single error at (0, 0)"),
+        ({(128, 255), (255, 128)}, "errors at (128, 255) and (255, 128)"),
+        (set(), "no error"),
+    ]
+
+
+def case_fail(rng):
+    grid3 = grid(rng, 3)
+    grid5 = grid(rng, 5)
+    used_rows = {r for r, _ in grid5}
+    used_cols = {c for _, c in grid5}
+    extra = random_errors(rng, 24, [r for r in range(fm.SIZE) if r not in used_rows],
+                          [c for c in range(fm.SIZE) if c not in used_cols])
+    staged = staged_errors(rng, [4, 4, 4, 4], [6, 4, 4, 6], 4)
+    cross_row = rng.randrange(fm.SIZE)
+    cross_col = rng.randrange(fm.SIZE)
+    cross = {(cross_row, c) for c in rng.sample(range(fm.SIZE), 4) if c != cross_col}
+    cross |= {(r, cross_col) for r in rng.sample(range(fm.SIZE), 4) if r != cross_row}
+    cross.add((cross_row, cross_col))
+    return [
+        (grid3, "3x3 grid of errors"),
+        (grid5 | extra, "5x5 grid of errors plus 24 random errors outside its rows and columns"),
+        (staged, "staged pattern, rows 4/4/4/4 and columns 6/4/4/6 clear in turn, 4 absorbing rows"),
+        (cross, f"cross of errors in row {cross_row} and column {cross_col}"),
+    ]
+
+
+def case_iters(rng):
+    shapes = [
+        ([2, 2, 4, 4], [3, 4, 4, 6], 4),
+        ([8, 4, 6, 4], [6, 6, 6, 6], 4),
+        ([20, 16, 8, 4], [24, 12, 6, 4], 2),
+        ([40, 40, 20, 10], [60, 30, 14, 8], 4),
+    ]
+    blocks = []
+    for row_groups, col_groups, absorb in shapes:
+        errors = staged_errors(rng, row_groups, col_groups, absorb)
+        text = "/".join(map(str, row_groups)), "/".join(map(str, col_groups))
+        blocks.append((errors, f"staged pattern, rows {text[0]} and columns {text[1]} clear in turn, "
+                               f"{absorb} absorbing rows"))
+    return blocks
+
+
+def case_stalls(rng):
+    return [(random_errors(rng, 24), "24 random bit errors") for _ in range(3)]
+
+
+def case_short(rng):
+    return [(random_errors(rng, 8), "8 random bit errors") for _ in range(2)]
+
+
+CASES = {
+    "workload": (1001, case_workload, [4]),
+    "wbstress": (1002, case_wbstress, [4]),
+    "onebank": (1003, case_onebank, [4]),
+    "parity": (1004, case_parity, [4]),
+    "fail": (1005, case_fail, [4, 1]),
+    "iters": (1006, case_iters, [1, 2, 3, 4]),
+    "stalls": (1007, case_stalls, [4]),
+    "short": (1008, case_short, [4]),
+}
+
+
+# OUTPUT
+def _header(name, seed, text):
+    return (f"// generated by {GENERATOR_NAME}, case {name}, seed {seed}, do not edit\n"
+            f"// {text}\n")
+
+
+def _tile_lines(block):
+    return "".join(f"{int(tile):016x}\n" for tile in fm.block_to_tiles(block))
+
+
+def write_case(out, name, seed, builder, iteration_list):
+    rng = random.Random(seed)
+    patterns = builder(rng)
+    inputs = []
+    for errors, _text in patterns:
+        inputs.append(add_errors(random_codeword(rng), errors))
+    count = len(inputs)
+    written = []
+
+    path = out / f"{name}_in.hex"
+    path.write_text(_header(name, seed, f"{count} blocks of 1024 tiles in tile order")
+                    + "".join(_tile_lines(block) for block in inputs))
+    written.append(path)
+
+    summary = [
+        f"case {name}, seed {seed}, generated by {GENERATOR_NAME}",
+        f"blocks: {count}",
+        "sweep tiles: tiles with an entry, counted in each sweep and summed",
+        "block tiles: tiles with an entry in any sweep",
+        "",
+        "error patterns:",
+    ]
+    for index, (errors, text) in enumerate(patterns):
+        plural = "" if len(errors) == 1 else "s"
+        summary.append(f"  block {index}: {text}, {len(errors)} bit{plural} in error")
+
+    figures = {}
+    for iterations in iteration_list:
+        results = [fm.decode_block(block, iterations) for block in inputs]
+        figures[iterations] = results
+
+        path = out / f"{name}_out_it{iterations}.hex"
+        path.write_text(_header(name, seed, f"{count} decoded blocks, ITERATIONS = {iterations}")
+                        + "".join(_tile_lines(result.block) for result in results))
+        written.append(path)
+
+        path = out / f"{name}_cnt_it{iterations}.hex"
+        lines = "".join(f"{result.corrected_bits:08x}\n{int(result.failed):08x}\n" for result in results)
+        path.write_text(_header(name, seed, f"corrected bits and failed flag a block, "
+                                            f"ITERATIONS = {iterations}") + lines)
+        written.append(path)
+
+        summary += ["", f"ITERATIONS = {iterations}",
+                    "block  corrected  failed  entries  sweep tiles  block tiles  "
+                    "entries per bank 0..7            largest"]
+        for index, result in enumerate(results):
+            banks = result.entries_per_bank()
+            summary.append(f"{index:5d}  {result.corrected_bits:9d}  {int(result.failed):6d}  "
+                           f"{result.entry_count():7d}  {result.sweep_tiles():11d}  "
+                           f"{result.tiles_touched():11d}  "
+                           f"{' '.join(f'{b:3d}' for b in banks)}  {banks.max():7d}")
+        summary.append("entries per sweep:")
+        for index, result in enumerate(results):
+            per_sweep = " ".join(str(len(sweep.entries)) for sweep in result.sweeps)
+            summary.append(f"  block {index}: {per_sweep}")
+
+    path = out / f"{name}.txt"
+    path.write_text("\n".join(summary) + "\n")
+    written.append(path)
+    return written, figures
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default="tests/cases", help="output folder")
+    parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case")
+    args = parser.parse_args(argv)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+    total = 0
+    for name in args.case or CASES:
+        seed, builder, iteration_list = CASES[name]
+        written, figures = write_case(out, name, seed, builder, iteration_list)
+        for iterations, results in figures.items():
+            peaks = [int(result.entries_per_bank().max()) for result in results]
+            print(f"{name} ITERATIONS={iterations}: "
+                  f"corrected {[result.corrected_bits for result in results]}, "
+                  f"failed {[int(result.failed) for result in results]}, "
+                  f"entries {[result.entry_count() for result in results]}, "
+                  f"largest bank {peaks}")
+        for path in written:
+            size = path.stat().st_size
+            total += size
+            print(f"  wrote {path} ({size} bytes)")
+    print(f"total {total} bytes in {time.monotonic() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
