@@ -1,0 +1,123 @@
+fec_slice design review
+=======================
+
+The review was held on the architecture before any design work, and its findings were fixed in the
+specification. Each finding below came with a concrete failing case. A second review of the same
+architecture worked through the fixes and found three more cases, SR-1 to SR-3. Their fixes replace
+part of the fixes for DR-1 and DR-2, as the rows say. The rules as built are in *fec_slice
+specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A full flip buffer stalls the engines while a chunk waits unmerged in the bank read registers. A
+       write-back then writes tile T with its entry E and frees E. The waiting chunk is merged later
+       without E, so T reaches the engine uncorrected.
+     - serious
+     - Every tile is merged exactly two cycles after its read. Decode chunks caught by a stall are
+       dropped and read again, in the merge registers too since SR-2.
+     - ``+test=stalls`` seeds 1 and 2, ``+test=wbstress``, bit-exact. Merge timing assertion.
+   * - DR-2
+     - A write-back read fixes its write in the cycle in which a just completed fill group must be
+       written. The group slips and the next tile overwrites an unwritten fill register, or the write
+       moves.
+     - serious
+     - A write-back read reserves its write, which comes first in the bank schedule. The first fix, a
+       ban on write-back reads while six fill registers are full, was replaced under SR-1 and SR-3.
+     - ``+test=wbstress`` at full line rate. Fill-register overwrite assertion.
+   * - DR-3
+     - A single error at bit (255, 255) leaves S1 = S3 = 0 and P = 1 in row 255 and column 255. Both fail
+       in every sweep and the bit is never corrected.
+     - serious
+     - S1 = S3 = 0 with P = 1 is accepted as one error at position 255, in the model and the engines.
+     - ``+test=parity``, model cases at (255, 255) and (r, 255).
+   * - DR-4
+     - A register with a reset value sits behind a clock gate enabled by its load enable only. During
+       reset the gate stays shut, so the fill count and ITERATIONS keep stale or power-up values.
+     - serious
+     - The reset is part of the gate enable of every gated register with a reset value.
+     - Gate-level runs from random starts and all ones. Four-state run. ``+test=rst_dec``,
+       ``+test=rst_cfg``.
+   * - DR-5
+     - ``rst_dec_n`` pulses after read A was acknowledged but before the drop of ``cfg_req`` reaches
+       ``clk_dec``. A is served again, ``cfg_ack`` goes 1, 0, 1, and every later read returns the data of
+       the request before it.
+     - serious
+     - The four-phase state lives on ``clk_cfg``. The bridge forwards a request only while the
+       synchronized ready level is high and acknowledges once per request.
+     - ``+test=rst_dec``, back-to-back reads across the reset, access in the first cycle after it.
+   * - DR-6
+     - Errors confined to tiles with (i + j) mod 8 = 0 put every write-back in bank 0, which then needs
+       at least 1,024 + 128 + 128 + 2 x 512 cycles a block, past 2,048. The budget had counted cycles of
+       all banks together.
+     - serious
+     - Write-back works on whole tiles and frees all merged entries at once. The budget is per bank, at
+       most 384 write-backs in one bank a block. Heavier one-bank patterns are a stated limit with a
+       measured rate.
+     - ``+test=wbstress`` at 2,048 cycles a block. ``+test=onebank`` prints its rate. One
+       read-modify-write per bank assertion.
+   * - DR-7
+     - A flip-buffer entry needs an AND and an XOR per bit for each of eight lookup ports, about 1,450
+       cells and not 700. At 16 entries the buffer does not fit the centre region at 50% utilization.
+     - serious
+     - Estimate derived again, about 63,000 cells at 16 entries. The centre column is as wide as a bank
+       row and the engines moved to the side columns.
+     - Cell count per unit from the first synthesis, in the run records. Placement density.
+   * - DR-8
+     - A band can post 16 entries. With 12 entries, or a buffer that is not empty, posting waits past 16
+       cycles.
+     - minor
+     - The bound holds without contention, as required. The interlock waits on the engines, not on a
+       timer. The block rate must hold at 12, 16 and 24 entries.
+     - Sustained run built at 12 and 24 entries. Posting bound assertion.
+   * - DR-9
+     - Picking up to eight free entries out of 24 in one cycle costs about 1,050 ps at the slow corner
+       before OCV.
+     - minor
+     - Candidates are registers, computed a cycle ahead.
+     - Placed and routed timing at the slow corner.
+   * - DR-10
+     - The SRAM inputs' 50 ps hold check, derated by 10%, misses by 14 to 21 ps at the fast corner on all
+       592 inputs.
+     - minor
+     - About 1,200 hold buffers are counted in the sizing and placed in the pair channels.
+     - Routed hold at the fast corner.
+   * - DR-11
+     - A synchronous reset clears ``line_in_ready`` and ``line_out_valid`` only at a later edge, so a tile
+       can cross after ``rst_dec_n`` falls.
+     - minor
+     - The output of ``reset_sync`` asserts at once and gates both signals and the bridge's ready level
+       directly.
+     - ``+test=rst_dec`` and ``+test=rst_cfg`` check that no transfer completes during a reset.
+   * - SR-1
+     - The ban of DR-2 deadlocks. A decoded slot still has entries, the other slot is full, and the line
+       brings the next block's first group, which can go only into the decoded slot after it drains. The
+       drain needs write-backs, which the ban stops. In a milder case the source pauses after six tiles
+       of a group and the decoded block cannot leave.
+     - serious
+     - No ban. ``line_in_ready`` is low while a full group waits. A waiting group that can be written
+       stops new write-back reads, so the reserved writes clear. A slot drains only when no write-back of
+       it is pending or in flight.
+     - ``+test=stalls`` seeds 1 and 2 with pauses inside a group, ``+test=wbstress``. Slot drain and fill
+       assertion, fill-register overwrite assertion.
+   * - SR-2
+     - A merged chunk that waits in the merge registers during a stall blocks the write-back that would
+       clear the stall, or is overwritten by it.
+     - serious
+     - On a stall, decode chunks in the read and merge registers are dropped and read again. Chunks wait
+       only in the engine input registers, and the merge registers load every cycle.
+     - Merge timing assertion. ``+test=wbstress``, ``+test=stalls`` seeds 1 and 2, sustained run at 12
+       entries.
+   * - SR-3
+     - A write-back read granted with five fill registers full reserves a write that blocks the full
+       group, and the next line tile overwrites a fill register.
+     - serious
+     - As SR-1. ``line_in_ready`` is low while a full group waits, so no fill register is overwritten.
+     - Fill-register overwrite assertion. ``+test=wbstress`` at full line rate.

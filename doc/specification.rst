@@ -1,0 +1,706 @@
+fec_slice specification
+=======================
+
+``fec_slice`` is one slice of the outer FEC of a coherent DSP for data-centre interconnect. It decodes
+256 x 256-bit product-code blocks by iterative hard-decision decoding and takes in and gives out one
+block every 2,048 cycles of ``clk_dec`` (1.0625 GHz, 941 ps). Every row and column of a block is an
+extended BCH(256,239) code with t = 2. A block gets up to four iterations, each a row sweep followed by a
+column sweep, and every sweep decodes the fully corrected result of the sweep before it. The output is
+bit-exact with the reference model under any pattern of stalls on the ports.
+
+We harden the slice in ASAP7 as one flat hard macro of about 50,000 placed cells and eight 256 x 64 SRAM
+banks. The chip carries twelve of them. There is one level and no partition, so the sign-off timing of
+``fec_slice`` is already flat timing.
+
+Blocks cross the line ports as 64-bit tiles with valid and ready, on ``clk_dec``. A four-phase register
+port on ``clk_cfg`` sets the iteration count and reads the counters. What is seen at the ports and
+registers is specified in *fec_slice interface*.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk_dec``
+     - 0.941 ns
+     - 10 ns
+     - line ports, banks, flip buffer, engines, control, register file
+   * - ``clk_cfg``
+     - 4.0 ns
+     - 10 ns
+     - register bridge and the status synchronizers
+
+The two clocks are asynchronous. Setup uncertainty is 3% of each period (28.3 ps, 120 ps and 300 ps),
+and hold uncertainty is 8 ps. Setup is met at the slow corner (SS, 0.63 V, 100 C) with OCV in both
+modes, and hold also at the fast corner. ``shift`` is scan shift at 100 MHz with ``scan_en`` high.
+
+Data layout
+-----------
+
+- Block bit (r, c) lies in row r and column c, both 0 to 255. In row r, bit c (c < 255) is the coefficient
+  of x^c, and bit 255 is the overall parity of the row. Columns are coded the same way with r in place
+  of c.
+- Tile (i, j), with i and j from 0 to 31, holds rows 8i to 8i+7 and columns 8j to 8j+7. Tile bit
+  k = 8 (r mod 8) + (c mod 8), so data bit 0 is block bit (8i, 8j) and data bit 8 is (8i+1, 8j).
+- Tiles cross the line ports in tile order, index 32i + j. Every 1,024 accepted tiles form a block,
+  counted from reset, and the output marks tile 1023 of each block.
+- Tile (i, j) is stored in bank (i + j) mod 8 at address {slot, i[4:0], j[4:3]}. Address bit 7 is the
+  block slot, so every bank holds 128 tiles of each of the two slots.
+
+A row band is tile row i and a column band is tile column j. Chunk q (0 to 3) of a band is eight tiles
+that lie in eight different banks, so one chunk is read from all banks in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - row band i, chunk q
+     - column band j, chunk q
+   * - tiles
+     - (i, 8q) to (i, 8q+7)
+     - (8q, j) to (8q+7, j)
+   * - tile in bank b
+     - (i, 8q + ((b - i) mod 8))
+     - (8q + ((b - j) mod 8), j)
+   * - address in bank b
+     - {slot, i, q}, the same in every bank
+     - {slot, 8q + ((b - j) mod 8), j[4:3]}
+
+A fill group and a drain group is a row chunk, eight tiles that are consecutive in tile order. Group
+g = 4i + q runs from 0 to 127.
+
+In a row sweep engine e decodes row 8i + e of band i, and its positions are the columns. In a column
+sweep engine e decodes column 8j + e of band j, and its positions are the rows. Chunk q carries positions
+64q to 64q+63 as one 64-bit word per engine, word bit p being position 64q + p. The transpose builds
+that word from the eight tiles of the chunk, with k = j mod 8 in a row chunk and k = i mod 8 in a column
+chunk:
+
+- In a row chunk, engine e word bit 8k + m is bit 8e + m of the tile in bank (i + k) mod 8.
+- In a column chunk, engine e word bit 8k + m is bit 8m + e of the tile in bank (j + k) mod 8.
+
+Decoding rule
+-------------
+
+The model and the engines apply exactly this rule. Arithmetic is in GF(2^8) built on the primitive
+polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), with alpha = 0x02. For each component (one row or one
+column) we compute
+
+- S1, the sum of alpha^p over the set bits at positions p = 0 to 254,
+- S3, the sum of alpha^(3p) over the same bits,
+- P, the parity of all 256 bits, position 255 included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndromes
+     - outcome
+   * - S1 = 0, S3 = 0, P = 0
+     - accepted, nothing flipped
+   * - S1 = 0, S3 = 0, P = 1
+     - accepted, position 255 flipped
+   * - S1 = 0, S3 != 0
+     - failed
+   * - S1 != 0, S3 = S1^3
+     - one error expected, accepted when the Chien search finds exactly one root and P = 1
+   * - S1 != 0, S3 != S1^3
+     - two errors expected, accepted when the Chien search finds exactly two roots and P = 0
+
+The locator is S1 + S1^2 x + (S3 + S1^3) x^2, which needs no inversion. The Chien search runs over
+positions 0 to 254 only, and position p is a root when
+
+    S1 alpha^(2p) + S1^2 alpha^p + (S3 + S1^3) = 0,
+
+which is the locator at x = alpha^(-p) multiplied by alpha^(2p). With one expected error the left side is
+S1 alpha^p (alpha^p + S1), so the single root is the position with alpha^p = S1. An accepted component
+flips every root. A failed component changes nothing.
+
+The second row of the table is the one added case. A single error at bit (255, 255) leaves S1 = S3 = 0
+and P = 1 in both row 255 and column 255. Without the case both components would fail in every sweep and
+that bit could never be corrected.
+
+Flips of one component that fall in the same tile form one flip-buffer entry, with one or two mask bits.
+Roots in two different tiles form two entries, so a component posts 0, 1 or 2 entries. A root at
+position c of row 8i + e is bit 8e + (c mod 8) of tile (i, c div 8). A root at position r of column
+8j + e is bit 8 (r mod 8) + e of tile (r div 8, j).
+
+A block gets 2 x ITERATIONS sweeps, row sweep first, then alternating. Each sweep decodes all 256
+components of the state left by the previous sweep, and no component of a sweep sees the flips of
+another component of the same sweep. The order of components inside a sweep therefore does not matter.
+The output block is the state after the last sweep.
+
+- CORRECTED_BITS adds the bits flipped by every accepted component in every sweep (0, 1 or 2 each).
+- A block has failed when at least one component failed in its last sweep. FAILED_BLOCKS counts failed
+  blocks.
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers are instantiated only through
+the wrappers ``bank_sram`` (the 256 x 64 SRAM), ``clock_gate`` (the integrated clock-gate cell),
+``sync_cell`` (two flops) and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``line_fill``
+     - accepts line tiles into eight fill registers, one per bank, and writes a full group to all banks
+       in one cycle
+   * - ``line_drain``
+     - reads a group in one cycle into eight drain registers and sends its tiles in tile order through a
+       two-entry skid buffer
+   * - ``bank_store``
+     - eight ``bank_sram``, the per-bank port muxes, read registers R and merge registers M
+   * - ``bank_schedule``
+     - grants each bank each cycle to decode reads, fill, drain or write-back, and forms bank addresses
+   * - ``flip_buffer``
+     - ``FB_ENTRIES`` pending corrections, eight post ports, one write-back read port, occupancy and peak
+   * - ``tile_merge`` x8
+     - per bank, XORs the masks of every matching entry into the registered bank tile in one cycle
+   * - ``transpose``
+     - rotates the eight merged tiles by i or j mod 8 and hands engine e its row or column of each tile
+   * - ``bch_engine`` x8
+     - syndromes on 64 bits a cycle, closed-form locator, Chien search over 64 positions a cycle, accept
+       test, at most two posts per band
+   * - ``write_back``
+     - read-modify-write of whole tiles through the merge, one pending tile and one tile in flight per
+       bank
+   * - ``sweep_control``
+     - slot states, sweeps, bands and chunks, the stall, the inter-sweep interlock, counter events
+   * - ``reg_bridge``, ``reg_file``
+     - four-phase handshake on ``clk_cfg``, crossed to the register file on ``clk_dec``
+
+Bank store and read pipeline
+----------------------------
+
+Each bank is a single-port SRAM. In one cycle it does one read or one write, so every use of a bank
+goes through the bank schedule. A bank access has a fixed pipeline, counted from the cycle in which its
+address is presented to the SRAM (cycle 0). Each stage carries a tag {valid, kind, slot, ti, tj}, where
+kind is decode, write-back or drain. Decode reads also carry a chunk tag (direction, band, chunk, slot)
+common to all banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - bank b
+   * - 0
+     - A
+     - address, chip enable and write enable presented, tag registered at the end of the cycle
+   * - 1
+     - R
+     - SRAM data captured into R[b] at the end of the cycle
+   * - 2
+     - M
+     - ``tile_merge`` compares R's tile with every valid entry, XORs the matching masks into the data and
+       loads M[b], its tag and the match vector at the end of the cycle
+   * - 3
+     - E
+     - A decode tile is transposed into the engine input registers E at the end of the cycle. A
+       write-back tile in M[b] is written to bank b in this cycle, and the match vector moves to the free
+       register W[b]. A drain tile loads the drain register of bank b at the end of the cycle.
+   * - 4
+     -
+     - entries in W[b] are freed at the end of the cycle
+
+R and M load every cycle and never hold, so a tile is always merged exactly two cycles after its read.
+The only registers that hold a decode chunk during a stall are the engine input registers E (see
+`Stall`_). A registered bank tile is compared, masked and merged in cycle M alone, which is the
+one-cycle lookup and merge that the decoder needs.
+
+Bank schedule
+-------------
+
+Each cycle the schedule grants in this order:
+
+1. A reserved write-back write. Bank b writes when M[b] holds a write-back tile. This is known from a
+   register, and nothing else uses bank b in that cycle.
+2. A fill group write to all eight banks at {fill slot, i, q}, when a full group waits, its slot can
+   take group g now, and no bank has a reserved write in this cycle.
+3. A drain group read from all eight banks at {drain slot, i, q}, when the drain asks, no bank has a
+   reserved write and no writable fill group waits.
+4. Urgent write-back reads, while the flip buffer holds more than ``FB_ENTRIES``/2 entries. Every bank
+   that has a pending write-back and none in flight reads in the same cycle, unless a writable fill group
+   or a drain read waits.
+5. A decode read of all eight banks, when sweep control asks, no bank has a reserved write, no writable
+   fill group or drain read waits, and no urgent write-back read is wanted.
+6. Other write-back reads, as in 4, in cycles in which no decode read is asked for.
+
+A write-back read in cycle w reserves bank b for its write in cycle w + 3. A waiting fill group or drain
+read stops new write-back reads, so the reserved writes clear within three cycles and the group goes.
+No rule of the schedule depends on how many fill registers are full. A write-back read is never refused
+on account of the fill, because the fill can be waiting on a drain that needs those write-backs.
+
+While the engines hold (see `Stall`_), write-back reads must never wait behind decode reads. The engines
+wait for free flip-buffer entries, and only write-back frees them. This matters at ``FB_ENTRIES`` = 12
+to 14, where a band's eight posts can be refused while the buffer is not yet over half full.
+
+Bank budget
+~~~~~~~~~~~
+
+Decode reads, fill and drain use all eight banks at once. Per block of 2,048 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - cycles of every bank
+   * - decode reads, 8 sweeps x 32 bands x 4 chunks
+     - 1,024
+   * - fill, 128 groups
+     - 128
+   * - drain, 128 groups
+     - 128
+   * - left for write-back reads and writes
+     - 768
+
+A tile write-back uses its bank twice, for the read and for the write three cycles later. One bank can
+therefore serve at most (2,048 - 1,280) / 2 = 384 write-backs in one block at the full rate. The
+heaviest load of 1,024 write-backs a block spread over the banks needs 2,048 bank operations in those
+768 cycles, about 2.7 banks a cycle. The schedule gets this by granting write-back reads to every ready
+bank in the same cycle, so their writes also fall in one cycle. Random errors give about 128 write-backs
+per bank, one third of the per-bank limit. The interlock between sweeps (see `Slots and block flow`_)
+leaves up to 16 cycles per sweep without decode reads, and these cycles count among the 768.
+
+Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8 = 0, can put more than
+384 write-backs of one block into that bank. Eight single-port banks cannot serve that at 2,048 cycles
+a block. This is a stated limit of the design. The one-bank bench run measures the rate of such a
+pattern, and the figure is reported with the sign-off results.
+
+Stall
+-----
+
+``hold`` is high in a cycle in which the flip buffer refuses the posts offered by the engines. While it
+is high every engine pipeline register holds, the input registers E included, and sweep control drops
+every decode chunk in stages A, R and M at the end of the cycle. It rewinds its read pointer to
+``need_ptr``, the chunk that E will load next, and reads it again once ``hold`` falls. ``need_ptr``
+advances when E loads a decode chunk. Chunk ids run 0 to 127 within a sweep ({band, chunk}), and the read
+pointer runs 0 to 128.
+
+Write-back and drain tags in R and M are never dropped. Because M loads every cycle, a write-back always
+writes its bank exactly three cycles after its read, and so the write-backs that end a stall always
+complete. A decode chunk that waited in R or M during a stall would either block the write-back that
+clears the stall or be overwritten by it, and a chunk that waited in R would miss the entries freed
+meanwhile. Re-reading avoids both. Each stall costs the sweep about three cycles after it ends, while the
+re-read chunk travels from A to E.
+
+Engines
+-------
+
+The eight engines run in lockstep with one global ``hold``. Engine e takes its 64-bit word per chunk
+and, counted from the cycle that presents the address of a band's last chunk, works through the band as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0 to 3
+     - last chunk read, registered, merged, transposed into E
+   * - 4
+     - last chunk enters the syndrome stage
+   * - 5
+     - S1, S3 and P complete
+   * - 6 and 7
+     - classification and locator coefficients
+   * - 8 to 11
+     - Chien search, 64 positions a cycle, chunks 0 to 3
+   * - 12
+     - accept test, entries formed
+   * - 13 and 14
+     - first post in cycle 13, second post in cycle 14
+   * - 15 and 16
+     - spare
+
+A band's flips must be posted within 16 cycles of its last tile read, without contention. Posts in
+cycles 13 and 14 make the entries valid from cycles 14 and 15, which leaves two cycles spare. Every stage
+takes at most four cycles per band, so a new band can enter every four cycles, which matches the four
+chunks of a band. A band reports its result (fail flag and flip count per engine) once its last post
+cycle has passed with ``hold`` low. An engine is idle when no band is anywhere in it, E included.
+
+"Without contention" means the buffer has room for the band's posts. A band can post 16 entries, eight
+in each post cycle, so with fewer free entries its posting waits. The inter-sweep interlock therefore
+waits on the engines and not on a timer.
+
+Flip buffer
+-----------
+
+The flip buffer is a standard-cell register file of ``FB_ENTRIES`` entries (16 planned, 12 to 24 legal,
+5-bit index). An entry holds valid, claimed, slot, tile i, tile j and a 64-bit mask.
+
+Posting
+  Post port p belongs to engine p. Posting is all or nothing per cycle. With n ports requesting, the
+  posts are granted when n = 0 or ``cand_ok[n-1]`` is set, and the k-th requesting port in port order
+  writes candidate entry ``cand[k]``. A refused cycle raises ``hold``. An entry posted in cycle t is
+  valid from cycle t + 1.
+
+Candidates
+  ``cand_onehot[k]`` and ``cand_ok[k]`` (k = 0 to 7) are registers, computed at the end of each cycle for
+  the next from avail, the entries that are neither valid nor written by this cycle's granted posts.
+  Entry e is candidate k when it is in avail and k entries of avail have a lower index. ``cand_ok[k]``
+  is set when avail holds more than k entries. Picking eight free entries out of 24 in one cycle costs
+  about 1,050 ps at the slow corner before OCV, which is more than the 941 ps period. Computed a cycle
+  ahead, the post cycle only counts its requests and selects. Entries freed in a cycle become candidates
+  one cycle later than they could, which costs nothing but a cycle of room.
+
+Lookup and visibility
+  A tile read presented in cycle 0 is merged in cycle 2 with every entry that is valid at the start of
+  cycle 2 and matches its slot and tile. Entries of one tile XOR together. For a write-back read in cycle
+  w, the write is in cycle w + 3 and the entries it merged are freed at the end of cycle w + 4. A read
+  presented before w + 3 gets the old bank data together with those entries, and a read presented after
+  w + 3 gets the new data and none of them. Bank b is busy in cycle w + 3. Every read therefore sees the
+  bank data with exactly the pending corrections that are not yet in it.
+
+Freeing
+  A write-back frees exactly the entries that its own merge matched, all at once, through W[b]. Freeing
+  clears valid and claimed. An entry posted after that merge stays valid and is written by a later
+  write-back.
+
+Write-back read port
+  Each cycle the port offers the lowest-index entry that is valid, not claimed, and whose bank has an
+  empty pending register in ``write_back``. The bank of an entry is (i + j) mod 8. When ``write_back``
+  loads it, the entry's claimed bit is set at the end of the cycle. The port offers a tile in every
+  cycle, decode cycles included.
+
+Occupancy and peak
+  The buffer keeps a registered count of valid entries, the over-half flag (count above
+  ``FB_ENTRIES``/2) and a peak register, the largest count since reset or since FLIP_PEAK was last
+  written. It also reports, per slot, whether any valid entry of that slot exists.
+
+A full buffer stops posting. The engines then hold their results and stall their input, and write-back
+keeps running, so the stall always clears. The interlock and the drain of a slot wait on the buffer
+(see `Slots and block flow`_).
+
+Write-back
+----------
+
+Write-back works on whole tiles. Per bank it keeps a pending register (valid, entry index, tile) and an
+in-flight flag.
+
+- The pending register loads from the buffer's offer when it is empty. It is dropped when another
+  write-back of the same tile merges its entry, so no tile is written back twice for one entry.
+- A bank asks for a write-back read when its pending register is valid and nothing is in flight. The
+  in-flight flag is set when the read is granted in cycle w and cleared at the end of the write in cycle
+  w + 3, so the next read of that bank can be granted in cycle w + 4. At most one read-modify-write per
+  bank is in flight, and two write-backs of one tile never overlap.
+- The read in cycle w goes through R and M like any other read. M[b] then holds the tile merged with
+  every pending entry of it, and that is written back in cycle w + 3. All merged entries are freed
+  together at the end of cycle w + 4.
+- Write-back also reports, per slot, whether a write-back of that slot is pending or in flight.
+
+Line fill
+---------
+
+``line_fill`` counts accepted tiles from 0 to 1023 (i = count[9:5], j = count[4:0]) and puts tile j of
+row i into the fill register of bank (i + j) mod 8. When the eighth tile of a group is in, the group asks
+for its write. ``line_in_ready`` is a register, ANDed at the port with the inverted reset. It is low in
+every cycle that follows a cycle ending with a full group waiting. A group that is written at once costs
+one dead cycle, so the fill takes up to eight tiles in nine cycles, against the 0.5 tile a cycle that the
+block rate needs.
+
+A group g may be written into its slot when that slot is empty or filling, or when it is draining and
+the drain has already read group g. Blocks go to slots 0, 1, 0, 1 and so on from reset. After group 127
+the slot is full and the fill moves to the other slot.
+
+Because the ready level stays low while a full group waits, no fill register is ever overwritten before
+its group is written, whatever the write-back traffic. The line loses no tile, and it stalls instead when
+the slot ahead is not yet free.
+
+Line drain
+----------
+
+A slot drains once it is done and the flip buffer holds no entry of that slot, and no write-back of that
+slot is pending or in flight. The last condition keeps a late write-back of the old block from landing
+on a tile that the next block has already filled. The drain reads groups 0 to 127 in order and asks for
+a group read only when its eight drain registers are empty. The data come through R and M and load the
+drain registers, by bank, at the end of cycle 3. Tiles leave in tile order through a two-entry skid
+buffer, and ``line_out_valid`` and ``line_out_data`` come straight from its registers, with the valid
+ANDed with the inverted reset. ``line_out_last`` marks tile 1023. ``line_out_ready`` feeds only the skid
+buffer.
+
+Within a group the tiles leave at one a cycle. The next group read takes four cycles from its grant to
+the drain registers, and the skid buffer covers part of that gap.
+
+Slots and block flow
+--------------------
+
+Each slot steps through EMPTY, FILLING, FULL, DECODING, DONE and DRAINING. A DRAINING slot can already be
+FILLING the next block behind the drain, so both a fill and a drain group pointer are kept per slot.
+
+- The decoder takes the next block in order when its slot is FULL and the engines are idle, and it
+  samples ITERATIONS in that cycle. Sweeps 0 to 2 x ITERATIONS - 1 follow, even sweeps by rows and odd
+  sweeps by columns. At most one slot decodes.
+- Within a sweep the read pointer asks for the 128 chunk reads in order.
+- The interlock lets the next sweep start reading only when ``need_ptr`` = 128 and the engines are idle,
+  so every entry of the previous sweep has been posted. No entry of the current sweep can touch a band of the
+  current sweep that is still to be read, since a band's posts touch only that band's own tiles.
+- After the last sweep the slot is DONE, and the block's fail flag goes to the counters.
+- A done block drains as soon as its entries are written back, even if no further block arrives, so the
+  last block of a stream always leaves.
+
+The interlock leaves the banks free for about 16 cycles per sweep. The last chunk's address is in cycle
+0, its posts end in cycle 14, and the engines are idle from cycle 15. Fill, drain and write-back use
+those cycles.
+
+Block rate
+~~~~~~~~~~
+
+One block every 2,048 cycles means 0.5 tile a cycle on each line port.
+
+- Decode takes 8 sweeps of 128 chunk reads and at most 16 interlock cycles each, so at least 1,152 cycles
+  a block.
+- Fill and drain take 256 cycles of all banks. Write-back has the remaining 768, as derived under `Bank
+  budget`_.
+- In steady state block n decodes in one slot, while block n - 1 drains from the other slot and block
+  n + 1 fills it behind the drain. Block n + 1 is complete when block n ends, and the decoder takes it at
+  once.
+- The fill accepts up to 8 tiles in 9 cycles and the drain sends up to one tile a cycle within a group,
+  so neither line port is the limit at 0.5 tile a cycle.
+
+The rate holds for up to 1,024 write-backs a block with at most 384 in any one bank. The sustained bench
+run measures it and prints the cycles per block.
+
+Registers and crossings
+-----------------------
+
+The register file ``reg_file`` runs on ``clk_dec``. The four-phase state lives in ``reg_bridge`` on
+``clk_cfg``. The map and the port protocol are in *fec_slice interface*, sections *Registers* and
+*Register port protocol*. An access goes as follows.
+
+1. The bridge takes a request when ``cfg_req`` is high, it has no request or acknowledge open, and it
+   has seen the synchronized ready level high and the synchronized answer level low in two samples in a
+   row. It registers the write flag, address and write data and raises its request level.
+2. ``reg_file`` sees the request level through a ``sync_cell`` and registers the request fields. It
+   performs the access once in the next cycle, loads its answer data and raises its answer level.
+3. The bridge sees the answer level through a ``sync_cell``, registers the answer data into
+   ``cfg_rdata``, raises ``cfg_ack`` and drops its request level.
+4. ``reg_file`` drops its answer level when it sees the request level low.
+5. The bridge drops ``cfg_ack`` once ``cfg_req`` is low, and takes no new request until the answer level
+   is seen low.
+
+If the bridge sees the ready level low while its request is open and unanswered, it withdraws the
+request and forwards it again once the ``clk_dec`` side is ready. After a ``clk_dec`` reset,
+``reg_file`` raises its ready level only once it sees the request level low. A request that was open
+across the reset is therefore taken again as a new one, with state from after the reset, and
+``cfg_ack`` rises exactly once per request whatever happens on the ``clk_dec`` side.
+
+The request buses (write flag, address, write data) are registered with the request level and stay
+stable until it falls. The answer data register has no reset and loads only when an access is
+performed, so it stays stable while the bridge may sample it, a ``clk_dec`` reset included. Neither bus
+has a synchronizer. The request buses must settle within the two ``clk_dec`` cycles of the request's
+synchronizer and the answer bus within the two ``clk_cfg`` cycles of the answer's, and the constraints
+hold them to that.
+
+The ready level is a ``clk_dec`` register ANDed with the inverted reset. ``status_busy`` and
+``status_fail`` are registered levels on ``clk_dec`` that cross through a ``sync_cell`` each and drive
+the ports from the last synchronizer flop.
+
+- Busy is high from the cycle in which the decoder takes a block until the block is DONE.
+- Fail is high while FAILED_BLOCKS is not zero.
+
+We count a round trip from the ``clk_cfg`` edge that takes a request. The request level needs two to
+three ``clk_dec`` edges to be seen, the access and the answer take two more (4 to 5 ns in all), and the
+answer level needs two to three ``clk_cfg`` edges back. ``cfg_ack`` therefore rises three to five
+``clk_cfg`` cycles after the request is taken.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``reset_sync`` and used as a synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. ``reset_sync`` asserts its output as soon as the reset pin
+falls, through flops with an asynchronous reset, and releases it after two edges of its clock with the
+pin high. Any low pulse on a reset pin therefore gives at least two clock edges of internal reset,
+provided the clock runs. The output of ``reset_sync`` also gates ``line_in_ready``, ``line_out_valid``
+and the bridge's ready level directly, so no transfer completes while the logic behind a port is in
+reset. A clock-gated register with a reset value has the reset in its gate enable, so it is cleared even
+when its load enable is low.
+
+``clk_dec`` reset alone
+  - Everything on ``clk_dec`` returns to its reset state. Both slots are emptied, the flip buffer is
+    cleared and the engines are emptied. The block being filled, any full, decoding or done block and
+    the block being drained are lost.
+  - ITERATIONS returns to 4, and CORRECTED_BITS, FAILED_BLOCKS and FLIP_PEAK return to 0. STATUS and the
+    status ports fall, the ports after the ``clk_cfg`` synchronizers.
+  - ``line_in_ready`` and ``line_out_valid`` are low from the moment ``rst_dec_n`` falls until the
+    internal reset ends. ``line_in_ready`` is high again in the first cycle after that.
+  - The tile count restarts at 0. The source must restart with tile 0 of a new block. A partial block
+    sent before the reset is discarded, and a partial block on the output is cut off without its
+    ``line_out_last``.
+  - The ready level to the bridge is low, so no request is forwarded while the reset lasts. For a
+    request open across the reset there are two outcomes. If the bridge saw its answer before it saw
+    the ready level fall, the request completes with the data read before the reset, and any write it
+    made is undone by the reset. Otherwise the bridge withdraws it and it is performed after the reset,
+    with data from after it. The bridge acknowledges it once either way.
+
+``clk_cfg`` reset alone
+  - The bridge returns to idle, ``cfg_ack`` is low and never rises during the reset, and the bridge's
+    request level falls.
+  - A request open across the reset is abandoned. It may or may not have taken effect. The ``clk_dec``
+    side sees the request level fall and drops its answer, and the bridge takes no new request until it
+    has seen the answer level low.
+  - Nothing on ``clk_dec`` is affected. Decoding, the line ports and every register keep going.
+  - The status synchronizers have no reset and keep following the ``clk_dec`` levels.
+
+Scan and clock gating
+---------------------
+
+- Full scan in 16 chains. Chains 0 to 14 hold the ``clk_dec`` flops, balanced to within one flop, and
+  chain 15 holds the ``clk_cfg`` flops. No chain crosses a clock domain, so no lockup latch is needed.
+  With about 7,800 flops, a ``clk_dec`` chain is about 510 flops long, 5.1 us of shift at 100 MHz.
+- The reset synchronizer flops and the SRAMs are outside the chains.
+- The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
+  low. Scan flops are swapped in after the floorplan and stitched by location after global placement.
+- ``scan_en`` has its own buffer tree. In ``func`` it is held at 0 by case analysis. In ``shift`` it is
+  timed, with 3.0 ns of the 10 ns period for every port.
+- Every register group of eight bits or more with a common load enable sits behind a ``clock_gate``,
+  whose test enable is ``scan_en``. During shift every gate is open.
+
+Physical design
+---------------
+
+Vt
+  LVT for flops and clock buffers. SLVT only where timing needs it, at most 35% of cells.
+
+Outline
+  Core area = (synthesized cell area with scan flops + 8 x 702.24 um2) / 0.50, with width = 1.3 x
+  height. Each bank is 16.72 x 42.0 um (702.24 um2). The first estimate of about 6,700 um2 of cells gives
+  (6,700 + 5,618) / 0.50 = 24,636 um2, so a core of about 179 x 138 um. The outline is fixed at RTL
+  freeze from the synthesized area, and the figures above stay estimates until then.
+
+Columns
+  - The centre column is as wide as a bank row. Four banks take 4 x 16.72 = 66.9 um and two pair
+    channels at least 28 um, so about 100 um.
+  - Banks 0 to 3 sit in a row along the south edge of the centre column and banks 4 to 7 along its north
+    edge. Each row is two facing pairs. The SRAM pins are on the west edge of the macro, so the west bank
+    of a pair is mirrored (MY) and the east bank is placed R0, and both face the shared channel.
+  - A pair's channel is at least 14 um wide and holds both banks' port muxes, read and merge registers,
+    fill registers and the hold buffers at the SRAM inputs.
+  - Between the bank rows, 138 - 2 x 42 = 54 um high, lie the flip buffer, the eight ``tile_merge``
+    units, the transpose, write-back and sweep control, about 100 x 54 um.
+  - Engines 0 to 3 are stacked in the west column with the line input pipeline, and engines 4 to 7 in
+    the east column with the drain registers and the line output pipeline. Each side column is about
+    (179 - 100) / 2 = 40 um wide. The transpose sends 256 bits to each side, and each side's posts come
+    back to the centre.
+  - The register bridge sits at the north end of a side column, at the north edge.
+
+Pins
+  Line input on the west edge, line output on the east edge, register port and status on the north edge,
+  ``clk_dec``, ``rst_dec_n`` and scan on the south edge, ``clk_cfg`` and ``rst_cfg_n`` on the north edge.
+
+Routing layers
+  Signals route on M1 to M7. M8 and M9 carry the top's power. Every third M7 track of the block, at
+  x = 0.016 + 0.192 n um from the block origin, belongs to the top for its cross-chip lane buses. These
+  are the tracks n = 0, 3, 6 and so on of the 0.064 um M7 grid. They carry no shape of the block, signal
+  or supply, and the LEF leaves them free. The 512-bit read and write-back buses therefore have two thirds
+  of M7.
+
+Power
+  M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks, and M8 and M9 straps that are
+  the block's supply pins. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
+  slice is one level, so the 2% is its share from its M8 and M9 pins down. The top's drop above those
+  pins adds to it and is budgeted by the top.
+
+Sizing
+------
+
+Estimated cells by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 16 entries
+   * - engines (8)
+     - 28,000
+   * - flip buffer, about 1,450 an entry
+     - 23,200
+   * - transpose and bank datapath
+     - 5,500
+   * - fill and drain
+     - 2,000
+   * - write-back
+     - 500
+   * - control, registers and crossings
+     - 2,500
+   * - hold buffers at the SRAM inputs
+     - 1,200
+   * - total
+     - about 63,000
+
+An entry costs about 1,450 cells: an AND and an XOR per mask bit for each of the eight lookup ports
+(1,024), eight address compares, 77 flops and an eight-way write select. The buffer's share follows
+``FB_ENTRIES``, so the total is about 57,000 at 12 entries and 75,000 at 24. About 7,800 of the cells are
+flops. The SRAM inputs (8 x 74 = 592) need about two hold buffers each at the fast corner, where their
+50 ps hold check, derated by 10%, misses by 14 to 21 ps.
+
+``FB_ENTRIES`` is set after the first synthesis, within 12 to 24, to bring the placed cell count nearest
+50,000. If the count is still off at the end of the range, the planned size is corrected, and nothing is
+padded or cut. The block rate must hold at any legal value, so the sustained run is also built at 12 and
+24 entries.
+
+Verification
+------------
+
+A Python model encodes blocks, adds errors and decodes them by the rule in `Decoding rule`_. It writes
+the test cases, with expected output blocks and counter values, and names the seed that made each. The
+self-checking testbench is written from this specification and *fec_slice interface* by an engineer
+other than the RTL's author. It drives only the ports and checks every output tile, ``line_out_last``
+and every register read against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - what it checks
+   * - ``+test=workload``
+     - sustained stream of blocks with random errors at the line rate, bit-exact, prints
+       ``FIGURE cycles_per_block`` and ``FIGURE flip_peak`` and gives the activity for power
+   * - ``+test=wbstress``
+     - about 1,024 write-backs a block spread over the banks, line input at full rate, 2,048 cycles a
+       block
+   * - ``+test=onebank``
+     - errors confined to the tiles of one bank, rate measured and printed
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - random stalls on both line ports, pauses inside a group included, bit-exact
+   * - ``+test=regs``
+     - every register and unused address, illegal ITERATIONS, counter and FLIP_PEAK clear, protocol order
+   * - ``+test=fail``
+     - failing components, FAILED_BLOCKS and ``status_fail``
+   * - ``+test=iters``
+     - ITERATIONS 1 to 4, changed mid-stream, taken at the next block start
+   * - ``+test=parity``
+     - single errors at (255, 255) and in other parity bits (r, 255) and (255, c)
+   * - ``+test=rst_dec``
+     - ``rst_dec_n`` in mid-traffic, back-to-back register reads across it, an access in the first cycle
+       after it, no transfer during it
+   * - ``+test=rst_cfg``
+     - ``rst_cfg_n`` in mid-traffic with a request open, an access in the first cycle after it
+
+Assertions in the RTL check that
+
+- every merge comes exactly two cycles after its read,
+- no fill register is overwritten before its group is written,
+- a band's posts complete within 16 cycles of its last read when entries are free,
+- at most one read-modify-write per bank is in flight,
+- no slot drains, and no fill group is written into a slot, while the flip buffer or write-back holds
+  anything of that slot.
+
+Beyond the bench, we run
+
+- every bench run on the synthesized and final netlists, from random start states and from all ones,
+- a short four-state simulation in which no control output is unknown after reset,
+- a scan shift simulation through every chain on the netlist,
+- placed and routed timing at the slow corner, and hold at the fast corner,
+- the sustained run built at 12 and 24 entries, outside sign-off, both at 2,048 cycles a block.
+
+The cell count per unit from the first synthesis and the run results are kept with the runs. The
+counters' saturation at 2^32 - 1 cannot be reached by a bench run in its time limit, and it is left
+unchecked by simulation.
