@@ -202,7 +202,7 @@ def case_wbstress(rng):
 
 def case_onebank(rng):
     blocks = []
-    for _ in range(2):
+    for _ in range(4):
         errors = set()
         for t in range(8):
             rows, cols = bank_class(t)
