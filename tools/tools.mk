@@ -1,0 +1,15 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath constraints/func.sdc) \
+  SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+
+# PLACE AND ROUTE
+# The stock flow runs its OpenROAD steps on the place-and-route tool, which takes the same
+# commands, and takes the netlist as it stands.
+PNR_EXE := $(shell command -v laypnr)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/$(TOP).v
+
+# PICTURES
+# The place-and-route tool draws none; OpenROAD's viewer does, from the DEF.
+VIEWER_EXE := $(shell command -v openroad)
