@@ -1,0 +1,233 @@
+// Reads decoded groups into drain registers and sends their tiles in order.
+module line_drain (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  // slot control
+  input  logic drain_start,
+  input  logic drain_start_slot,
+  output logic drain_busy,                  // groups of the slot still to read
+  output logic [7:0] drain_count,           // groups read so far
+
+  // group read
+  output logic drain_req,
+  output logic drain_slot,
+  output logic [6:0] drain_group,
+  input  logic drain_grant,
+
+  // stage M data
+  input  logic m_drain,
+  input  logic [7:0][63:0] m_data,
+
+  // line output
+  input  logic line_out_ready,
+  output logic line_out_valid,
+  output logic [63:0] line_out_data,
+  output logic line_out_last
+);
+
+  // GROUP READS
+  // A group read is made while up to five tiles still wait, so that at full
+  // output rate the group lands just as the last tile leaves. A group that
+  // lands on waiting tiles is dropped and read again, and drain_count counts
+  // landed groups only, so that fill never overwrites a group not yet kept.
+  logic armed;                              // groups of the slot still to read
+  logic read_pending;
+  logic held;                               // drain registers hold tiles to send
+  logic [6:0] held_group;                   // group of the read in flight
+  logic [6:0] sent_group;                   // group in the drain registers
+  logic [6:0] next_group;
+  logic [2:0] send_index;
+  logic land;
+  logic drop;
+  logic count_clk;
+  logic next_clk;
+
+  assign drain_busy = armed | read_pending;
+  assign drain_group = next_group;
+  assign drain_req = armed & ~read_pending & (~held | (send_index >= 3'd3));
+
+  clock_gate u_cg_count (
+    .clk(clk),
+    .enable(drain_start | land | rst),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      drain_count <= 8'd0;
+    end else if (drain_start) begin
+      drain_count <= 8'd0;
+    end else begin
+      drain_count <= drain_count + 8'd1;
+    end
+  end
+
+  clock_gate u_cg_next (
+    .clk(clk),
+    .enable(drain_start | drain_grant | drop | rst),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (rst) begin
+      next_group <= 7'd0;
+    end else if (drain_start) begin
+      next_group <= 7'd0;
+    end else if (drop) begin
+      next_group <= held_group;
+    end else begin
+      next_group <= next_group + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b0;
+      drain_slot <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      if (drain_start) begin
+        armed <= 1'b1;
+        drain_slot <= drain_start_slot;
+      end else if (drop) begin
+        armed <= 1'b1;
+      end else if (drain_grant && next_group == 7'd127) begin
+        armed <= 1'b0;
+      end
+      if (drain_grant) begin
+        read_pending <= 1'b1;
+      end else if (m_drain) begin
+        read_pending <= 1'b0;
+      end
+    end
+  end
+
+  // DRAIN REGISTERS
+  logic [7:0][63:0] drain_data;
+  logic data_clk;
+
+  clock_gate u_cg_data (
+    .clk(clk),
+    .enable(land),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    drain_data <= m_data;
+    sent_group <= held_group;
+  end
+
+  logic group_clk;
+
+  clock_gate u_cg_group (
+    .clk(clk),
+    .enable(drain_grant),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    held_group <= next_group;
+  end
+
+  // SEND ORDER
+  // tile j = 8q + k of group (i, q) sits in bank (i + k) mod 8
+  logic [2:0] send_bank;
+  logic push;
+  logic [63:0] push_data;
+  logic push_last;
+  logic skid_ready;
+
+  assign push = held & skid_ready;
+  assign push_data = drain_data[send_bank];
+  assign push_last = (sent_group == 7'd127) & (send_index == 3'd7);
+  assign land = m_drain & (~held | (push & (send_index == 3'd7)));
+  assign drop = m_drain & ~land;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+      send_index <= 3'd0;
+      send_bank <= 3'd0;
+    end else if (land) begin
+      held <= 1'b1;
+      send_index <= 3'd0;
+      send_bank <= held_group[4:2];
+    end else if (push) begin
+      held <= send_index != 3'd7;
+      send_index <= send_index + 3'd1;
+      send_bank <= send_bank + 3'd1;
+    end
+  end
+
+  // OUTPUT SKID BUFFER
+  logic out_valid;
+  logic spare_valid;
+  logic [63:0] spare_data;
+  logic spare_last;
+  logic out_load;
+  logic out_clk;
+  logic spare_clk;
+
+  assign skid_ready = ~spare_valid;
+  assign line_out_valid = out_valid & ~rst;
+  assign out_load = ~out_valid | line_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= spare_valid | push;
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid | push;
+    end
+  end
+
+  clock_gate u_cg_out (
+    .clk(clk),
+    .enable(out_load & (spare_valid | push)),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (spare_valid) begin
+      line_out_data <= spare_data;
+    end else begin
+      line_out_data <= push_data;
+    end
+  end
+
+  // the last flag is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_out_last <= 1'b0;
+    end else if (out_load && (spare_valid || push)) begin
+      line_out_last <= spare_valid ? spare_last : push_last;
+    end
+  end
+
+  clock_gate u_cg_spare (
+    .clk(clk),
+    .enable(push & ~out_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
+    spare_last <= push_last;
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) m_drain |-> read_pending);
+  assert property (@(posedge clk) disable iff (rst) drain_start |-> !drain_busy);
+
+endmodule
