@@ -13,3 +13,13 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_D
 # PICTURES
 # The place-and-route tool draws none; OpenROAD's viewer does, from the DEF.
 VIEWER_EXE := $(shell command -v openroad)
+
+# FOUR-STATE SIMULATION
+# Called with a file list, the top, a seed and plusargs.
+FOUR_STATE_SIM := tools/four_state_sim.sh
+
+# EQUIVALENCE
+# Called with the placed database, the synthesis stages, a real working folder, the top and the RTL.
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET_S ?= 900
+EQUIV_RUN = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh
