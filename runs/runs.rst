@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and the specification's uncertainty, before clock-tree synthesis unless the stage
+says otherwise. Hold is at the fast corner with ideal clocks. Cells count placed standard cells
+without taps. The commit is the one whose RTL and scripts made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - 141ae29
+     - synthesis at 12, 16 and 24 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,631 / 53,833 / 70,427 cells
+     - ``s1_trial_synthesis.rst``
+   * - B1
+     - 141ae29
+     - RTL bench, block rate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b1_block_rate.rst``
+   * - P1
+     - before 141ae29
+     - global placement, detailed placement
+     - -20.2
+     - -23.1
+     - not read
+     - n/a
+     - not run
+     - 57,779 cells
+     - ``p2_placement.rst``
+   * - P2
+     - 141ae29
+     - global placement, detailed placement
+     - -11.5
+     - -15.2
+     - -11.6
+     - n/a
+     - not run
+     - 56,663 cells, 51.7%
+     - ``p2_placement.rst``

@@ -1,0 +1,75 @@
+# fec_slice
+
+`fec_slice` is one slice of the outer FEC of a coherent DSP: an iterative hard-decision decoder of
+256 x 256-bit product-code blocks whose rows and columns are extended BCH(256,239) words with
+t = 2. It runs four iterations of a row sweep and a column sweep on each block and takes in and
+gives out one block every 2,048 cycles of `clk_dec` (1.0625 GHz). It is hardened in ASAP7 as one
+flat macro with eight 256 x 64 SRAM banks, eight BCH engines and a flip buffer of pending
+corrections between them.
+
+![Placed layout, run P2](runs/fec_slice_placed.png)
+
+The design is **not signed off**. The flow reaches detailed placement at 941 ps. Clock-tree
+synthesis, routing and the full sign-off run are still to come, and the open items are listed in
+`signoff/pending`.
+
+## Targets
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock `clk_dec` | 941 ps, setup met in every mode | placed WNS -11.5 ps, TNS -15.2 ps, slow corner, ideal clocks | P2 |
+| placed timing goal before the tree | WNS no worse than -47 ps | -11.5 ps | P2 |
+| block rate, sustained run | at most 2,048 cycles per block | 1,359 | B1 |
+| block rate, 1,012 write-backs a block | at most 2,048 | 1,982 at 16 entries, 1,843 at 24, **2,131 at 12 (miss)** | B1 |
+| flip-buffer peak, sustained run | recorded | 14 of 16 | B1 |
+| one-bank write-back pattern | stated limit | 2,759 cycles per block | B1 |
+| placed cells | about 50,000 (plan) | 56,663 plus 4,077 taps | P2 |
+| bank macro area | 5,617 to 5,619 um2 | 5,617.92 | P2 |
+| starting utilization | 50% | 50.4% at the floorplan, 51.7% placed | P2 |
+| aspect ratio | 1.3 : 1 | core 188.136 x 144.72 um (1.300) | P2 |
+| SLVT share | at most 35% of cells | 3.9% | P2 |
+| reserved M7 tracks | free of any shape | blocked, none touched in the placed DEF | P2 |
+| posting of a band's flips | within 16 cycles of its last read | RTL assertion, longest seen 14 cycles | B1 |
+| bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 24 of 30, 16 of 20 | CI of 13d3173 |
+| equivalence, placed netlist and RTL | proved | proved (exit 0) | CI of 13d3173 |
+| hold at the fast corner | met | not run (before the tree: -11.6 ps at SRAM inputs) | P2 |
+| static IR drop | at most 2% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Runs are recorded in `runs/runs.rst`. The specification is `doc/specification.rst`, the ports and
+registers are in `doc/interface.rst`, and the review of the architecture is in
+`doc/design_review.rst`.
+
+## Test
+
+```
+make ci
+```
+
+runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
+(`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants`), the flow through
+placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
+sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and the tools named in
+`tools/README.rst` (synthesis, place and route, simulation and equivalence), OpenROAD-flow-scripts
+with its ASAP7 platform in `$FLOW_HOME`, Verilator, Yosys, SymbiYosys and Python 3 with NumPy and
+pytest. `.ci/run` installs the Python packages.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking bench and the simulation models of the SRAM and clock-gate cells |
+| `model/` | the reference model and the generator of `tests/cases/` |
+| `tests/` | generated cases, model tests, unit benches, formal proof |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan) |
+| `tools/` | the tool layer: synthesis script, make include, tool notes |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | the run table, run records and the layout picture |
