@@ -5,7 +5,9 @@ The review was held on the architecture before any design work, and its findings
 specification. Each finding below came with a concrete failing case. A second review of the same
 architecture worked through the fixes and found three more cases, SR-1 to SR-3. Their fixes replace
 part of the fixes for DR-1 and DR-2, as the rows say. The rules as built are in *fec_slice
-specification*.
+specification*. The RTL then added a pipeline stage for registered SRAM inputs, the early read of the
+next drain group, the urgent cycle after a hold and the moved list of flip-buffer candidates. These
+changes have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ specification*.
        without E, so T reaches the engine uncorrected.
      - serious
      - Every tile is merged exactly two cycles after its read. Decode chunks caught by a stall are
-       dropped and read again, in the merge registers too since SR-2.
+       dropped and read again, in every stage from the bank read to the merge register since SR-2.
      - ``+test=stalls`` seeds 1 and 2, ``+test=wbstress``, bit-exact. Merge timing assertion.
    * - DR-2
      - A write-back read fixes its write in the cycle in which a just completed fill group must be
@@ -69,26 +71,28 @@ specification*.
      - serious
      - Estimate derived again, about 63,000 cells at 16 entries. The centre column is as wide as a bank
        row and the engines moved to the side columns.
-     - Cell count per unit from the first synthesis, in the run records. Placement density.
+     - Cell count per unit from the first synthesis, run S1. Placement density, run P2.
    * - DR-8
      - A band can post 16 entries. With 12 entries, or a buffer that is not empty, posting waits past 16
        cycles.
      - minor
      - The bound holds without contention, as required. The interlock waits on the engines, not on a
        timer. The block rate must hold at 12, 16 and 24 entries.
-     - Sustained run built at 12 and 24 entries. Posting bound assertion.
+     - Sustained and write-back stress runs built at 12 and 24 entries. In run B1 the stress run misses
+       the block rate at 12 entries, which stays open. Posting bound assertion.
    * - DR-9
      - Picking up to eight free entries out of 24 in one cycle costs about 1,050 ps at the slow corner
        before OCV.
      - minor
-     - Candidates are registers, computed a cycle ahead.
+     - Candidates are registers, computed a cycle ahead. After a post they move on along a list of
+       sixteen prepared in the post cycle.
      - Placed and routed timing at the slow corner.
    * - DR-10
      - The SRAM inputs' 50 ps hold check, derated by 10%, misses by 14 to 21 ps at the fast corner on all
        592 inputs.
      - minor
      - About 1,200 hold buffers are counted in the sizing and placed in the pair channels.
-     - Routed hold at the fast corner.
+     - Routed hold at the fast corner, not run yet.
    * - DR-11
      - A synchronous reset clears ``line_in_ready`` and ``line_out_valid`` only at a later edge, so a tile
        can cross after ``rst_dec_n`` falls.
@@ -111,8 +115,9 @@ specification*.
      - A merged chunk that waits in the merge registers during a stall blocks the write-back that would
        clear the stall, or is overwritten by it.
      - serious
-     - On a stall, decode chunks in the read and merge registers are dropped and read again. Chunks wait
-       only in the engine input registers, and the merge registers load every cycle.
+     - On a stall, decode chunks in every stage from the bank read to the merge registers are dropped and
+       read again. Chunks wait only in the engine input registers, and the read and merge registers load
+       with every read.
      - Merge timing assertion. ``+test=wbstress``, ``+test=stalls`` seeds 1 and 2, sustained run at 12
        entries.
    * - SR-3

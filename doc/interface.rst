@@ -85,7 +85,8 @@ Ports
      - 1
      - ``clk_dec``
      - east
-     - high with tile 1023 of each block, low with every other tile
+     - high with tile 1023 of each block, low with every other tile, meaningful only while
+       ``line_out_valid`` is high (see `Line ports`_)
    * - ``cfg_req``
      - in
      - 1
@@ -97,7 +98,7 @@ Ports
      - 1
      - ``clk_cfg``
      - north
-     - acknowledge, four-phase, from a register
+     - acknowledge, four-phase. From a register, low during a ``clk_cfg`` reset
    * - ``cfg_write``
      - in
      - 1
@@ -121,7 +122,8 @@ Ports
      - 32
      - ``clk_cfg``
      - north
-     - read data, valid while ``cfg_ack`` is high after a read. From a register
+     - read data, valid while ``cfg_ack`` is high after a read, 0 after a write. From a register that
+       holds its value until the next acknowledge and is cleared by a ``clk_cfg`` reset
    * - ``status_busy``
      - out
      - 1
@@ -151,7 +153,8 @@ Ports
      - 16
      - both
      - south
-     - chain outputs, same clocks as ``scan_in``. Tied low in the RTL, connected when the chains are stitched
+     - chain outputs, same clocks as ``scan_in``. Tied low in the RTL, connected when the chains are
+       stitched
 
 The top-level parameter ``FB_ENTRIES`` (flip-buffer entries) has no effect on the ports.
 
@@ -190,7 +193,7 @@ Port timing
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF. Setup uncertainty is 3% of
 each period and hold uncertainty 8 ps. ``line_in_ready``, ``line_out_valid``, ``line_out_data``,
 ``line_out_last``, ``cfg_ack`` and ``cfg_rdata`` come from registers, with only the reset gate after
-the two valid and ready outputs. No output depends combinationally on an input.
+``line_in_ready``, ``line_out_valid`` and ``cfg_ack``. No output depends combinationally on an input.
 
 Line ports
 ----------
@@ -202,18 +205,25 @@ A tile crosses a line port at a rising edge of ``clk_dec`` where valid and ready
   input.
 - Blocks leave in the order they came in, each in tile order. ``line_out_last`` is high with tile 1023
   of every block.
-- ``line_in_ready`` does not depend on ``line_in_valid`` in the same cycle, and it can fall without a
-  transfer. The slice places no rule on ``line_in_valid`` or ``line_in_data`` outside transfer cycles.
+- ``line_in_ready`` does not depend on ``line_in_valid`` in the same cycle. It falls only in the cycle
+  after the eighth tile of a group is taken, or when ``rst_dec_n`` falls. The slice places no rule on
+  ``line_in_valid`` or ``line_in_data`` outside transfer cycles.
 - Once ``line_out_valid`` is high, it stays high and ``line_out_data`` and ``line_out_last`` stay stable
   until the tile is taken. The only exception is a ``clk_dec`` reset, which drops ``line_out_valid`` at
   once. ``line_out_ready`` may take any pattern.
 - The input takes at most eight tiles in nine cycles. ``line_in_ready`` is low for at least one cycle
-  after the eighth tile of every group of eight (tiles 8g to 8g + 7), and longer while the bank slot for
-  that group is not free yet.
-- The output sends up to one tile a cycle within a group of eight and pauses briefly between groups.
-- One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. It holds for up to
-  1,024 tile write-backs a block with at most 384 of them in the tiles of any one bank, the tiles with
-  one value of (i + j) mod 8. A block with more write-backs in one bank is decoded correctly but slower.
+  after the eighth tile of every group of eight (tiles 8g to 8g + 7). It stays low for up to three more
+  cycles while write-back writes already reserved in the banks finish, and longer while the bank slot
+  for that group is not free yet.
+- The output can send a tile every cycle, from one group of eight into the next too. It pauses when the
+  read of its next group waits behind other bank traffic, and between blocks.
+- ``line_out_last`` is meaningful only while ``line_out_valid`` is high. While ``line_out_valid`` is low
+  it keeps the value it had with the last tile sent, so it stays high after tile 1023 until the next
+  tile is offered, unless a ``clk_dec`` reset clears it.
+- One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. With the default of
+  16 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 384 of them in
+  the tiles of any one bank, the tiles with one value of (i + j) mod 8. A block with more write-backs in
+  one bank is decoded correctly but slower.
 - The slice never drops a tile. When it cannot keep up, or when the sink stops taking tiles, it holds
   ``line_in_ready`` low.
 - A block is decoded only once all 1,024 of its tiles are in. The last block of a stream leaves without
@@ -279,21 +289,24 @@ Every access is one four-phase handshake, sampled at rising edges of ``clk_cfg``
 1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``
    valid. It holds all four stable until ``cfg_ack`` is high.
 2. The slice performs the access once and raises ``cfg_ack``. For a read ``cfg_rdata`` is valid in the
-   same cycle and stays stable while ``cfg_ack`` is high. After a write ``cfg_rdata`` has no meaning.
+   same cycle and stays stable while ``cfg_ack`` is high. After a write ``cfg_rdata`` is 0.
 3. The master drops ``cfg_req``.
 4. The slice drops ``cfg_ack`` at the first edge that samples ``cfg_req`` low.
 
 The master raises the next ``cfg_req`` only after it has seen ``cfg_ack`` low. Timing rules:
 
 - ``cfg_ack`` rises exactly once per request.
-- With ``clk_dec`` running and out of reset, ``cfg_ack`` rises three to five ``clk_cfg`` cycles after
-  the edge that takes the request. A request that follows at once may wait up to five more cycles while
-  the previous answer is cleared on the ``clk_dec`` side. A testbench must not depend on the exact count
-  and can use 16 cycles as a time-out.
+- With ``clk_dec`` running at its ``func`` period and out of reset, ``cfg_ack`` rises at the third
+  ``clk_cfg`` edge after the edge that takes the request, or at the fourth when a synchronizer flop
+  resolves late. The slice takes the next request no earlier than the third edge after ``cfg_ack``
+  rose, and only once the previous answer is cleared on the ``clk_dec`` side, so a request that follows
+  at once can wait one or two cycles. A testbench must not depend on the exact count and can use 16
+  cycles as a time-out.
 - A request waits without limit while ``clk_dec`` is in reset, and is served after the reset.
 - A read returns the register's value in the ``clk_dec`` cycle in which the access is performed. A
-  write takes effect in that cycle.
-- ``status_busy`` and ``status_fail`` follow the STATUS bits two to three ``clk_cfg`` cycles late.
+  write takes effect at the end of that cycle.
+- ``status_busy`` and ``status_fail`` show a change of the STATUS bits at the second ``clk_cfg`` edge
+  after it, or the third when a synchronizer flop resolves late.
 
 Resets at the ports
 -------------------
@@ -303,7 +316,8 @@ reset to act. No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_dec_n``
   - ``line_in_ready`` and ``line_out_valid`` go low as soon as ``rst_dec_n`` falls, and stay low until
-    the internal reset ends two ``clk_dec`` edges after ``rst_dec_n`` rises.
+    the internal reset ends two ``clk_dec`` edges after ``rst_dec_n`` rises. ``line_out_last`` is
+    cleared at the first ``clk_dec`` edge of the reset.
   - ``line_in_ready`` is high again in the first cycle after that. The next tile taken is tile
     0 of a new block. The source must start that block from tile 0, and the part of a block that it sent
     before the reset is discarded.
@@ -314,11 +328,14 @@ reset to act. No port accepts a transfer while the logic behind it is in reset.
   - The register port is not reset. See `Where requests meet`_ for a request open across the reset.
 
 ``rst_cfg_n``
-  - ``cfg_ack`` is low from the first ``clk_cfg`` edge of the reset and does not rise during it.
+  - ``cfg_ack`` goes low as soon as ``rst_cfg_n`` falls and does not rise during the reset, which ends
+    two ``clk_cfg`` edges after ``rst_cfg_n`` rises. ``cfg_rdata`` is cleared to 0 at the first
+    ``clk_cfg`` edge of the reset.
   - A request open across the reset is abandoned. It may or may not have taken effect.
-  - A request in the first cycle after the reset is taken once the ``clk_dec`` side has cleared any
-    answer to the abandoned one, and is served normally. A ``cfg_req`` that the master keeps high through
-    the end of the reset is taken as a new request.
+  - A request in the first cycle after the reset is taken at the third ``clk_cfg`` edge after the
+    internal reset ends at the earliest, and only once the ``clk_dec`` side has cleared any answer to
+    the abandoned one. It is then served normally. A ``cfg_req`` that the master keeps high through the
+    end of the reset is taken as a new request.
   - The line ports, the decoding and all registers are not affected. ``status_busy`` and
     ``status_fail`` keep following the ``clk_dec`` side.
 
@@ -354,8 +371,8 @@ Where requests meet
    * - STATUS written, addresses 5 to 15 read or written
      - Writes are ignored, reads return 0 for unused addresses. Every access is acknowledged.
    * - STATUS read against the status ports
-     - The register gives the ``clk_dec`` levels at the access. The ports give the same levels two to
-       three ``clk_cfg`` cycles late. A busy period lasts at least two sweeps, about 290 ``clk_dec``
+     - The register gives the ``clk_dec`` levels at the access. The ports show the same levels two or
+       three ``clk_cfg`` edges later. A busy period lasts at least two sweeps, about 290 ``clk_dec``
        cycles, so it is always seen on ``status_busy``.
    * - register request across a ``clk_dec`` reset
      - Acknowledged exactly once, with one of two outcomes. If the answer reached the bridge before the
@@ -363,17 +380,21 @@ Where requests meet
        the reset. Otherwise the request is performed again after the reset. A read then returns data
        from after the reset (reset values at first), and a write takes effect after it.
    * - register request in the first cycle after a ``clk_dec`` reset
-     - Waits until the bridge has seen the ``clk_dec`` side ready, three to four ``clk_cfg`` cycles
-       after the internal reset ends, and is then served with the values after reset.
+     - Waits until the bridge has seen the ``clk_dec`` side ready. The ready level rises one ``clk_dec``
+       cycle after the internal reset ends, and the request is taken at the third ``clk_cfg`` edge after
+       that, or the fourth when a synchronizer flop resolves late. It is served with the values after
+       reset.
    * - register request across a ``clk_cfg`` reset
      - Abandoned. It may or may not have taken effect on the ``clk_dec`` side, so a counter clear may
        or may not have happened. If the master keeps ``cfg_req`` high through the end of the reset, the
        request is served again as a new one.
    * - line input while the slot for the next group is still draining
-     - ``line_in_ready`` stays low until the drain has read that group out. No tile is lost.
+     - ``line_in_ready`` stays low until the drain has taken that group into its drain registers. No
+       tile is lost.
    * - line output stopped by the sink
      - The output holds its tile. The drain stops, the fill of the next block stops behind it at the same
-       group, and ``line_in_ready`` goes low. Decoding of the block in the other slot goes on.
+       group, and ``line_in_ready`` goes low. Decoding of the block in the other slot goes on, more
+       slowly, because the waiting drain can repeat a read of all banks every five cycles.
    * - write-back against decode reads, fill and drain
      - Not visible at the ports. Every read of a tile, for decode, drain or write-back, sees the bank data
        together with exactly the corrections not yet written into it, so the output is bit-exact with the

@@ -8,9 +8,9 @@ extended BCH(256,239) code with t = 2. A block gets up to four iterations, each 
 column sweep, and every sweep decodes the fully corrected result of the sweep before it. The output is
 bit-exact with the reference model under any pattern of stalls on the ports.
 
-We harden the slice in ASAP7 as one flat hard macro of about 50,000 placed cells and eight 256 x 64 SRAM
-banks. The chip carries twelve of them. There is one level and no partition, so the sign-off timing of
-``fec_slice`` is already flat timing.
+We harden the slice in ASAP7 as one flat hard macro of about 57,000 placed cells (see `Sizing`_) and
+eight 256 x 64 SRAM banks. The chip carries twelve of them. There is one level and no partition, so the
+sign-off timing of ``fec_slice`` is already flat timing.
 
 Blocks cross the line ports as 64-bit tiles with valid and ready, on ``clk_dec``. A four-phase register
 port on ``clk_cfg`` sets the iteration count and reads the counters. What is seen at the ports and
@@ -156,13 +156,15 @@ the wrappers ``bank_sram`` (the 256 x 64 SRAM), ``clock_gate`` (the integrated c
      - reads a group in one cycle into eight drain registers and sends its tiles in tile order through a
        two-entry skid buffer
    * - ``bank_store``
-     - eight ``bank_sram``, the per-bank port muxes, read registers R and merge registers M
+     - eight ``bank_sram``, the write-data muxes, the stage tags and the read registers R
    * - ``bank_schedule``
-     - grants each bank each cycle to decode reads, fill, drain or write-back, and forms bank addresses
+     - grants each bank a cycle ahead to decode reads, fill, drain or write-back, and registers the
+       chip enables, write enables and addresses of the SRAMs
    * - ``flip_buffer``
      - ``FB_ENTRIES`` pending corrections, eight post ports, one write-back read port, occupancy and peak
    * - ``tile_merge`` x8
-     - per bank, XORs the masks of every matching entry into the registered bank tile in one cycle
+     - per bank, XORs the masks of every matching entry into the registered bank tile in one cycle and
+       loads the merge register M
    * - ``transpose``
      - rotates the eight merged tiles by i or j mod 8 and hands engine e its row or column of each tile
    * - ``bch_engine`` x8
@@ -170,7 +172,7 @@ the wrappers ``bank_sram`` (the 256 x 64 SRAM), ``clock_gate`` (the integrated c
        test, at most two posts per band
    * - ``write_back``
      - read-modify-write of whole tiles through the merge, one pending tile and one tile in flight per
-       bank
+       bank, and the free register
    * - ``sweep_control``
      - slot states, sweeps, bands and chunks, the stall, the inter-sweep interlock, counter events
    * - ``reg_bridge``, ``reg_file``
@@ -180,10 +182,13 @@ Bank store and read pipeline
 ----------------------------
 
 Each bank is a single-port SRAM. In one cycle it does one read or one write, so every use of a bank
-goes through the bank schedule. A bank access has a fixed pipeline, counted from the cycle in which its
-address is presented to the SRAM (cycle 0). Each stage carries a tag {valid, kind, slot, ti, tj}, where
-kind is decode, write-back or drain. Decode reads also carry a chunk tag (direction, band, chunk, slot)
-common to all banks.
+goes through the bank schedule. The schedule decides a cycle ahead, and the chip enable, write enable
+and address of every bank come straight from registers. Only the write data passes a 2:1 mux in front
+of the SRAM, which takes the fill register or the merge register M[b], and its select is registered
+too. A bank access then has a fixed pipeline, counted from the cycle in which it is presented to the
+SRAM (cycle 0). Each stage carries per bank a valid flag, the kind (decode, write-back or drain) and
+the bank address, from which stage R forms the tile {slot, i, j}. Decode reads also carry a chunk tag
+(direction, band, chunk, slot) common to all banks.
 
 .. list-table::
    :header-rows: 1
@@ -191,56 +196,69 @@ common to all banks.
    * - cycle
      - stage
      - bank b
+   * - -1
+     -
+     - the schedule grants the access, and the SRAM inputs and the tag are registered at the end of the
+       cycle
    * - 0
      - A
-     - address, chip enable and write enable presented, tag registered at the end of the cycle
+     - address, chip enable and write enable presented, write data from the fill register or from M[b]
    * - 1
-     - R
-     - SRAM data captured into R[b] at the end of the cycle
+     - S
+     - SRAM data out, captured into R[b] at the end of the cycle
    * - 2
-     - M
+     - R
      - ``tile_merge`` compares R's tile with every valid entry, XORs the matching masks into the data and
-       loads M[b], its tag and the match vector at the end of the cycle
+       loads M[b] and its match vector at the end of the cycle
    * - 3
-     - E
+     - M
      - A decode tile is transposed into the engine input registers E at the end of the cycle. A
-       write-back tile in M[b] is written to bank b in this cycle, and the match vector moves to the free
-       register W[b]. A drain tile loads the drain register of bank b at the end of the cycle.
+       write-back tile in M[b] is written to bank b in this cycle, and its match vector goes into the
+       free register at the end of the cycle. A drain tile loads the drain register of bank b at the
+       end of the cycle.
    * - 4
      -
-     - entries in W[b] are freed at the end of the cycle
+     - entries in the free register are freed at the end of the cycle
 
-R and M load every cycle and never hold, so a tile is always merged exactly two cycles after its read.
-The only registers that hold a decode chunk during a stall are the engine input registers E (see
-`Stall`_). A registered bank tile is compared, masked and merged in cycle M alone, which is the
-one-cycle lookup and merge that the decoder needs.
+R and M load with every read and are never held by a stall, so a tile is always merged exactly two
+cycles after its read is presented. The only registers that hold a decode chunk during a stall are the
+engine input registers E (see `Stall`_). A registered bank tile is compared, masked and merged in
+cycle R alone, which is the one-cycle lookup and merge that the decoder needs.
 
 Bank schedule
 -------------
 
-Each cycle the schedule grants in this order:
+Each cycle the schedule grants the accesses to be presented in the next cycle, in this order:
 
-1. A reserved write-back write. Bank b writes when M[b] holds a write-back tile. This is known from a
-   register, and nothing else uses bank b in that cycle.
+1. A reserved write-back write. The write of bank b is granted while R[b] holds a write-back tile and
+   takes the merged tile from M[b] in the next cycle. This is known from a register, and nothing else
+   uses bank b then.
 2. A fill group write to all eight banks at {fill slot, i, q}, when a full group waits, its slot can
-   take group g now, and no bank has a reserved write in this cycle.
+   take group g now, and no bank has a reserved write.
 3. A drain group read from all eight banks at {drain slot, i, q}, when the drain asks, no bank has a
    reserved write and no writable fill group waits.
-4. Urgent write-back reads, while the flip buffer holds more than ``FB_ENTRIES``/2 entries. Every bank
-   that has a pending write-back and none in flight reads in the same cycle, unless a writable fill group
-   or a drain read waits.
-5. A decode read of all eight banks, when sweep control asks, no bank has a reserved write, no writable
-   fill group or drain read waits, and no urgent write-back read is wanted.
-6. Other write-back reads, as in 4, in cycles in which no decode read is asked for.
+4. A decode read of all eight banks, when sweep control asks, no bank has a reserved write, no
+   writable fill group or drain read waits, and the cycle is not urgent with a write-back read ready.
+5. Write-back reads. Every bank that has a pending write-back, none in flight and no reserved write
+   reads in the same cycle, when no writable fill group or drain read waits, and either the cycle is
+   urgent or sweep control asks for no decode read.
 
-A write-back read in cycle w reserves bank b for its write in cycle w + 3. A waiting fill group or drain
-read stops new write-back reads, so the reserved writes clear within three cycles and the group goes.
-No rule of the schedule depends on how many fill registers are full. A write-back read is never refused
-on account of the fill, because the fill can be waiting on a drain that needs those write-backs.
+A cycle is urgent when the flip buffer's registered over-half flag is set (more than ``FB_ENTRIES``/2
+entries valid) or ``hold`` was high in the cycle before. In an urgent cycle write-back reads go ahead
+of the decode read as soon as one bank is ready for one. Write-back reads of other banks can share a
+cycle with reserved writes. In a cycle that is not urgent they are granted only when no decode read is
+asked for, so a decode read that waits on a reserved write leaves that cycle to the reserved writes.
 
-While the engines hold (see `Stall`_), write-back reads must never wait behind decode reads. The engines
-wait for free flip-buffer entries, and only write-back frees them. This matters at ``FB_ENTRIES`` = 12
-to 14, where a band's eight posts can be refused while the buffer is not yet over half full.
+A write-back read presented in cycle w reserves bank b for its write in cycle w + 3, which is granted
+in cycle w + 2. A waiting fill group or drain read stops new write-back reads, so the reserved writes
+clear within three cycles and the group goes. No rule of the schedule depends on how many fill
+registers are full. A write-back read is never refused on account of the fill, because the fill can be
+waiting on a drain that needs those write-backs.
+
+The cycle after a hold is urgent because the engines then wait for free flip-buffer entries, and only
+write-back frees them. A decode read in that cycle is dropped again if the hold goes on. This matters at
+``FB_ENTRIES`` = 12 to 14, where a band's eight posts can be refused while the buffer is not yet over
+half full.
 
 Bank budget
 ~~~~~~~~~~~
@@ -267,113 +285,132 @@ heaviest load of 1,024 write-backs a block spread over the banks needs 2,048 ban
 768 cycles, about 2.7 banks a cycle. The schedule gets this by granting write-back reads to every ready
 bank in the same cycle, so their writes also fall in one cycle. Random errors give about 128 write-backs
 per bank, one third of the per-bank limit. The interlock between sweeps (see `Slots and block flow`_)
-leaves up to 16 cycles per sweep without decode reads, and these cycles count among the 768.
+leaves 15 cycles per sweep without decode reads, and these cycles count among the 768.
 
 Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8 = 0, can put more than
 384 write-backs of one block into that bank. Eight single-port banks cannot serve that at 2,048 cycles
 a block. This is a stated limit of the design. The one-bank bench run measures the rate of such a
-pattern, and the figure is reported with the sign-off results.
+pattern, and the figure is reported with the sign-off results. Run *B1: block rate of the RTL* puts 992
+write-backs a block into bank 0 and measures 2,759 cycles a block.
 
 Stall
 -----
 
 ``hold`` is high in a cycle in which the flip buffer refuses the posts offered by the engines. While it
-is high every engine pipeline register holds, the input registers E included, and sweep control drops
-every decode chunk in stages A, R and M at the end of the cycle. It rewinds its read pointer to
-``need_ptr``, the chunk that E will load next, and reads it again once ``hold`` falls. ``need_ptr``
-advances when E loads a decode chunk. Chunk ids run 0 to 127 within a sweep ({band, chunk}), and the read
-pointer runs 0 to 128.
+is high every engine pipeline register holds, the input registers E included. Every decode chunk in
+stages A, S, R and M is dropped at the end of the cycle, and so is a decode read granted in that
+cycle. Sweep control rewinds its read pointer to ``need_ptr``, the chunk that E will load next, and
+reads it again after the hold. ``need_ptr`` advances when E loads a decode chunk. Chunk ids run 0 to
+127 within a sweep ({band, chunk}), and the read pointer runs 0 to 128.
 
-Write-back and drain tags in R and M are never dropped. Because M loads every cycle, a write-back always
-writes its bank exactly three cycles after its read, and so the write-backs that end a stall always
-complete. A decode chunk that waited in R or M during a stall would either block the write-back that
-clears the stall or be overwritten by it, and a chunk that waited in R would miss the entries freed
-meanwhile. Re-reading avoids both. Each stall costs the sweep about three cycles after it ends, while the
-re-read chunk travels from A to E.
+Write-back and drain tags are never dropped. Because R and M are never held, a write-back always writes
+its bank exactly three cycles after its read, and so the write-backs that end a stall always complete.
+A decode chunk that waited in S, R or M during a stall would either block the write-back that clears the
+stall or be overwritten by it, and a chunk that waited ahead of its merge would miss the entries freed
+meanwhile. Re-reading avoids both. Each stall costs the sweep about four cycles after it ends, while the
+re-read chunk travels from its grant to E, and one more for each urgent cycle taken by write-back reads.
 
 Engines
 -------
 
 The eight engines run in lockstep with one global ``hold``. Engine e takes its 64-bit word per chunk
-and, counted from the cycle that presents the address of a band's last chunk, works through the band as
-follows.
+and, counted from the cycle in which the read of a band's last chunk is presented, works through the
+band as follows when nothing holds.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - step
+   * - -1
+     - last chunk read granted
    * - 0 to 3
-     - last chunk read, registered, merged, transposed into E
+     - last chunk read (A), out of the SRAM (S), registered and merged (R), transposed into E at the end
+       of cycle 3 (M)
    * - 4
-     - last chunk enters the syndrome stage
+     - last chunk in the syndrome stage, S1, S3 and P complete at the end of the cycle
    * - 5
-     - S1, S3 and P complete
-   * - 6 and 7
-     - classification and locator coefficients
-   * - 8 to 11
+     - locator coefficients S1^2 and S3 + S1^3 formed and loaded into the search registers
+   * - 6 to 9
      - Chien search, 64 positions a cycle, chunks 0 to 3
-   * - 12
+   * - 7 to 10
+     - roots of each chunk counted and gathered by tile, a cycle behind the search
+   * - 11
      - accept test, entries formed
-   * - 13 and 14
-     - first post in cycle 13, second post in cycle 14
-   * - 15 and 16
+   * - 12 and 13
+     - first post in cycle 12, second post in cycle 13
+   * - 14 to 16
      - spare
 
-A band's flips must be posted within 16 cycles of its last tile read, without contention. Posts in
-cycles 13 and 14 make the entries valid from cycles 14 and 15, which leaves two cycles spare. Every stage
-takes at most four cycles per band, so a new band can enter every four cycles, which matches the four
-chunks of a band. A band reports its result (fail flag and flip count per engine) once its last post
-cycle has passed with ``hold`` low. An engine is idle when no band is anywhere in it, E included.
+A band's flips must be posted within 16 cycles of its last tile read, without contention. Posts in cycles
+12 and 13 (13 and 14 cycles after the grant) make the entries valid from cycles 13 and 14, which leaves
+three cycles spare. Each held cycle moves the rest of the band one cycle later. Every stage takes at most
+four cycles per band, so a new band can enter every four cycles, which matches the four chunks of a band.
+A band reports its result (fail flag and flip count per engine) in its second post cycle, once that cycle
+passes with ``hold`` low, and sweep control adds the flips of the eight engines into one count per band.
+An engine is idle when no band is anywhere in it, E included.
 
 "Without contention" means the buffer has room for the band's posts. A band can post 16 entries, eight
-in each post cycle, so with fewer free entries its posting waits. The inter-sweep interlock therefore
-waits on the engines and not on a timer.
+in each post cycle, so with fewer free entries its posting waits. The second post cycle of a band can
+also be refused while the buffer has room (see `Flip buffer`_), and it is then granted in the next
+cycle. Between the load of a band's last chunk into E and its last post lie only the second post cycles
+of that band and of the two bands ahead of it, so such refusals delay its last post to cycle 16 at the
+latest. The inter-sweep interlock waits on the engines and not on a timer, because a full buffer can
+stretch posting beyond 16 cycles.
 
 Flip buffer
 -----------
 
-The flip buffer is a standard-cell register file of ``FB_ENTRIES`` entries (16 planned, 12 to 24 legal,
-5-bit index). An entry holds valid, claimed, slot, tile i, tile j and a 64-bit mask.
+The flip buffer is a standard-cell register file of ``FB_ENTRIES`` entries (16 by default, 12 to 24
+legal, 5-bit index). An entry holds valid, claimed, slot, tile i, tile j, the tile's bank and a 64-bit
+mask.
 
 Posting
   Post port p belongs to engine p. Posting is all or nothing per cycle. With n ports requesting, the
-  posts are granted when n = 0 or ``cand_ok[n-1]`` is set, and the k-th requesting port in port order
-  writes candidate entry ``cand[k]``. A refused cycle raises ``hold``. An entry posted in cycle t is
-  valid from cycle t + 1.
+  posts are granted when n = 0 or ``cand_ok[0]`` to ``cand_ok[n-1]`` are set, and the k-th requesting
+  port in port order writes candidate entry ``cand[k]``. A refused cycle raises ``hold``. An entry
+  posted in cycle t is valid from cycle t + 1.
 
 Candidates
-  ``cand_onehot[k]`` and ``cand_ok[k]`` (k = 0 to 7) are registers, computed at the end of each cycle for
-  the next from avail, the entries that are neither valid nor written by this cycle's granted posts.
-  Entry e is candidate k when it is in avail and k entries of avail have a lower index. ``cand_ok[k]``
-  is set when avail holds more than k entries. Picking eight free entries out of 24 in one cycle costs
-  about 1,050 ps at the slow corner before OCV, which is more than the 941 ps period. Computed a cycle
-  ahead, the post cycle only counts its requests and selects. Entries freed in a cycle become candidates
-  one cycle later than they could, which costs nothing but a cycle of room.
+  ``cand[k]`` (one-hot) and ``cand_ok[k]`` (k = 0 to 7) are registers, so the post cycle only counts its
+  requests and selects. Picking eight free entries out of 24 in one cycle costs about 1,050 ps at the
+  slow corner before OCV, which is more than the 941 ps period. After a cycle without a granted post,
+  the candidates are the eight lowest entries that are free or are freed at the end of that cycle.
+  Entry e is candidate k when k such entries have a lower index, and ``cand_ok[k]`` is set when there
+  are more than k of them. A cycle with a granted post of n entries has a list of sixteen at hand, its
+  own eight candidates followed by the eight lowest entries, free or freed in that cycle, that are not
+  among them. The next candidates are this list from position n on, so the second post cycle of a band
+  finds its entries without a recount. When the first post cycle has fewer than eight candidates, the
+  moved list has a gap, and the second post cycle can be refused while the buffer has room. That refused
+  cycle recounts, and the posts are granted in the cycle after it.
 
 Lookup and visibility
-  A tile read presented in cycle 0 is merged in cycle 2 with every entry that is valid at the start of
-  cycle 2 and matches its slot and tile. Entries of one tile XOR together. For a write-back read in cycle
-  w, the write is in cycle w + 3 and the entries it merged are freed at the end of cycle w + 4. A read
-  presented before w + 3 gets the old bank data together with those entries, and a read presented after
-  w + 3 gets the new data and none of them. Bank b is busy in cycle w + 3. Every read therefore sees the
-  bank data with exactly the pending corrections that are not yet in it.
+  A tile read presented in cycle 0 is merged in cycle 2 with every entry that is valid in cycle 2 and
+  matches its slot and tile. Entries of one tile XOR together. For a write-back read presented in cycle
+  w, the write is in cycle w + 3, and the entries it merged are freed at the end of cycle w + 4. A read
+  presented before w + 3 is merged by cycle w + 4 and gets the old bank data together with those
+  entries. A read presented after w + 3 is merged in cycle w + 6 or later and gets the new data and none
+  of them. Bank b is busy in cycle w + 3. Every read therefore sees the bank data with exactly the
+  pending corrections that are not yet in it.
 
 Freeing
-  A write-back frees exactly the entries that its own merge matched, all at once, through W[b]. Freeing
-  clears valid and claimed. An entry posted after that merge stays valid and is written by a later
-  write-back.
+  A write-back frees exactly the entries that its own merge matched, all at once. One free register,
+  shared by the banks, takes the OR of the match vectors of every write-back in stage M at the end of
+  cycle w + 3, and clears valid and claimed of those entries at the end of cycle w + 4. An entry posted
+  after that merge stays valid and is written by a later write-back. An entry in the free register is
+  already a candidate for the posts of the next cycle.
 
 Write-back read port
-  Each cycle the port offers the lowest-index entry that is valid, not claimed, and whose bank has an
-  empty pending register in ``write_back``. The bank of an entry is (i + j) mod 8. When ``write_back``
-  loads it, the entry's claimed bit is set at the end of the cycle. The port offers a tile in every
+  Each cycle the port offers the lowest-index entry that is valid, not claimed, not matched by a
+  write-back in stage M or held in the free register, and whose bank has an empty pending register in
+  ``write_back``. The bank of an entry is (i + j) mod 8. The pending register of that bank always loads
+  the offer, and the entry's claimed bit is set at the end of the cycle. The port offers a tile in every
   cycle, decode cycles included.
 
 Occupancy and peak
-  The buffer keeps a registered count of valid entries, the over-half flag (count above
-  ``FB_ENTRIES``/2) and a peak register, the largest count since reset or since FLIP_PEAK was last
-  written. It also reports, per slot, whether any valid entry of that slot exists.
+  The buffer keeps a registered count of valid entries, the registered over-half flag (count above
+  ``FB_ENTRIES``/2) and a peak register, the largest registered count since reset or since FLIP_PEAK
+  was last written. It also reports, per slot, whether any valid entry of that slot exists.
 
 A full buffer stops posting. The engines then hold their results and stall their input, and write-back
 keeps running, so the stall always clears. The interlock and the drain of a slot wait on the buffer
@@ -383,18 +420,23 @@ Write-back
 ----------
 
 Write-back works on whole tiles. Per bank it keeps a pending register (valid, entry index, tile) and an
-in-flight flag.
+in-flight flag. Cycle w below is the cycle in which the write-back read is presented.
 
-- The pending register loads from the buffer's offer when it is empty. It is dropped when another
-  write-back of the same tile merges its entry, so no tile is written back twice for one entry.
-- A bank asks for a write-back read when its pending register is valid and nothing is in flight. The
-  in-flight flag is set when the read is granted in cycle w and cleared at the end of the write in cycle
-  w + 3, so the next read of that bank can be granted in cycle w + 4. At most one read-modify-write per
-  bank is in flight, and two write-backs of one tile never overlap.
-- The read in cycle w goes through R and M like any other read. M[b] then holds the tile merged with
-  every pending entry of it, and that is written back in cycle w + 3. All merged entries are freed
-  together at the end of cycle w + 4.
-- Write-back also reports, per slot, whether a write-back of that slot is pending or in flight.
+- The pending register loads from the buffer's offer when it is empty. It is cancelled when the
+  read-modify-write in flight in the same bank merges its entry, which shows in that write-back's match
+  vector in stage M. So no tile is written back twice for one entry. The cancelled entry stays claimed
+  until the free register clears it.
+- A bank asks for a write-back read when its pending register is valid and not cancelled in that cycle,
+  and nothing is in flight. The in-flight flag is set when the read is granted, in cycle w - 1, and
+  cleared when its write is granted, in cycle w + 2. The next read of that bank can be granted in cycle
+  w + 3 and is presented in cycle w + 4. At most one read-modify-write per bank is in flight, and two
+  write-backs of one tile never overlap.
+- The read goes through S, R and M like any other read. M[b] then holds the tile merged with every
+  pending entry of it, and that is written back in cycle w + 3. All merged entries are freed together
+  at the end of cycle w + 4.
+- Write-back also reports, per slot, whether a write-back of that slot is pending or in flight. From
+  cycle w + 3 to the free, the merged entries are still valid, so the buffer's own report per slot
+  covers the write.
 
 Line fill
 ---------
@@ -402,13 +444,15 @@ Line fill
 ``line_fill`` counts accepted tiles from 0 to 1023 (i = count[9:5], j = count[4:0]) and puts tile j of
 row i into the fill register of bank (i + j) mod 8. When the eighth tile of a group is in, the group asks
 for its write. ``line_in_ready`` is a register, ANDed at the port with the inverted reset. It is low in
-every cycle that follows a cycle ending with a full group waiting. A group that is written at once costs
+every cycle that follows a cycle ending with a full group waiting. A group that is granted at once costs
 one dead cycle, so the fill takes up to eight tiles in nine cycles, against the 0.5 tile a cycle that the
-block rate needs.
+block rate needs. The write is presented in the cycle after the grant, in which ``line_in_ready`` is
+already high again. A tile taken in that cycle loads its fill register at the same edge at which the
+bank stores the old contents.
 
 A group g may be written into its slot when that slot is empty or filling, or when it is draining and
-the drain has already read group g. Blocks go to slots 0, 1, 0, 1 and so on from reset. After group 127
-the slot is full and the fill moves to the other slot.
+the drain has already taken group g into its drain registers. Blocks go to slots 0, 1, 0, 1 and so on
+from reset. After group 127 the slot is full and the fill moves to the other slot.
 
 Because the ready level stays low while a full group waits, no fill register is ever overwritten before
 its group is written, whatever the write-back traffic. The line loses no tile, and it stalls instead when
@@ -419,51 +463,61 @@ Line drain
 
 A slot drains once it is done and the flip buffer holds no entry of that slot, and no write-back of that
 slot is pending or in flight. The last condition keeps a late write-back of the old block from landing
-on a tile that the next block has already filled. The drain reads groups 0 to 127 in order and asks for
-a group read only when its eight drain registers are empty. The data come through R and M and load the
-drain registers, by bank, at the end of cycle 3. Tiles leave in tile order through a two-entry skid
-buffer, and ``line_out_valid`` and ``line_out_data`` come straight from its registers, with the valid
-ANDed with the inverted reset. ``line_out_last`` marks tile 1023. ``line_out_ready`` feeds only the skid
-buffer.
+on a tile that the next block has already filled. The drain reads groups 0 to 127 in order. The data
+come through S, R and M and load the eight drain registers, by bank, at the end of cycle 3, the fourth
+cycle after the grant. The drain therefore asks for the next group read while up to five tiles of the
+current group still wait, so that at the full output rate the group lands in the cycle in which the
+last of them leaves. A group that lands while tiles still wait is dropped and read again. The group
+count that the fill checks counts only groups that have landed, so the fill never overwrites a group
+that the drain has not kept.
 
-Within a group the tiles leave at one a cycle. The next group read takes four cycles from its grant to
-the drain registers, and the skid buffer covers part of that gap.
+Tiles leave in tile order through a two-entry skid buffer, and ``line_out_valid``, ``line_out_data``
+and ``line_out_last`` come straight from its registers, with the valid ANDed with the inverted reset.
+``line_out_last`` marks tile 1023. It has its own reset and loads only with a tile, so it keeps its
+value while ``line_out_valid`` is low. ``line_out_ready`` feeds only the skid buffer.
+
+With its group reads granted at once the drain sends one tile every cycle, across groups too. While the
+sink stops taking tiles and five or fewer wait in the drain registers, the drain repeats its read, one
+read of all banks every five cycles, and drops each result until the tiles have left.
 
 Slots and block flow
 --------------------
 
-Each slot steps through EMPTY, FILLING, FULL, DECODING, DONE and DRAINING. A DRAINING slot can already be
-FILLING the next block behind the drain, so both a fill and a drain group pointer are kept per slot.
+Each slot steps through EMPTY, FILLING, FULL, DECODING, DONE and DRAINING. A DRAINING slot can already
+take groups of the next block behind the drain, so the fill and the drain keep their own group
+pointers. When the drain has taken its last group, the slot moves on to EMPTY, FILLING or FULL, as the
+fill has left it.
 
 - The decoder takes the next block in order when its slot is FULL and the engines are idle, and it
   samples ITERATIONS in that cycle. Sweeps 0 to 2 x ITERATIONS - 1 follow, even sweeps by rows and odd
   sweeps by columns. At most one slot decodes.
 - Within a sweep the read pointer asks for the 128 chunk reads in order.
 - The interlock lets the next sweep start reading only when ``need_ptr`` = 128 and the engines are idle,
-  so every entry of the previous sweep has been posted. No entry of the current sweep can touch a band of the
-  current sweep that is still to be read, since a band's posts touch only that band's own tiles.
+  so every entry of the previous sweep has been posted. No entry of the current sweep can touch a band of
+  the current sweep that is still to be read, since a band's posts touch only that band's own tiles.
 - After the last sweep the slot is DONE, and the block's fail flag goes to the counters.
 - A done block drains as soon as its entries are written back, even if no further block arrives, so the
   last block of a stream always leaves.
 
-The interlock leaves the banks free for about 16 cycles per sweep. The last chunk's address is in cycle
-0, its posts end in cycle 14, and the engines are idle from cycle 15. Fill, drain and write-back use
-those cycles.
+The interlock leaves the banks free of decode reads for 15 cycles per sweep. The read of a sweep's last
+chunk is presented in cycle 0, its posts end in cycle 13, the engines are idle in cycle 14, and the
+first read of the next sweep is granted in cycle 15 and presented in cycle 16. Fill, drain and
+write-back use those cycles.
 
 Block rate
 ~~~~~~~~~~
 
 One block every 2,048 cycles means 0.5 tile a cycle on each line port.
 
-- Decode takes 8 sweeps of 128 chunk reads and at most 16 interlock cycles each, so at least 1,152 cycles
-  a block.
+- Decode takes 8 sweeps of 128 chunk reads and 15 interlock cycles each, so at least 1,144 cycles a
+  block.
 - Fill and drain take 256 cycles of all banks. Write-back has the remaining 768, as derived under `Bank
   budget`_.
 - In steady state block n decodes in one slot, while block n - 1 drains from the other slot and block
   n + 1 fills it behind the drain. Block n + 1 is complete when block n ends, and the decoder takes it at
   once.
-- The fill accepts up to 8 tiles in 9 cycles and the drain sends up to one tile a cycle within a group,
-  so neither line port is the limit at 0.5 tile a cycle.
+- The fill accepts up to 8 tiles in 9 cycles and the drain sends up to one tile a cycle, so neither line
+  port is the limit at 0.5 tile a cycle.
 
 The rate holds for up to 1,024 write-backs a block with at most 384 in any one bank. The sustained bench
 run measures it and prints the cycles per block.
@@ -475,41 +529,49 @@ The register file ``reg_file`` runs on ``clk_dec``. The four-phase state lives i
 ``clk_cfg``. The map and the port protocol are in *fec_slice interface*, sections *Registers* and
 *Register port protocol*. An access goes as follows.
 
-1. The bridge takes a request when ``cfg_req`` is high, it has no request or acknowledge open, and it
-   has seen the synchronized ready level high and the synchronized answer level low in two samples in a
-   row. It registers the write flag, address and write data and raises its request level.
-2. ``reg_file`` sees the request level through a ``sync_cell`` and registers the request fields. It
-   performs the access once in the next cycle, loads its answer data and raises its answer level.
-3. The bridge sees the answer level through a ``sync_cell``, registers the answer data into
-   ``cfg_rdata``, raises ``cfg_ack`` and drops its request level.
+1. The bridge takes a request at a ``clk_cfg`` edge at which ``cfg_req`` is high, it has no request or
+   acknowledge open, its own request level was low at the two edges before, the synchronized ready
+   level is high and the synchronized answer level is low. It registers the write flag, address and
+   write data and raises its request level.
+2. ``reg_file`` sees the request level through a ``sync_cell``. With its ready level high and no answer
+   up, it registers the request fields, performs the access once in the next cycle, loads its answer
+   data (0 after a write) and raises its answer level.
+3. The bridge sees the answer level through a ``sync_cell`` while the ready level is high, registers the
+   answer data into ``cfg_rdata``, raises ``cfg_ack`` and drops its request level.
 4. ``reg_file`` drops its answer level when it sees the request level low.
-5. The bridge drops ``cfg_ack`` once ``cfg_req`` is low, and takes no new request until the answer level
-   is seen low.
+5. The bridge drops ``cfg_ack`` at the first edge that samples ``cfg_req`` low.
 
-If the bridge sees the ready level low while its request is open and unanswered, it withdraws the
-request and forwards it again once the ``clk_dec`` side is ready. After a ``clk_dec`` reset,
-``reg_file`` raises its ready level only once it sees the request level low. A request that was open
-across the reset is therefore taken again as a new one, with state from after the reset, and
-``cfg_ack`` rises exactly once per request whatever happens on the ``clk_dec`` side.
+The wait on its own request level in step 1 makes the bridge judge the answer level from a sample taken
+well after its last request fell, so a late answer to a withdrawn or abandoned request is never taken
+for the next one.
+
+If the bridge sees the ready level low while its request is open and unanswered, it withdraws the request
+and forwards it again, if ``cfg_req`` is still high, once the ``clk_dec`` side is ready. After a
+``clk_dec`` reset, ``reg_file`` raises its ready level only once it sees the request level low. A request
+that was open across the reset is therefore taken again as a new one, with state from after the reset,
+and ``cfg_ack`` rises exactly once per request whatever happens on the ``clk_dec`` side.
 
 The request buses (write flag, address, write data) are registered with the request level and stay
 stable until it falls. The answer data register has no reset and loads only when an access is
 performed, so it stays stable while the bridge may sample it, a ``clk_dec`` reset included. Neither bus
-has a synchronizer. The request buses must settle within the two ``clk_dec`` cycles of the request's
-synchronizer and the answer bus within the two ``clk_cfg`` cycles of the answer's, and the constraints
-hold them to that.
+has a synchronizer. The constraints bound every path between the two domains to one ``clk_dec`` period
+(941 ps), well within the two synchronizer cycles that the request fields have on the ``clk_dec`` side
+and the answer data has on the ``clk_cfg`` side.
 
 The ready level is a ``clk_dec`` register ANDed with the inverted reset. ``status_busy`` and
 ``status_fail`` are registered levels on ``clk_dec`` that cross through a ``sync_cell`` each and drive
 the ports from the last synchronizer flop.
 
-- Busy is high from the cycle in which the decoder takes a block until the block is DONE.
+- Busy follows the decoder's active flag one cycle late. The flag rises when the decoder takes a block
+  and falls when the block's last sweep ends.
 - Fail is high while FAILED_BLOCKS is not zero.
 
-We count a round trip from the ``clk_cfg`` edge that takes a request. The request level needs two to
-three ``clk_dec`` edges to be seen, the access and the answer take two more (4 to 5 ns in all), and the
-answer level needs two to three ``clk_cfg`` edges back. ``cfg_ack`` therefore rises three to five
-``clk_cfg`` cycles after the request is taken.
+We count a round trip from the ``clk_cfg`` edge that takes a request. The request level is through its
+synchronizer at the second ``clk_dec`` edge after it rises, the fields are registered at the third and
+the answer level rises at the fourth, 2.8 to 3.8 ns after the taking edge. The answer level then needs
+two ``clk_cfg`` edges, and ``cfg_ack`` rises at the next one. ``cfg_ack`` therefore rises at the third
+``clk_cfg`` edge after the taking edge, or at the fourth when a synchronizer flop resolves late. The
+bridge takes the next request no earlier than the third edge after ``cfg_ack`` rose.
 
 Resets
 ------
@@ -518,10 +580,10 @@ Each reset is synchronized in its own domain by ``reset_sync`` and used as a syn
 ASAP7 scan flops have no asynchronous reset. ``reset_sync`` asserts its output as soon as the reset pin
 falls, through flops with an asynchronous reset, and releases it after two edges of its clock with the
 pin high. Any low pulse on a reset pin therefore gives at least two clock edges of internal reset,
-provided the clock runs. The output of ``reset_sync`` also gates ``line_in_ready``, ``line_out_valid``
-and the bridge's ready level directly, so no transfer completes while the logic behind a port is in
-reset. A clock-gated register with a reset value has the reset in its gate enable, so it is cleared even
-when its load enable is low.
+provided the clock runs. The output of ``reset_sync`` also gates ``line_in_ready``, ``line_out_valid``,
+the bridge's ready level and ``cfg_ack`` directly, so no transfer completes while the logic behind a
+port is in reset. A clock-gated register with a reset value has the reset in its gate enable, so it is
+cleared even when its load enable is low.
 
 ``clk_dec`` reset alone
   - Everything on ``clk_dec`` returns to its reset state. Both slots are emptied, the flip buffer is
@@ -533,19 +595,20 @@ when its load enable is low.
     internal reset ends. ``line_in_ready`` is high again in the first cycle after that.
   - The tile count restarts at 0. The source must restart with tile 0 of a new block. A partial block
     sent before the reset is discarded, and a partial block on the output is cut off without its
-    ``line_out_last``.
-  - The ready level to the bridge is low, so no request is forwarded while the reset lasts. For a
-    request open across the reset there are two outcomes. If the bridge saw its answer before it saw
-    the ready level fall, the request completes with the data read before the reset, and any write it
-    made is undone by the reset. Otherwise the bridge withdraws it and it is performed after the reset,
-    with data from after it. The bridge acknowledges it once either way.
+    ``line_out_last``. ``line_out_last`` is cleared at the first ``clk_dec`` edge of the reset.
+  - The ready level to the bridge is low, so no request is forwarded while the reset lasts, nor after it
+    until ``reg_file`` has seen the request level low. For a request open across the reset there are two
+    outcomes. If the bridge saw its answer before it saw the ready level fall, the request completes with
+    the data read before the reset, and any write it made is undone by the reset. Otherwise the bridge
+    withdraws it and it is performed after the reset, with data from after it. The bridge acknowledges it
+    once either way.
 
 ``clk_cfg`` reset alone
-  - The bridge returns to idle, ``cfg_ack`` is low and never rises during the reset, and the bridge's
-    request level falls.
+  - The bridge returns to idle. ``cfg_ack`` falls as soon as ``rst_cfg_n`` falls and does not rise
+    during the reset, ``cfg_rdata`` is cleared to 0 and the bridge's request level falls.
   - A request open across the reset is abandoned. It may or may not have taken effect. The ``clk_dec``
-    side sees the request level fall and drops its answer, and the bridge takes no new request until it
-    has seen the answer level low.
+    side sees the request level fall and drops its answer. The bridge takes no new request until its
+    request level has been low at two edges after the reset and it has seen the answer level low.
   - Nothing on ``clk_dec`` is affected. Decoding, the line ports and every register keep going.
   - The status synchronizers have no reset and keep following the ``clk_dec`` levels.
 
@@ -554,7 +617,8 @@ Scan and clock gating
 
 - Full scan in 16 chains. Chains 0 to 14 hold the ``clk_dec`` flops, balanced to within one flop, and
   chain 15 holds the ``clk_cfg`` flops. No chain crosses a clock domain, so no lockup latch is needed.
-  With about 7,800 flops, a ``clk_dec`` chain is about 510 flops long, 5.1 us of shift at 100 MHz.
+  Run S1 counts 6,897 registers at 16 entries. The ``clk_cfg`` side has 81 flops besides its reset
+  synchronizer, so a ``clk_dec`` chain is about 455 flops long, 4.6 us of shift at 100 MHz.
 - The reset synchronizer flops and the SRAMs are outside the chains.
 - The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
   low. Scan flops are swapped in after the floorplan and stitched by location after global placement.
@@ -571,24 +635,27 @@ Vt
 
 Outline
   Core area = (synthesized cell area with scan flops + 8 x 702.24 um2) / 0.50, with width = 1.3 x
-  height. Each bank is 16.72 x 42.0 um (702.24 um2). The first estimate of about 6,700 um2 of cells gives
-  (6,700 + 5,618) / 0.50 = 24,636 um2, so a core of about 179 x 138 um. The outline is fixed at RTL
-  freeze from the synthesized area, and the figures above stay estimates until then.
+  height. Each bank is 16.72 x 42.0 um (702.24 um2). The first estimate of about 6,700 um2 of cells
+  gave a core of about 179 x 138 um. The synthesized RTL at 16 entries has about 7,996 um2 of cells
+  with scan flops, which gives (7,996 + 5,618) / 0.50 = 27,228 um2, a core of 188.136 x 144.72 um on
+  the site grid and a die of 192.456 x 149.04 um with 2.16 um margins. These are the figures of run
+  *P1 and P2: placement at 941 ps*. The outline is fixed at RTL freeze, which is not declared yet.
 
 Columns
-  - The centre column is as wide as a bank row. Four banks take 4 x 16.72 = 66.9 um and two pair
-    channels at least 28 um, so about 100 um.
+  - The centre column is as wide as a bank row. Four banks take 4 x 16.72 = 66.9 um, two pair
+    channels of 16.2 um (14 um of rows inside the keep-outs) and the 2.16 um gap between the pairs add
+    34.6 um, so 101.4 um.
   - Banks 0 to 3 sit in a row along the south edge of the centre column and banks 4 to 7 along its north
     edge. Each row is two facing pairs. The SRAM pins are on the west edge of the macro, so the west bank
     of a pair is mirrored (MY) and the east bank is placed R0, and both face the shared channel.
   - A pair's channel is at least 14 um wide and holds both banks' port muxes, read and merge registers,
     fill registers and the hold buffers at the SRAM inputs.
-  - Between the bank rows, 138 - 2 x 42 = 54 um high, lie the flip buffer, the eight ``tile_merge``
-    units, the transpose, write-back and sweep control, about 100 x 54 um.
+  - Between the bank rows, 144.7 - 2 x 42 = 60.7 um high, lie the flip buffer, the eight
+    ``tile_merge`` units, the transpose, write-back and sweep control, about 101 x 61 um.
   - Engines 0 to 3 are stacked in the west column with the line input pipeline, and engines 4 to 7 in
     the east column with the drain registers and the line output pipeline. Each side column is about
-    (179 - 100) / 2 = 40 um wide. The transpose sends 256 bits to each side, and each side's posts come
-    back to the centre.
+    (188.1 - 101.4) / 2 = 43 um wide. The transpose sends 256 bits to each side, and each side's posts
+    come back to the centre.
   - The register bridge sits at the north end of a side column, at the north edge.
 
 Pins
@@ -611,40 +678,55 @@ Power
 Sizing
 ------
 
-Estimated cells by unit:
+We first estimated the cells by unit, and the first synthesis of the RTL (run *S1: trial synthesis and
+the flip-buffer size*) counted them in a hierarchical build at 16 entries:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells at 16 entries
+     - estimate, 16 entries
+     - run S1, 16 entries
    * - engines (8)
      - 28,000
-   * - flip buffer, about 1,450 an entry
+     - 22,484
+   * - flip buffer and the eight ``tile_merge``
      - 23,200
-   * - transpose and bank datapath
+     - 25,167 (6,814 and 18,353)
+   * - transpose and ``bank_store``
      - 5,500
+     - 4,251 (2,399 and 1,852)
    * - fill and drain
      - 2,000
+     - 2,611 (1,100 and 1,511)
    * - write-back
      - 500
-   * - control, registers and crossings
-     - 2,500
+     - 575
+   * - ``bank_schedule`` and ``sweep_control``
+     - 2,500 with the registers and crossings
+     - 580 (311 and 269), registers and crossings not listed
    * - hold buffers at the SRAM inputs
      - 1,200
+     - not yet inserted
    * - total
      - about 63,000
+     - 53,833 in the flat build, 56,663 placed (run *P1 and P2: placement at 941 ps*)
 
-An entry costs about 1,450 cells: an AND and an XOR per mask bit for each of the eight lookup ports
-(1,024), eight address compares, 77 flops and an eight-way write select. The buffer's share follows
-``FB_ENTRIES``, so the total is about 57,000 at 12 entries and 75,000 at 24. About 7,800 of the cells are
-flops. The SRAM inputs (8 x 74 = 592) need about two hold buffers each at the fast corner, where their
-50 ps hold check, derated by 10%, misses by 14 to 21 ps.
+The estimate costed an entry at about 1,450 cells: an AND and an XOR per mask bit for each of the eight
+lookup ports (1,024), eight address compares, 77 flops and an eight-way write select. An entry now also
+stores its tile's bank, so it has 80 flops. In run S1 the eight merges take about 1,150 cells an entry,
+and the flat count grows from 46,631 cells at 12 entries to 53,833 at 16 and 70,427 at 24, about 1,800
+to 2,100 cells an entry. The SRAM inputs (8 x 74 = 592) need about two hold buffers each at the fast
+corner, where their 50 ps hold check, derated by 10%, misses by 14 to 21 ps. These buffers come with
+hold repair after clock-tree synthesis, which has not run yet.
 
-``FB_ENTRIES`` is set after the first synthesis, within 12 to 24, to bring the placed cell count nearest
-50,000. If the count is still off at the end of the range, the planned size is corrected, and nothing is
-padded or cut. The block rate must hold at any legal value, so the sustained run is also built at 12 and
-24 entries.
+``FB_ENTRIES`` is set after the first synthesis, within 12 to 24. The sizing rule takes the size whose
+placed cell count comes nearest 50,000, which is 12 (46,631 synthesized cells, about 50,000 placed).
+At 12 entries, however, the write-back stress run takes 2,131 cycles per block, above 2,048 (run *B1:
+block rate of the RTL*), so the rate does not hold over the whole legal range. We therefore keep the
+planned size of 16 as the default. It holds every rate and places at 56,663 cells, so the planned count
+of about 50,000 is corrected to about 57,000. Nothing is padded or cut. The miss at 12 entries stays
+listed as a pending item until the rate holds there.
 
 Verification
 ------------
@@ -683,13 +765,18 @@ and every register read against the model.
        after it, no transfer during it
    * - ``+test=rst_cfg``
      - ``rst_cfg_n`` in mid-traffic with a request open, an access in the first cycle after it
+   * - ``+test=short``
+     - two blocks with a few errors, the run used for the four-state simulation
 
 Assertions in the RTL check that
 
 - every merge comes exactly two cycles after its read,
 - no fill register is overwritten before its group is written,
 - a band's posts complete within 16 cycles of its last read when entries are free,
-- at most one read-modify-write per bank is in flight,
+- at most one read-modify-write per bank is in flight, and every write-back read writes its bank three
+  cycles later,
+- every bank has at most one user in a cycle,
+- a post cycle refused while the buffer has room is granted in the next cycle,
 - no slot drains, and no fill group is written into a slot, while the flip buffer or write-back holds
   anything of that slot.
 
@@ -699,8 +786,11 @@ Beyond the bench, we run
 - a short four-state simulation in which no control output is unknown after reset,
 - a scan shift simulation through every chain on the netlist,
 - placed and routed timing at the slow corner, and hold at the fast corner,
-- the sustained run built at 12 and 24 entries, outside sign-off, both at 2,048 cycles a block.
+- the sustained and write-back stress runs built at 12 and 24 entries, outside sign-off, both at 2,048
+  cycles a block,
+- unit benches of the engine and of the register port with both clocks and their resets, and a formal
+  proof of the register port's handshake and counters.
 
 The cell count per unit from the first synthesis and the run results are kept with the runs. The
-counters' saturation at 2^32 - 1 cannot be reached by a bench run in its time limit, and it is left
-unchecked by simulation.
+counters' saturation at 2^32 - 1 cannot be reached by a bench run in its time limit. It is left
+unchecked by simulation and covered by the formal proof.
