@@ -24,9 +24,11 @@ Fixes
 - The drain now reads the next group while up to five tiles still wait, so that at full output
   rate the group lands as the last tile leaves. A group that lands on waiting tiles is dropped and
   read again, and the fill follows landed groups only.
-- Write-back reads take every cycle that decode does not use, including the cycles of reserved
-  writes, which block decode anyway. They go ahead of decode when the buffer is over half full or
-  a hold has just been seen.
+- A cycle is urgent when the buffer is over half full or a hold was seen in the cycle before.
+  In an urgent cycle write-back reads go ahead of the decode read as soon as one bank has a tile
+  ready; outside urgent cycles they take only cycles with no decode request. The urgent cycle
+  after a hold also removes a livelock at 12 entries, where six valid entries were not over half
+  and decode reads were granted and dropped while write-back waited.
 - The flip buffer's candidates include entries freed in the current cycle, and a granted post
   moves a precomputed list of sixteen candidates on by the number of entries taken, in place of a
   conservative recomputation that refused many second post cycles.

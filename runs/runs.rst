@@ -28,7 +28,7 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - n/a
      - 46,631 / 53,833 / 70,427 cells
-     - ``s1_trial_synthesis.rst``
+     - S1: trial synthesis and the flip-buffer size
    * - B1
      - 141ae29
      - RTL bench, block rate
@@ -38,7 +38,7 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - n/a
      - n/a
-     - ``b1_block_rate.rst``
+     - B1: block rate of the RTL
    * - P1
      - before 141ae29
      - global placement, detailed placement
@@ -48,7 +48,7 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - not run
      - 57,779 cells
-     - ``p2_placement.rst``
+     - P1 and P2: placement at 941 ps
    * - P2
      - 141ae29
      - global placement, detailed placement
@@ -58,4 +58,4 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - not run
      - 56,663 cells, 51.7%
-     - ``p2_placement.rst``
+     - P1 and P2: placement at 941 ps

@@ -29,7 +29,7 @@ synthesis, routing and the full sign-off run are still to come, and the open ite
 | aspect ratio | 1.3 : 1 | core 188.136 x 144.72 um (1.300) | P2 |
 | SLVT share | at most 35% of cells | 3.9% | P2 |
 | reserved M7 tracks | free of any shape | blocked, none touched in the placed DEF | P2 |
-| posting of a band's flips | within 16 cycles of its last read | RTL assertion, longest seen 14 cycles | B1 |
+| posting of a band's flips | within 16 cycles of its last read | RTL assertion, longest seen 13 cycles without contention, 15 with refusals while the buffer had room | B1 |
 | bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 24 of 30, 16 of 20 | CI of 13d3173 |
 | equivalence, placed netlist and RTL | proved | proved (exit 0) | CI of 13d3173 |
 | hold at the fast corner | met | not run (before the tree: -11.6 ps at SRAM inputs) | P2 |
