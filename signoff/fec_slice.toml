@@ -31,5 +31,27 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 [[crossing]]
 scheme = "reset"
 from = ["rst_dec_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "each reset pin is synchronized by its own reset synchronizer"
+reason = "each reset pin is synchronized by its own reset synchronizer, which asserts at once and releases after two edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req", "u_reg_file.ans", "u_reg_file.busy_level", "u_reg_file.fail_level", "u_reg_file.ready_reg"]
+gated_by = ["u_reset_dec.rst"]
+reason = "handshake levels of the register port and the status levels, each through a two-flop synchronizer; the ready level is cleared at once by the decoder reset so that no request is forwarded while that domain is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_dec.rst"]
+reason = "the decoder domain's synchronized reset clears the ready level ahead of its synchronizer into the register clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.req_write", "u_reg_bridge.req_addr", "u_reg_bridge.req_wdata"]
+to = ["u_reg_file.command_write", "u_reg_file.command_addr", "u_reg_file.command_wdata"]
+reason = "request fields are held stable while the request level is high and are taken under a clock gate enabled by the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ans_rdata"]
+to = ["u_reg_bridge.cfg_rdata"]
+reason = "read data is held stable while the answer level is high and is taken under a clock gate enabled by the synchronized answer level"
