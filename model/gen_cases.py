@@ -186,6 +186,92 @@ def grid(rng, size, rows=range(fm.SIZE), cols=range(fm.SIZE)):
     return {(r, c) for r in chosen_rows for c in chosen_cols}
 
 
+# POSTING PATTERNS
+def _tile_bit_pairs():
+    """The 28 pairs of bit positions in a tile row, in seven sets of four disjoint pairs."""
+    rounds = []
+    for m in range(7):
+        pairs = [(m, 7)] + [((m + k) % 7, (m - k) % 7) for k in range(1, 4)]
+        rounds.append([tuple(sorted(pair)) for pair in pairs])
+    return rounds
+
+
+def tile_pair_frame(rng, by_columns):
+    """Two errors in one tile for every engine and every pair of bits, held in place by a frame.
+
+    Row 8i + e holds the pair a < b at columns 8j + a and 8j + b, which its engine e must accept in
+    the first row sweep. Three frame rows cross every column of the seven tile columns j, so these
+    columns keep three errors and fail in every sweep: a pair that its row does not clear stays in
+    the output. The frame fails too, so the block fails. With by_columns the pattern is transposed,
+    and column engines clear the pairs in the first column sweep, after the rows failed.
+    """
+    rounds = _tile_bit_pairs()
+    for _ in range(200):
+        # tile column 31 holds parity bit 255, which no pair may use
+        tile_columns = rng.sample(range(31), 7)
+        frame_columns = {8 * j + x for j in tile_columns for x in range(8)}
+        frame_columns.add(rng.choice([c for c in range(255) if c not in frame_columns]))
+        frame_rows = rng.sample(range(fm.SIZE), 3)
+        frame = {(r, c) for r in frame_rows for c in frame_columns}
+        errors = set(frame)
+        for e in range(8):
+            bands = [i for i in range(32) if 8 * i + e not in frame_rows]
+            rng.shuffle(bands)
+            for m, pairs in enumerate(rounds):
+                for a, b in pairs:
+                    row = 8 * bands.pop() + e
+                    errors |= {(row, 8 * tile_columns[m] + a), (row, 8 * tile_columns[m] + b)}
+        if by_columns:
+            errors = {(c, r) for r, c in errors}
+            frame = {(c, r) for r, c in frame}
+        result = fm.decode_block(add_errors(np.zeros((fm.SIZE, fm.SIZE), np.uint8), errors))
+        expected = [448, 0, 0, 0, 0, 0, 0, 0] if not by_columns else [0, 448, 0, 0, 0, 0, 0, 0]
+        achieved = [sweep.corrected_bits for sweep in result.sweeps]
+        pair_entries = [(ti, tj) for ti, tj, mask in result.sweeps[int(by_columns)].entries
+                        if bin(mask).count("1") == 2]
+        remaining = {(int(r), int(c)) for r, c in zip(*np.nonzero(result.block))}
+        if achieved == expected and len(pair_entries) == 224 and result.failed and remaining == frame:
+            return errors
+    raise RuntimeError("no frame pattern met its schedule")
+
+
+def bank_segments(rng, classes):
+    """Row errors of one bank and one tile bit per group of bands, so that the buffer fills.
+
+    For each (bank, u, v) the rows 8i + u of a group of row bands hold two errors at column class v,
+    in two different tiles of that bank. Only that bank can write them back, so the entries pile up
+    and every entry index carries a mask of that bank and tile bit 8u + v.
+    """
+    errors = set()
+    per_group = 32 // len(classes)
+    for group, (bank, u, v) in enumerate(classes):
+        for i in range(group * per_group, (group + 1) * per_group):
+            columns = [8 * j + v for j in range(32) if (i + j) % 8 == bank and 8 * j + v != 255]
+            errors |= {(8 * i + u, c) for c in rng.sample(columns, 2)}
+    return errors
+
+
+def alternating_bands(rng, kinds):
+    """Row bands that post in turn the entry counts of kinds, each post cycle into one tile.
+
+    Kind (first, second) gives first engines one error in a common tile of the left half and
+    second of them another error in a common tile of the right half. One write-back then frees
+    all entries of a post cycle at once, and such bursts meet the posts of later bands.
+    """
+    errors = set()
+    for i in range(32):
+        first, second = kinds[i % len(kinds)]
+        engines = rng.sample(range(8), first)
+        doubles = set(rng.sample(engines, second))
+        left = rng.randrange(15)
+        right = rng.randrange(16, 31)
+        for e in engines:
+            errors.add((8 * i + e, 8 * left + rng.randrange(8)))
+            if e in doubles:
+                errors.add((8 * i + e, 8 * right + rng.randrange(8)))
+    return errors
+
+
 # CASES
 def case_workload(rng):
     return [(random_errors(rng, 48), "48 random bit errors") for _ in range(8)]
@@ -268,6 +354,54 @@ def case_short(rng):
     return [(random_errors(rng, 8), "8 random bit errors") for _ in range(2)]
 
 
+def column_sweep_pairs(rng):
+    """Pairs in tile row 0 that engine 6 clears in the first column sweep, bands 0 to 7.
+
+    Column 8j + 6 (j < 8) holds two errors in rows 0 to 7, every such row holds two of them and
+    one more error in a column of its own, so the rows fail and the columns clear all errors in
+    the first column sweep. On the all-zero codeword the syndromes of those columns are complete
+    after their first chunk, for the whole time that the sweep reads bands 0 to 7.
+    """
+    for _ in range(200):
+        order = rng.sample(range(8), 8)
+        pairs = [tuple(sorted((order[k], order[(k + 1) % 8]))) for k in range(8)]
+        rng.shuffle(pairs)
+        errors = set()
+        for j, (a, b) in enumerate(pairs):
+            errors |= {(a, 8 * j + 6), (b, 8 * j + 6)}
+        own = rng.sample([c for c in range(64, 255) if c % 8 != 6], 8)
+        errors |= {(r, c) for r, c in zip(range(8), own)}
+        result = fm.decode_block(add_errors(np.zeros((fm.SIZE, fm.SIZE), np.uint8), errors))
+        achieved = [sweep.corrected_bits for sweep in result.sweeps]
+        if achieved == [0, 24, 0, 0, 0, 0, 0, 0] and not result.failed:
+            return errors
+    raise RuntimeError("no column pair pattern met its schedule")
+
+
+def case_posting(rng):
+    blocks = [
+        (tile_pair_frame(rng, False), "two errors in one tile for every row engine and bit pair, "
+                                      "in a frame of three failing rows"),
+        (tile_pair_frame(rng, True), "two errors in one tile for every column engine and bit pair, "
+                                     "in a frame of three failing columns"),
+        (bank_segments(rng, [(b, b, (b + 1) % 8) for b in range(4)]),
+         "rows 8i+b of eight bands per bank b = 0 to 3, two errors at column class b+1 in bank b tiles"),
+        (bank_segments(rng, [(b, b, (b + 1) % 8) for b in range(4, 8)]),
+         "rows 8i+b of eight bands per bank b = 4 to 7, two errors at column class b+1 in bank b tiles"),
+    ]
+    for _ in range(2):
+        blocks.append((alternating_bands(rng, [(0, 0), (6, 6), (8, 8), (8, 8)]),
+                       "bands posting in turn 0, 6+6, 8+8 and 8+8 entries, each post cycle into one tile"))
+    for _ in range(2):
+        blocks.append((alternating_bands(rng, [(8, 7), (7, 0)]),
+                       "bands posting in turn 8+7 and 7 entries, each post cycle into one tile"))
+    blocks.append((column_sweep_pairs(rng), "all-zero codeword, pairs in tile row 0 of columns 8j+6 "
+                                            "(j < 8) that the first column sweep clears", "zero"))
+    return blocks
+
+
+# The seed of posting was picked from 1009 on as one at which, in the RTL as built, the alternating
+# bands free bursts of entries in the very cycles of later first posts.
 CASES = {
     "workload": (1001, case_workload, [4]),
     "wbstress": (1002, case_wbstress, [4]),
@@ -277,6 +411,7 @@ CASES = {
     "iters": (1006, case_iters, [1, 2, 3, 4]),
     "stalls": (1007, case_stalls, [4]),
     "short": (1008, case_short, [4]),
+    "posting": (1020, case_posting, [4]),
 }
 
 
@@ -294,8 +429,13 @@ def write_case(out, name, seed, builder, iteration_list):
     rng = random.Random(seed)
     patterns = builder(rng)
     inputs = []
-    for errors, _text in patterns:
-        inputs.append(add_errors(random_codeword(rng), errors))
+    # a third field "zero" gives the block the all-zero codeword
+    for errors, _text, *options in patterns:
+        if "zero" in options:
+            codeword = np.zeros((fm.SIZE, fm.SIZE), np.uint8)
+        else:
+            codeword = random_codeword(rng)
+        inputs.append(add_errors(codeword, errors))
     count = len(inputs)
     written = []
 
@@ -312,7 +452,7 @@ def write_case(out, name, seed, builder, iteration_list):
         "",
         "error patterns:",
     ]
-    for index, (errors, text) in enumerate(patterns):
+    for index, (errors, text, *_options) in enumerate(patterns):
         plural = "" if len(errors) == 1 else "s"
         summary.append(f"  block {index}: {text}, {len(errors)} bit{plural} in error")
 

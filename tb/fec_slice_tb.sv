@@ -45,6 +45,9 @@ module fec_slice_tb;
   localparam real CFG_DRIVE_NS = 0.3;
   localparam int MAX_CYCLES_PER_BLOCK = 2048;
   localparam int PROGRESS_LIMIT = 40000;
+  // The row sweep of the lone block in test rst_dec posts nothing, so its first column sweep
+  // reads bands 0 to 7 from about 150 to 180 cycles after its last tile is taken.
+  localparam int COLUMN_SWEEP_RESET = 165;
 
   fec_slice dut (
     .clk_dec        (clk_dec),
@@ -111,6 +114,8 @@ module fec_slice_tb;
   bit dec_started = 1'b0;           // first reset applied and released
   bit cfg_started = 1'b0;
   int dec_run_cycles = 0;
+  int dec_reset_cycles = 0;      // clk_dec edges since rst_dec_n fell
+  logic out_last_held = 1'b0;    // line_out_last of the last tile taken, 0 after a reset
   int cfg_reset_edges = 0;
   int dec_reset_edges = 0;       // clk_cfg edges since rst_dec_n fell
   realtime ack_rise_time = 0.0;
@@ -158,13 +163,20 @@ module fec_slice_tb;
   always @(posedge clk_dec) begin
     if (!rst_dec_n) begin
       dec_run_cycles = 0;
+      dec_reset_cycles++;
       if (line_in_valid && line_in_ready) begin
         report_error("line input transfer while rst_dec_n is asserted");
       end
       if (line_out_valid && line_out_ready) begin
         report_error("line output transfer while rst_dec_n is asserted");
       end
+      // the first edge of the reset clears line_out_last
+      if (dec_started && dec_reset_cycles > 1 && line_out_last !== 1'b0) begin
+        report_error("line_out_last not cleared by rst_dec_n");
+      end
+      out_last_held = 1'b0;
     end else begin
+      dec_reset_cycles = 0;
       dec_run_cycles++;
       if (dec_started && dec_run_cycles > 2) begin
         if ($isunknown(line_in_ready) || $isunknown(line_out_valid)) begin
@@ -173,6 +185,13 @@ module fec_slice_tb;
         if (line_out_valid === 1'b1 && ($isunknown(line_out_data) || $isunknown(line_out_last))) begin
           report_error("line_out_data or line_out_last unknown while line_out_valid");
         end
+        if (line_out_valid === 1'b0 && line_out_last !== out_last_held) begin
+          report_error($sformatf("line_out_last is %b while line_out_valid is low, not %b as with the last tile taken",
+                                 line_out_last, out_last_held));
+        end
+      end
+      if (line_out_valid === 1'b1 && line_out_ready === 1'b1) begin
+        out_last_held = line_out_last;
       end
     end
   end
@@ -293,12 +312,17 @@ module fec_slice_tb;
 
   // CASE FILES
   // Files are read in the order input, then output and counts for each ITERATIONS value needed.
-  task automatic load_case(input string name, input bit [4:1] iterations_needed);
+  // With append the blocks of the case follow those already loaded.
+  task automatic load_case(input string name, input bit [4:1] iterations_needed, input bit append = 1'b0);
     int lines;
     int wanted;
     int k;
+    int first;
+    int blocks;
     string file;
-    case_name = name;
+    first = append ? block_count : 0;
+    blocks = 0;
+    case_name = append ? {case_name, " and ", name} : name;
     for (int index = 0; index < 9; index++) begin
       k = (index + 1) / 2;
       if (index == 0 || iterations_needed[k]) begin
@@ -318,31 +342,36 @@ module fec_slice_tb;
           lines++;
         end
         if (index == 0) begin
-          block_count = lines / TILES;
-          wanted = lines % TILES == 0 ? lines : -1;
+          blocks = lines / TILES;
+          wanted = lines % TILES == 0 && first + blocks <= MAX_BLOCKS ? lines : -1;
         end else begin
-          wanted = index % 2 == 1 ? block_count * TILES : 2 * block_count;
+          wanted = index % 2 == 1 ? blocks * TILES : 2 * blocks;
         end
         if (lines == 0 || lines != wanted) begin
           report_error($sformatf("case file %s holds %0d lines, not whole blocks or not %0d", file, lines, wanted));
+          blocks = 0;
         end
-        for (int line = 0; line < MAX_LINES; line++) begin
+        for (int line = 0; line < blocks * TILES; line++) begin
           if (index == 0) begin
-            input_tiles[line] = load_buffer[line];
+            input_tiles[first * TILES + line] = load_buffer[line];
           end else if (index % 2 == 1) begin
-            expected_tiles[k-1][line] = load_buffer[line];
-          end else if (line < 2 * MAX_BLOCKS) begin
-            expected_counts[k-1][line] = load_buffer[line];
+            expected_tiles[k-1][first * TILES + line] = load_buffer[line];
+          end else if (line < 2 * blocks) begin
+            expected_counts[k-1][2 * first + line] = load_buffer[line];
           end
         end
       end else if (index % 2 == 1) begin
-        for (int line = 0; line < MAX_LINES; line++) begin
-          expected_tiles[k-1][line] = {1'b1, 64'h0};
+        for (int line = 0; line < blocks * TILES; line++) begin
+          expected_tiles[k-1][first * TILES + line] = {1'b1, 64'h0};
         end
       end
     end
-    $display("case %s: %0d blocks", name, block_count);
-    if (block_count == 0 || error_count > 0) begin
+    for (int block = 0; block < blocks; block++) begin
+      block_name[first + block] = $sformatf("%s block %0d", name, block);
+    end
+    block_count = first + blocks;
+    $display("case %s: %0d blocks", name, blocks);
+    if (blocks == 0 || error_count > 0) begin
       finish_run();
     end
   endtask
@@ -559,10 +588,12 @@ module fec_slice_tb;
     end
   endtask
 
-  // seed 1 stalls both ports often and briefly, seed 2 adds long output stalls that fill both slots
+  // seed 1 stalls both ports often and briefly, seed 2 adds long output stalls that fill both slots,
+  // and both hold back the last two tiles of every block
   function automatic void set_stalls();
     u_source.seed(seed);
     u_sink.seed(seed);
+    sink_end_stall = 3;
     if (seed % 2 == 1) begin
       source_gap_percent = 30;
       source_long_gap_permille = 2;
@@ -901,6 +932,28 @@ module fec_slice_tb;
     wait_dec_cycles(64);
     check_counters("rst_dec after the second reset");
 
+    // third reset in the first column sweep of a lone block, the last of case posting, while the
+    // engines hold syndromes of its tile row 0; the next block fills the same slot and must not
+    // see any of the lone block's corrections
+    base = source_blocks_accepted;
+    void'(enqueue_block(block_count - 1, 3));
+    while (source_blocks_accepted == base) begin
+      @(posedge clk_dec);
+    end
+    wait_dec_cycles(COLUMN_SWEEP_RESET);
+    #0.37;
+    rst_dec_n = 1'b0;
+    flush_line_state();
+    void'(enqueue_block(0, 4));
+    wait_dec_cycles(20);
+    #(DEC_DRIVE_NS);
+    rst_dec_n = 1'b1;
+    count_from = sink_done_sequence.size();
+    base = sink_blocks_done;
+    wait_blocks_out(base + 1);
+    wait_dec_cycles(64);
+    check_counters("rst_dec after a reset in a column sweep");
+
     // short resets at changing phases under back-to-back reads; ITERATIONS is 4 before and
     // after each reset, so every read has one right answer, and a repeated or stale answer
     // shows as the other register's value
@@ -988,11 +1041,18 @@ module fec_slice_tb;
     source_on = 1'b0;
     count_from = 0;
     case (test_name)
-      "workload", "wbstress", "onebank", "stalls", "parity", "short": load_case(test_name, 4'b1000);
+      "workload", "wbstress", "onebank", "stalls", "short": load_case(test_name, 4'b1000);
+      "parity": begin
+        load_case("parity", 4'b1000);
+        load_case("posting", 4'b1000, 1'b1);
+      end
       "regs": load_case("fail", 4'b1000);
       "fail": load_case("fail", 4'b1001);
       "iters": load_case("iters", 4'b1111);
-      "rst_dec": load_case("iters", 4'b1110);
+      "rst_dec": begin
+        load_case("iters", 4'b1110);
+        load_case("posting", 4'b1000, 1'b1);
+      end
       "rst_cfg": load_case("workload", 4'b1000);
       default: begin
         report_error($sformatf("unknown test %s", test_name));

@@ -16,6 +16,7 @@ package fec_slice_tb_pkg;
   logic [64:0] expected_counts [4][2*MAX_BLOCKS];
   int block_count = 0;
   string case_name = "";
+  string block_name [MAX_BLOCKS];         // case file and block within it
 
   // BLOCK SEQUENCE
   // Every block offered on the line input gets the next serial number.
@@ -57,6 +58,7 @@ package fec_slice_tb_pkg;
   int sink_stall_percent = 0;
   int sink_long_stall_permille = 0;
   int sink_long_stall_max = 0;
+  int sink_end_stall = 0;                 // ready low for this many cycles before tiles 1022 and 1023
   int sink_tile = 0;
   int sink_blocks_done = 0;
   longint sink_tiles_received = 0;

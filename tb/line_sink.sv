@@ -18,6 +18,7 @@ module line_sink
   logic [63:0] waiting_data;
   logic waiting_last;
   int mismatches = 0;
+  int end_stall_tile = -1;           // tile of the block end that had its stall
 
   function automatic bit draw(input int percent);
     random_state = random_step(random_state);
@@ -57,8 +58,8 @@ module line_sink
     if (data !== expected) begin
       mismatches++;
       if (mismatches <= 8) begin
-        report_error($sformatf("block %0d (case %s block %0d, K=%0d) tile %0d: got %016h expected %016h diff %016h",
-                               serial, case_name, sequence_block[serial], sequence_iterations[serial],
+        report_error($sformatf("block %0d (%s, K=%0d) tile %0d: got %016h expected %016h diff %016h",
+                               serial, block_name[sequence_block[serial]], sequence_iterations[serial],
                                sink_tile, data, expected, data ^ expected));
       end else begin
         error_count++;
@@ -110,7 +111,16 @@ module line_sink
       waiting_last = last;
 
       // READY
+      // the last two tiles of a block wait, so both are held while offered
       #0.1;
+      if (sink_tile < TILES - 2) begin
+        end_stall_tile = -1;
+      end else if (sink_end_stall > 0 && end_stall_tile != sink_tile) begin
+        end_stall_tile = sink_tile;
+        if (stall_left < sink_end_stall) begin
+          stall_left = sink_end_stall;
+        end
+      end
       if (stall_left > 0) begin
         stall_left--;
         ready = 1'b0;

@@ -299,3 +299,20 @@ def test_wbstress_spreads_entries_over_banks():
         assert result.entry_count() >= 1000
         assert result.entries_per_bank().max() <= 160
         assert result.sweep_tiles() == result.entry_count()
+
+
+def test_posting_frames_hold_every_engine_and_bit_pair():
+    rng = random.Random(gen_cases.CASES["posting"][0])
+    blocks = gen_cases.case_posting(rng)
+    for index, sweep in ((0, 0), (1, 1)):
+        result = fm.decode_block(flipped_block(np.zeros((fm.SIZE, fm.SIZE), np.uint8), blocks[index][0]), 4)
+        seen = set()
+        for _ti, _tj, mask in result.sweeps[sweep].entries:
+            bits = [k for k in range(64) if (mask >> k) & 1]
+            if len(bits) != 2:
+                continue
+            if sweep == 0:
+                seen.add((bits[0] // 8, bits[0] % 8, bits[1] % 8))
+            else:
+                seen.add((bits[0] % 8, bits[0] // 8, bits[1] // 8))
+        assert len(seen) == 8 * 28
