@@ -19,11 +19,11 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # FLOORPLAN
 # Core = (synthesized cell area with scan flops + 8 x 702.24 um2) / 0.50, width = 1.3 x height.
-# The first synthesis of the full design gave 7,996 um2 of cells with scan flops, so the core is
-# 27,228 um2: 188.136 x 144.72 um on the site grid, held until the outline is fixed at RTL freeze. Margins are
-# 2.16 um (8 rows) on every side.
-export DIE_AREA ?= 0 0 192.456 149.04
-export CORE_AREA ?= 2.16 2.16 190.296 146.88
+# Synthesis at 12 flip-buffer entries gives 7,084 um2 of cells, and the swap of its 7,092 flops
+# to scan flops adds 517 um2, so the core is 26,438 um2: 185.328 x 142.56 um on the site grid,
+# held until the outline is fixed at RTL freeze. Margins are 2.16 um (8 rows) on every side.
+export DIE_AREA ?= 0 0 189.648 146.88
+export CORE_AREA ?= 2.16 2.16 187.488 144.72
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -3,7 +3,8 @@ module bank_schedule (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic hold,
+  input  logic drop,                        // decode chunks refused by the engines
+  input  logic post_wait,                   // posts refused by the flip buffer
 
   // decode reads
   input  logic dec_req,
@@ -28,8 +29,10 @@ module bank_schedule (
 
   // write-back reads
   input  logic [7:0] wb_req,
+  input  logic [7:0] wb_staged,             // wb_req without the late cancel
   input  logic [7:0][7:0] wb_addr,
   input  logic urgent,
+  input  logic offer_valid,                 // the flip buffer has an entry to stage
   output logic [7:0] wb_grant,
 
   // write-back writes reserved by reads in stage R
@@ -53,10 +56,20 @@ module bank_schedule (
 );
 
   // GRANTS
-  // Write-back reads also go first in the cycle after a hold. The engines wait
-  // for free entries then, and a decode read would only be dropped. The hold is
-  // taken from a register to keep the post grant off the address path.
-  logic hold_seen;
+  // Write-back reads also go first in the cycle after refused posts. The engines
+  // wait for free entries then. The refusal is taken from a register to keep the
+  // post grant off the address path.
+  //
+  // A write-back read costs decode two cycles, its read and its write, whatever the
+  // number of banks in it. So with the buffer over half full, write-back reads go
+  // first only as a batch of three banks or more, or once the flip buffer had no
+  // entry left to stage, which means that every bank with work is already staged.
+  // The batch is counted from registers, without the late cancel of a pending tile,
+  // to keep the count off the grant path.
+  logic wait_seen;
+  logic offer_seen;
+  logic [3:0] wb_count;
+  logic wb_batch;
   logic first_wb;
   logic any_resv;
   logic fill_go;
@@ -65,12 +78,21 @@ module bank_schedule (
   logic wb_wanted;
   logic wb_allowed;
 
-  assign first_wb = urgent | hold_seen;
   assign any_resv = |wr_resv;
   assign fill_go = fill_req & fill_writable;
   assign all_bank_wait = fill_go | drain_req;
   assign wb_ok = wb_req & ~wr_resv;
   assign wb_wanted = |wb_ok;
+
+  always_comb begin
+    wb_count = 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      wb_count = wb_count + 4'(wb_staged[b] & ~wr_resv[b]);
+    end
+  end
+
+  assign wb_batch = wb_count >= 4'd3 || !offer_seen;
+  assign first_wb = wait_seen | (urgent & wb_batch);
 
   assign fill_grant = fill_go & ~any_resv;
   assign drain_grant = drain_req & ~any_resv & ~fill_go;
@@ -122,7 +144,8 @@ module bank_schedule (
       sram_ce <= '0;
       sram_we <= '0;
       sram_fill <= 1'b0;
-      hold_seen <= 1'b0;
+      wait_seen <= 1'b0;
+      offer_seen <= 1'b0;
       a_dec <= 1'b0;
       a_drain <= 1'b0;
       a_wb <= '0;
@@ -130,8 +153,9 @@ module bank_schedule (
       sram_ce <= ce_next;
       sram_we <= we_next;
       sram_fill <= fill_grant;
-      hold_seen <= hold;
-      a_dec <= dec_grant & ~hold;
+      wait_seen <= post_wait;
+      offer_seen <= offer_valid;
+      a_dec <= dec_grant & ~drop;
       a_drain <= drain_grant;
       a_wb <= wb_grant;
     end

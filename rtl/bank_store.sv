@@ -3,7 +3,7 @@ module bank_store (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic hold,
+  input  logic drop,                        // decode chunks refused by the engines
 
   // SRAM inputs
   input  logic [7:0] sram_ce,
@@ -57,14 +57,14 @@ module bank_store (
   end
 
   // STAGE S
-  // decode chunks in stages A, S, R and M are dropped on hold
+  // decode chunks in stages A, S, R and M are dropped when the engines refuse one
   logic s_dec;
   logic s_drain;
   logic [7:0] s_wb;
   logic [7:0] a_read;
   logic [7:0] s_read;
 
-  assign a_read = {8{a_dec & ~hold}} | {8{a_drain}} | a_wb;
+  assign a_read = {8{a_dec & ~drop}} | {8{a_drain}} | a_wb;
   assign s_read = {8{s_dec}} | {8{s_drain}} | s_wb;
 
   always_ff @(posedge clk) begin
@@ -73,7 +73,7 @@ module bank_store (
       s_drain <= 1'b0;
       s_wb <= '0;
     end else begin
-      s_dec <= a_dec & ~hold;
+      s_dec <= a_dec & ~drop;
       s_drain <= a_drain;
       s_wb <= a_wb;
     end
@@ -129,7 +129,7 @@ module bank_store (
       r_drain <= 1'b0;
       r_wb <= '0;
     end else begin
-      r_dec <= s_dec & ~hold;
+      r_dec <= s_dec & ~drop;
       r_drain <= s_drain;
       r_wb <= s_wb;
     end
@@ -189,7 +189,7 @@ module bank_store (
       m_drain <= 1'b0;
       m_wb <= '0;
     end else begin
-      m_dec <= r_dec & ~hold;
+      m_dec <= r_dec & ~drop;
       m_drain <= r_drain;
       m_wb <= r_wb;
     end
@@ -219,7 +219,7 @@ module bank_store (
 
   assign read_presented = sram_ce & ~sram_we;
   assign wb_presented = read_presented & a_wb;
-  assign dec_presented = read_presented & {8{a_dec & ~hold}};
+  assign dec_presented = read_presented & {8{a_dec & ~drop}};
 
   for (genvar b = 0; b < 8; b++) begin : g_check
     // every merge comes two cycles after its read
@@ -234,7 +234,7 @@ module bank_store (
 
     // an undropped decode read is merged two cycles later
     assert property (@(posedge clk) disable iff (rst)
-      $past(dec_presented[b], 2) && $past(!hold) |-> r_dec);
+      $past(dec_presented[b], 2) && $past(!drop) |-> r_dec);
 
     // one read-modify-write per bank in flight
     assert property (@(posedge clk) disable iff (rst)

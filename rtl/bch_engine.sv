@@ -5,13 +5,14 @@ module bch_engine #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        hold,
+  input  logic        post_grant,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic [1:0]  in_chunk,
   input  logic        in_dir,
   input  logic [4:0]  in_band,
   input  logic        in_slot,
+  output logic        in_ready,
   output logic        post_valid,
   output logic        post_slot,
   output logic [4:0]  post_ti,
@@ -93,9 +94,53 @@ module bch_engine #(
     return product;
   endfunction
 
+  // STAGE ADVANCE
+
+  // Each stage moves on when its successor is empty or moving on too. Only the post
+  // stage waits for the flip buffer, so the stages behind a refused post keep filling.
+  // Every move is formed for both grant outcomes from registers alone, and the late
+  // grant picks one, so that it passes a single multiplexer.
+  logic        chunk_valid;
+  logic        syndrome_valid;          // a whole band sits in the syndrome registers
+  logic        search_valid;
+  logic [1:0]  search_chunk;
+  logic        search_last;
+  logic        root_valid;
+  logic        tally_valid;
+  logic        post_first;              // first post cycle of a band
+  logic        post_second;             // second post cycle of a band
+  logic [1:0][6:0] moves;
+  logic        post_leave;
+  logic        post_take;
+  logic        root_move;
+  logic        search_step;
+  logic        search_start;
+  logic        chunk_move;
+
+  assign search_last = search_chunk == 2'd3;
+
+  always_comb begin
+    for (int granted = 0; granted < 2; granted++) begin
+      logic leave;
+      logic take;
+      logic root_out;
+      logic step;
+      logic start;
+      logic chunk_out;
+      leave = post_second & (granted == 1);
+      take = tally_valid & (~(post_first | post_second) | leave);
+      root_out = root_valid & (~tally_valid | take);
+      step = search_valid & (~root_valid | root_out);
+      start = syndrome_valid & (~search_valid | (search_last & step));
+      chunk_out = chunk_valid & (~syndrome_valid | start);
+      moves[granted] = {leave, take, root_out, step, start, chunk_out, ~chunk_valid | chunk_out};
+    end
+  end
+
+  assign {post_leave, post_take, root_move, search_step, search_start, chunk_move, in_ready} = moves[post_grant];
+
   // CHUNK REGISTER
 
-  logic        chunk_valid;
   logic [63:0] chunk_data;
   logic [1:0]  chunk_index;
   logic        chunk_dir;
@@ -104,7 +149,7 @@ module bch_engine #(
   logic        chunk_load;
   logic        chunk_clock;
 
-  assign chunk_load = in_valid & ~hold;
+  assign chunk_load = in_valid & in_ready;
 
   clock_gate u_chunk_gate (
     .clk         (clk),
@@ -124,7 +169,7 @@ module bch_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       chunk_valid <= 1'b0;
-    end else if (!hold) begin
+    end else if (in_ready) begin
       chunk_valid <= in_valid;
     end
   end
@@ -146,7 +191,6 @@ module bch_engine #(
   logic        syndrome_dir;
   logic [4:0]  syndrome_band;
   logic        syndrome_slot;
-  logic        syndrome_valid;          // a whole band sits in the syndrome registers
   logic        band_open;               // a band has taken some but not all chunks
 
   assign first_chunk = chunk_index == 2'd0;
@@ -182,7 +226,7 @@ module bch_engine #(
     endcase
   end
 
-  assign syndrome_load = chunk_valid & ~hold;
+  assign syndrome_load = chunk_move;
 
   clock_gate u_syndrome_gate (
     .clk         (clk),
@@ -204,11 +248,11 @@ module bch_engine #(
     if (rst) begin
       syndrome_valid <= 1'b0;
       band_open <= 1'b0;
-    end else if (!hold) begin
-      syndrome_valid <= chunk_valid & last_chunk;
-      if (chunk_valid) begin
-        band_open <= ~last_chunk;
-      end
+    end else if (chunk_move) begin
+      syndrome_valid <= last_chunk;
+      band_open <= ~last_chunk;
+    end else if (search_start) begin
+      syndrome_valid <= 1'b0;
     end
   end
 
@@ -230,38 +274,42 @@ module bch_engine #(
 
   // SEARCH REGISTERS
 
-  logic       search_start;
-  logic       search_valid;
-  logic [1:0] search_chunk;
-  logic       term_clock;
-  logic [7:0] term_square;              // S1 alpha^(128 q)
-  logic [7:0] term_linear;              // S1^2 alpha^(64 q)
-  logic       search_clock;
-  logic [7:0] term_constant;
-  logic       search_s1_zero;
-  logic       search_parity;
-  logic       search_dir;
-  logic [4:0] search_band;
-  logic       search_slot;
-  logic       search_last;
+  // The terms go to all 64 positions, so each group of sixteen positions gets its own
+  // copy, and no net of a copy drives more than sixteen loads. Each copy steps from
+  // its own value for the same reason.
+  localparam int COPIES = 4;
+  localparam int GROUP = 64 / COPIES;
 
-  assign search_start = syndrome_valid & ~hold;
-  assign search_last = search_chunk == 2'd3;
+  logic                   term_clock;
+  logic [COPIES-1:0][7:0] term_square;  // S1 alpha^(128 q)
+  logic [COPIES-1:0][7:0] term_linear;  // S1^2 alpha^(64 q)
+  logic [COPIES-1:0][7:0] term_constant;
+  logic                   term_load;    // the search starts, or its last step ends
+  logic                   search_clock;
+  logic                   search_s1_zero;
+  logic                   search_parity;
+  logic                   search_dir;
+  logic [4:0]             search_band;
+  logic                   search_slot;
+
+  assign term_load = ~search_valid | search_last;
 
   clock_gate u_term_gate (
     .clk         (clk),
-    .enable      ((syndrome_valid | search_valid) & ~hold),
+    .enable      (search_start | search_step),
     .test_enable (scan_en),
     .gated_clk   (term_clock)
   );
 
   always_ff @(posedge term_clock) begin
-    if (syndrome_valid) begin
-      term_square <= syndrome1;
-      term_linear <= s1_square;
-    end else begin
-      term_square <= multiply_rows(term_square, power_rows(128));
-      term_linear <= multiply_rows(term_linear, power_rows(64));
+    for (int c = 0; c < COPIES; c++) begin
+      if (term_load) begin
+        term_square[c] <= syndrome1;
+        term_linear[c] <= s1_square;
+      end else begin
+        term_square[c] <= multiply_rows(term_square[c], power_rows(128));
+        term_linear[c] <= multiply_rows(term_linear[c], power_rows(64));
+      end
     end
   end
 
@@ -273,7 +321,7 @@ module bch_engine #(
   );
 
   always_ff @(posedge search_clock) begin
-    term_constant <= locator_constant;
+    term_constant <= {COPIES{locator_constant}};
     search_s1_zero <= syndrome1 == 8'd0;
     search_parity <= syndrome_parity;
     search_dir <= syndrome_dir;
@@ -285,62 +333,63 @@ module bch_engine #(
     if (rst) begin
       search_valid <= 1'b0;
       search_chunk <= 2'd0;
-    end else if (!hold) begin
-      if (syndrome_valid) begin
-        search_valid <= 1'b1;
-        search_chunk <= 2'd0;
-      end else if (search_valid) begin
-        search_valid <= ~search_last;
-        search_chunk <= search_chunk + 2'd1;
-      end
+    end else if (search_start) begin
+      search_valid <= 1'b1;
+      search_chunk <= 2'd0;
+    end else if (search_step) begin
+      search_valid <= ~search_last;
+      search_chunk <= search_chunk + 2'd1;
     end
   end
 
   // CHIEN SEARCH
 
   // Every bit of a product by a constant is a sum of some bits of the variable. We form each
-  // needed sum once from two nibble sums, so the 64 positions share them.
-  logic [15:0]      square_low;
-  logic [15:0]      square_high;
-  logic [15:0]      linear_low;
-  logic [15:0]      linear_high;
-  logic [255:0]     square_sums;
-  logic [255:0]     linear_sums;
+  // needed sum once from two nibble sums, so the sixteen positions of a copy share them.
   logic [63:0][7:0] position_value;
   logic [63:0]      roots;
 
-  always_comb begin
-    for (int m = 0; m < 16; m++) begin
-      square_low[m] = ^(term_square[3:0] & m[3:0]);
-      square_high[m] = ^(term_square[7:4] & m[3:0]);
-      linear_low[m] = ^(term_linear[3:0] & m[3:0]);
-      linear_high[m] = ^(term_linear[7:4] & m[3:0]);
-    end
-    for (int m = 0; m < 256; m++) begin
-      square_sums[m] = square_low[m % 16] ^ square_high[m / 16];
-      linear_sums[m] = linear_low[m % 16] ^ linear_high[m / 16];
-    end
-  end
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic [15:0]  square_low;
+    logic [15:0]  square_high;
+    logic [15:0]  linear_low;
+    logic [15:0]  linear_high;
+    logic [255:0] square_sums;
+    logic [255:0] linear_sums;
 
-  for (genvar k = 0; k < 64; k++) begin : g_position
-    localparam logic [63:0] SQUARE_STEP = power_rows(2 * k);
-    localparam logic [63:0] LINEAR_STEP = power_rows(k);
-
-    for (genvar b = 0; b < 8; b++) begin : g_bit
-      assign position_value[k][b] = square_sums[SQUARE_STEP[8 * b +: 8]] ^ linear_sums[LINEAR_STEP[8 * b +: 8]] ^ term_constant[b];
+    always_comb begin
+      for (int m = 0; m < 16; m++) begin
+        square_low[m] = ^(term_square[c][3:0] & m[3:0]);
+        square_high[m] = ^(term_square[c][7:4] & m[3:0]);
+        linear_low[m] = ^(term_linear[c][3:0] & m[3:0]);
+        linear_high[m] = ^(term_linear[c][7:4] & m[3:0]);
+      end
+      for (int m = 0; m < 256; m++) begin
+        square_sums[m] = square_low[m % 16] ^ square_high[m / 16];
+        linear_sums[m] = linear_low[m % 16] ^ linear_high[m / 16];
+      end
     end
 
-    // position 255 is the parity bit, not a locator position
-    if (k == 63) begin : g_parity_position
-      assign roots[k] = ~|position_value[k] & ~search_last;
-    end else begin : g_code_position
-      assign roots[k] = ~|position_value[k];
+    for (genvar n = 0; n < GROUP; n++) begin : g_position
+      localparam int K = GROUP * c + n;
+      localparam logic [63:0] SQUARE_STEP = power_rows(2 * K);
+      localparam logic [63:0] LINEAR_STEP = power_rows(K);
+
+      for (genvar b = 0; b < 8; b++) begin : g_bit
+        assign position_value[K][b] = square_sums[SQUARE_STEP[8 * b +: 8]] ^ linear_sums[LINEAR_STEP[8 * b +: 8]] ^ term_constant[c][b];
+      end
+
+      // position 255 is the parity bit, not a locator position
+      if (K == 63) begin : g_parity_position
+        assign roots[K] = ~|position_value[K] & ~search_last;
+      end else begin : g_code_position
+        assign roots[K] = ~|position_value[K];
+      end
     end
   end
 
   // ROOT REGISTER
 
-  logic        root_valid;
   logic        root_clock;
   logic [63:0] root_flags;
   logic [1:0]  root_chunk;
@@ -348,7 +397,7 @@ module bch_engine #(
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (search_valid & ~hold),
+    .enable      (search_step),
     .test_enable (scan_en),
     .gated_clk   (root_clock)
   );
@@ -362,8 +411,10 @@ module bch_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       root_valid <= 1'b0;
-    end else if (!hold) begin
-      root_valid <= search_valid;
+    end else if (search_step) begin
+      root_valid <= 1'b1;
+    end else if (root_move) begin
+      root_valid <= 1'b0;
     end
   end
 
@@ -439,7 +490,7 @@ module bch_engine #(
 
   clock_gate u_tally_gate (
     .clk         (clk),
-    .enable      (root_valid & ~hold),
+    .enable      (root_move),
     .test_enable (scan_en),
     .gated_clk   (tally_clock)
   );
@@ -465,7 +516,6 @@ module bch_engine #(
   end
 
   // band facts for the accept test, taken in the last search cycle
-  logic       tally_valid;
   logic       tally_info_clock;
   logic [1:0] tally_expected;
   logic       tally_locator_fail;
@@ -475,11 +525,11 @@ module bch_engine #(
   logic       tally_slot;
   logic       constant_zero;
 
-  assign constant_zero = term_constant == 8'd0;
+  assign constant_zero = term_constant[0] == 8'd0;
 
   clock_gate u_tally_info_gate (
     .clk         (clk),
-    .enable      (search_valid & search_last & ~hold),
+    .enable      (search_step & search_last),
     .test_enable (scan_en),
     .gated_clk   (tally_info_clock)
   );
@@ -500,8 +550,10 @@ module bch_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       tally_valid <= 1'b0;
-    end else if (!hold) begin
-      tally_valid <= root_valid & root_chunk == 2'd3;
+    end else if (root_move) begin
+      tally_valid <= root_chunk == 2'd3;
+    end else if (post_take) begin
+      tally_valid <= 1'b0;
     end
   end
 
@@ -545,8 +597,6 @@ module bch_engine #(
 
   // A band takes two post cycles, the first entry and then the second. Only the fifteen mask bits
   // that an engine can set are registers: row byte ENGINE and bit ENGINE of the other bytes.
-  logic        post_first;              // first post cycle of a band
-  logic        post_second;             // second post cycle of a band
   logic        pending_clock;
   logic        pending_valid;
   logic [4:0]  pending_tile;
@@ -554,6 +604,7 @@ module bch_engine #(
   logic        band_dir;
   logic [4:0]  band_index;
   logic        entry_clock;
+  logic        band_next;               // the post registers load a new band when enabled
   logic        next_valid;
   logic [4:0]  next_tile;
   logic [7:0]  next_flags;
@@ -564,7 +615,7 @@ module bch_engine #(
 
   clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (tally_valid & ~hold),
+    .enable      (post_take),
     .test_enable (scan_en),
     .gated_clk   (pending_clock)
   );
@@ -579,8 +630,11 @@ module bch_engine #(
     report_flips <= accepted_flips;
   end
 
+  // a new band from the accept test, unless a band is in its first post cycle
+  assign band_next = tally_valid & ~post_first;
+
   always_comb begin
-    if (tally_valid) begin
+    if (band_next) begin
       next_valid = first_entry;
       next_tile = first_entry_tile;
       next_flags = first_entry_flags;
@@ -610,7 +664,7 @@ module bch_engine #(
 
   clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      ((tally_valid | post_first) & ~hold),
+    .enable      (post_take | (post_first & post_grant)),
     .test_enable (scan_en),
     .gated_clk   (entry_clock)
   );
@@ -619,7 +673,7 @@ module bch_engine #(
     post_bits <= next_bits;
     post_ti <= next_dir ? next_tile : next_band;
     post_tj <= next_dir ? next_band : next_tile;
-    post_slot <= tally_valid ? tally_slot : post_slot;
+    post_slot <= band_next ? tally_slot : post_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -627,10 +681,10 @@ module bch_engine #(
       post_valid <= 1'b0;
       post_first <= 1'b0;
       post_second <= 1'b0;
-    end else if (!hold) begin
+    end else if (post_take || post_grant) begin
       post_valid <= next_valid;
-      post_first <= tally_valid;
-      post_second <= post_first;
+      post_first <= post_take;
+      post_second <= post_first & ~post_take;
     end
   end
 
@@ -648,7 +702,7 @@ module bch_engine #(
     end
   end
 
-  assign report_valid = post_second & ~hold;
+  assign report_valid = post_leave;
 
   assign idle = ~(chunk_valid | band_open | syndrome_valid | search_valid | root_valid | tally_valid | post_first | post_second);
 
@@ -663,11 +717,15 @@ module bch_engine #(
       ? in_chunk == chunk_index + 2'd1 && in_dir == chunk_dir && in_band == chunk_band && in_slot == chunk_slot
       : in_chunk == 2'd0));
 
-  search_overrun: assert property (@(posedge clk) disable iff (rst)
-    !(syndrome_valid && search_valid && !search_last));
+  // a waiting stage keeps its band
+  search_wait: assert property (@(posedge clk) disable iff (rst)
+    search_valid && !search_step |=> search_valid && $stable(search_chunk) && $stable(term_square));
 
-  post_overrun: assert property (@(posedge clk) disable iff (rst)
-    !(tally_valid && post_first));
+  post_wait: assert property (@(posedge clk) disable iff (rst)
+    (post_first || post_second) && !post_grant |=> $stable({post_first, post_second, post_valid, post_ti, post_tj, post_mask}));
+
+  tally_wait: assert property (@(posedge clk) disable iff (rst)
+    tally_valid && !post_take |=> tally_valid && $stable({tally_count, first_tile, first_flags, second_tile, second_flags, tally_expected}));
 
   quadratic_roots: assert property (@(posedge clk) disable iff (rst)
     !search_valid || search_s1_zero || $countones(roots) <= 2);

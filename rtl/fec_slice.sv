@@ -1,6 +1,6 @@
 // Iterative product-code decoder slice.
 module fec_slice #(
-  parameter int FB_ENTRIES = 16
+  parameter int FB_ENTRIES = 12
 ) (
   // clocks and resets
   input  logic clk_dec,
@@ -150,7 +150,8 @@ module fec_slice #(
   );
 
   // BANK SCHEDULE
-  logic hold;
+  logic drop;
+  logic post_wait;
   logic dec_req;
   logic dec_dir;
   logic [4:0] dec_band;
@@ -162,9 +163,11 @@ module fec_slice #(
   logic [6:0] drain_group;
   logic drain_grant;
   logic [7:0] wb_req;
+  logic [7:0] wb_staged;
   logic [7:0][7:0] wb_addr;
   logic [7:0] wb_grant;
   logic over_half;
+  logic offer_valid;
   logic [7:0] r_wb;
   logic [7:0][7:0] r_addr;
   logic [7:0] sram_ce;
@@ -183,7 +186,8 @@ module fec_slice #(
     .clk(clk_dec),
     .rst(rst),
     .scan_en(scan_en),
-    .hold(hold),
+    .drop(drop),
+    .post_wait(post_wait),
     .dec_req(dec_req),
     .dec_dir(dec_dir),
     .dec_band(dec_band),
@@ -200,8 +204,10 @@ module fec_slice #(
     .drain_group(drain_group),
     .drain_grant(drain_grant),
     .wb_req(wb_req),
+    .wb_staged(wb_staged),
     .wb_addr(wb_addr),
     .urgent(over_half),
+    .offer_valid(offer_valid),
     .wb_grant(wb_grant),
     .wr_resv(r_wb),
     .wr_addr(r_addr),
@@ -235,7 +241,7 @@ module fec_slice #(
     .clk(clk_dec),
     .rst(rst),
     .scan_en(scan_en),
-    .hold(hold),
+    .drop(drop),
     .sram_ce(sram_ce),
     .sram_we(sram_we),
     .sram_fill(sram_fill),
@@ -307,9 +313,13 @@ module fec_slice #(
   logic [7:0] report_fail;
   logic [7:0][1:0] report_flips;
   logic [7:0] idle;
+  logic [7:0] in_ready;
   logic post_grant;
 
-  assign hold = ~post_grant;
+  // The engines stall only when the flip buffer refuses posts. A chunk that the
+  // engines refuse is dropped with every decode chunk behind it and read again.
+  assign post_wait = ~post_grant;
+  assign drop = m_dec & ~in_ready[0];
 
   for (genvar e = 0; e < 8; e++) begin : g_engine
     bch_engine #(
@@ -318,13 +328,14 @@ module fec_slice #(
       .clk(clk_dec),
       .rst(rst),
       .scan_en(scan_en),
-      .hold(hold),
+      .post_grant(post_grant),
       .in_valid(m_dec),
       .in_data(engine_word[e]),
       .in_chunk(m_chunk),
       .in_dir(m_dir),
       .in_band(m_band),
       .in_slot(m_slot),
+      .in_ready(in_ready[e]),
       .post_valid(post_valid[e]),
       .post_slot(post_slot[e]),
       .post_ti(post_ti[e]),
@@ -341,11 +352,11 @@ module fec_slice #(
 
   // engines run in lockstep
   assert property (@(posedge clk_dec) disable iff (rst) report_valid == '0 || report_valid == '1);
+  assert property (@(posedge clk_dec) disable iff (rst) in_ready == '0 || in_ready == '1);
 
   // FLIP BUFFER
   logic [7:0] bank_free;
   logic [FB_ENTRIES-1:0] dying;
-  logic offer_valid;
   logic [4:0] offer_index;
   logic [7:0] offer_addr;
   logic [2:0] offer_bank;
@@ -397,6 +408,7 @@ module fec_slice #(
     .offer_bank(offer_bank),
     .bank_free(bank_free),
     .wb_req(wb_req),
+    .wb_staged(wb_staged),
     .wb_addr(wb_addr),
     .wb_grant(wb_grant),
     .wr_resv(r_wb),
@@ -439,7 +451,8 @@ module fec_slice #(
     .rst(rst),
     .scan_en(scan_en),
     .iterations(iterations),
-    .hold(hold),
+    .drop(drop),
+    .post_wait(post_wait),
     .engines_idle(&idle),
     .report_valid(report_valid[0]),
     .report_fail(report_fail),

@@ -6,7 +6,8 @@ module sweep_control
   input  logic rst,
   input  logic scan_en,
   input  logic [2:0] iterations,
-  input  logic hold,
+  input  logic drop,                        // the engines refused a decode chunk
+  input  logic post_wait,                   // the flip buffer refused posts
 
   // engines
   input  logic engines_idle,
@@ -108,16 +109,16 @@ module sweep_control
   end
 
   // READ POINTERS
-  // On hold every decode chunk short of the engine input registers is dropped,
-  // so the read pointer goes back to the chunk those registers need next.
+  // When the engines refuse a chunk, every decode chunk short of the engine input
+  // registers is dropped, so the read pointer goes back to the chunk they need next.
   logic need_step;
   logic pointer_clk;
 
-  assign need_step = m_dec & ~hold;
+  assign need_step = m_dec & ~drop;
 
   clock_gate u_cg_pointer (
     .clk(clk),
-    .enable(dec_start | sweep_end | hold | dec_grant | need_step | rst),
+    .enable(dec_start | sweep_end | drop | dec_grant | need_step | rst),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );
@@ -127,7 +128,7 @@ module sweep_control
       read_ptr <= 8'd0;
       need_ptr <= 8'd0;
     end else begin
-      if (hold) begin
+      if (drop) begin
         read_ptr <= need_ptr;
       end else if (dec_grant) begin
         read_ptr <= read_ptr + 8'd1;
@@ -269,8 +270,8 @@ module sweep_control
   logic contention;
   logic [15:0] band_age;
 
-  assign last_chunk_in = m_dec & ~hold & (m_chunk == 2'd3);
-  assign contention = hold & (free_count < 5'(post_count));
+  assign last_chunk_in = m_dec & ~drop & (m_chunk == 2'd3);
+  assign contention = post_wait & (free_count < 5'(post_count));
   assign band_age = check_cycle - band_time[band_head];
 
   always_ff @(posedge clk) begin

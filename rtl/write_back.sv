@@ -15,6 +15,7 @@ module write_back #(
 
   // bank schedule
   output logic [7:0] wb_req,
+  output logic [7:0] wb_staged,             // pending and not in flight, from registers
   output logic [7:0][7:0] wb_addr,
   input  logic [7:0] wb_grant,
   input  logic [7:0] wr_resv,               // write decided this cycle
@@ -59,6 +60,7 @@ module write_back #(
   logic [7:0] cancel;
 
   assign bank_free = ~pending;
+  assign wb_staged = pending & ~inflight;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic pending_clk;
