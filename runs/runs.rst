@@ -59,3 +59,23 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - not run
      - 56,663 cells, 51.7%
      - P1 and P2: placement at 941 ps
+   * - B2
+     - 601c6dd
+     - RTL bench, block rate at 12, 16, 24 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - B2: elastic engine pipeline
+   * - P3
+     - 601c6dd
+     - global placement, detailed placement
+     - 0
+     - 0
+     - 65 endpoints
+     - n/a
+     - not run
+     - 51,230 cells, 51.5%
+     - P3: placement at 12 entries

@@ -82,9 +82,8 @@ about 1,150 cells per entry against the plan's 1,450 for the whole entry.
 Decision
 --------
 
-The sizing rule picks the size whose placed count comes nearest 50,000, which is 12 (about
-50,000 placed). At 12 entries the write-back stress run misses the block rate (2,131 cycles per
-block, run B1), so 12 does not yet meet the requirement that the rate hold over the whole range.
-We keep 16, the planned size, as the default: it holds every rate and places at 56,663 cells (run
-P2). The planned count of about 50,000 is corrected to about 57,000. The miss at 12 entries is
-listed in ``signoff/pending``.
+The sizing rule picks the size whose placed count comes nearest 50,000, which is 12. At first the
+write-back stress run missed the block rate at 12 entries (2,131 cycles per block, record B1), and
+16 stayed the default while the miss was open. With the elastic engine pipeline (record B2) the
+rate holds at 12 (1,883 cycles per block), so 12 is the default: it places at 51,230 cells (record
+P3).
