@@ -6,8 +6,9 @@ specification. Each finding below came with a concrete failing case. A second re
 architecture worked through the fixes and found three more cases, SR-1 to SR-3. Their fixes replace
 part of the fixes for DR-1 and DR-2, as the rows say. The rules as built are in *fec_slice
 specification*. The RTL then added a pipeline stage for registered SRAM inputs, the early read of the
-next drain group, the urgent cycle after a hold and the moved list of flip-buffer candidates. These
-changes have not yet had a review of their own.
+next drain group, the urgent cycle after refused posts, the moved list of flip-buffer candidates, the
+elastic engine pipeline that replaced the global hold, with drops only for refused chunks, and the
+write-back batch rule in urgent cycles. These changes have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,9 @@ changes have not yet had a review of their own.
        write-back then writes tile T with its entry E and frees E. The waiting chunk is merged later
        without E, so T reaches the engine uncorrected.
      - serious
-     - Every tile is merged exactly two cycles after its read. Decode chunks caught by a stall are
-       dropped and read again, in every stage from the bank read to the merge register since SR-2.
+     - Every tile is merged exactly two cycles after its read. When the engines refuse a decode chunk,
+       the decode chunks in flight are dropped and read again, in every stage from the bank read to the
+       merge register since SR-2.
      - ``+test=stalls`` seeds 1 and 2, ``+test=wbstress``, bit-exact. Merge timing assertion.
    * - DR-2
      - A write-back read fixes its write in the cycle in which a just completed fill group must be
@@ -77,16 +79,20 @@ changes have not yet had a review of their own.
        cycles.
      - minor
      - The bound holds without contention, as required. The interlock waits on the engines, not on a
-       timer. The block rate must hold at 12, 16 and 24 entries.
-     - Sustained and write-back stress runs built at 12 and 24 entries. In run B1 the stress run misses
-       the block rate at 12 entries, which stays open. Posting bound assertion.
+       timer. The block rate must hold at 12, 16 and 24 entries. The engines form an elastic pipeline,
+       so a refused post stops only the post stage and the stages behind it keep filling.
+     - Sustained and write-back stress runs at 12 entries, the default, and built at 16 and 24. Under
+       the global hold the stress run missed the block rate at 12 entries in run B1. With the elastic
+       pipeline it takes 1,883 cycles a block at 12 entries in run B2. Posting bound assertion.
    * - DR-9
      - Picking up to eight free entries out of 24 in one cycle costs about 1,050 ps at the slow corner
        before OCV.
      - minor
      - Candidates are registers, computed a cycle ahead. After a post they move on along a list of
        sixteen prepared in the post cycle.
-     - Placed and routed timing at the slow corner.
+     - Placed and routed timing at the slow corner. Run P3 at 12 entries meets setup at the slow
+       corner before the clock tree, minimum period 920.9 ps. Routed timing at 12 entries is still to
+       run.
    * - DR-10
      - The SRAM inputs' 50 ps hold check, derated by 10%, misses by 14 to 21 ps at the fast corner on all
        592 inputs.
@@ -115,11 +121,11 @@ changes have not yet had a review of their own.
      - A merged chunk that waits in the merge registers during a stall blocks the write-back that would
        clear the stall, or is overwritten by it.
      - serious
-     - On a stall, decode chunks in every stage from the bank read to the merge registers are dropped and
-       read again. Chunks wait only in the engine input registers, and the read and merge registers load
-       with every read.
+     - When the engines refuse a decode chunk, decode chunks in every stage from the bank read to the
+       merge registers are dropped and read again. A refused post alone drops nothing. Chunks wait only
+       in the engine input registers, and the read and merge registers load with every read.
      - Merge timing assertion. ``+test=wbstress``, ``+test=stalls`` seeds 1 and 2, sustained run at 12
-       entries.
+       entries, the default.
    * - SR-3
      - A write-back read granted with five fill registers full reserves a write that blocks the full
        group, and the next line tile overwrites a fill register.

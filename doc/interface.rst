@@ -221,7 +221,7 @@ A tile crosses a line port at a rising edge of ``clk_dec`` where valid and ready
   it keeps the value it had with the last tile sent, so it stays high after tile 1023 until the next
   tile is offered, unless a ``clk_dec`` reset clears it.
 - One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. With the default of
-  16 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 384 of them in
+  12 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 384 of them in
   the tiles of any one bank, the tiles with one value of (i + j) mod 8. A block with more write-backs in
   one bank is decoded correctly but slower.
 - The slice never drops a tile. When it cannot keep up, or when the sink stops taking tiles, it holds

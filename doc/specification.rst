@@ -8,7 +8,7 @@ extended BCH(256,239) code with t = 2. A block gets up to four iterations, each 
 column sweep, and every sweep decodes the fully corrected result of the sweep before it. The output is
 bit-exact with the reference model under any pattern of stalls on the ports.
 
-We harden the slice in ASAP7 as one flat hard macro of about 57,000 placed cells (see `Sizing`_) and
+We harden the slice in ASAP7 as one flat hard macro of about 51,000 placed cells (see `Sizing`_) and
 eight 256 x 64 SRAM banks. The chip carries twelve of them. There is one level and no partition, so the
 sign-off timing of ``fec_slice`` is already flat timing.
 
@@ -174,7 +174,8 @@ the wrappers ``bank_sram`` (the 256 x 64 SRAM), ``clock_gate`` (the integrated c
      - read-modify-write of whole tiles through the merge, one pending tile and one tile in flight per
        bank, and the free register
    * - ``sweep_control``
-     - slot states, sweeps, bands and chunks, the stall, the inter-sweep interlock, counter events
+     - slot states, sweeps, bands and chunks, the drop and re-read of refused chunks, the inter-sweep
+       interlock, counter events
    * - ``reg_bridge``, ``reg_file``
      - four-phase handshake on ``clk_cfg``, crossed to the register file on ``clk_dec``
 
@@ -220,9 +221,9 @@ the bank address, from which stage R forms the tile {slot, i, j}. Decode reads a
      -
      - entries in the free register are freed at the end of the cycle
 
-R and M load with every read and are never held by a stall, so a tile is always merged exactly two
-cycles after its read is presented. The only registers that hold a decode chunk during a stall are the
-engine input registers E (see `Stall`_). A registered bank tile is compared, masked and merged in
+R and M load with every read and never wait, so a tile is always merged exactly two cycles after its
+read is presented. On the read path a decode chunk waits only in the engine input registers E (see
+`Stall`_). A registered bank tile is compared, masked and merged in
 cycle R alone, which is the one-cycle lookup and merge that the decoder needs.
 
 Bank schedule
@@ -239,13 +240,21 @@ Each cycle the schedule grants the accesses to be presented in the next cycle, i
    reserved write and no writable fill group waits.
 4. A decode read of all eight banks, when sweep control asks, no bank has a reserved write, no
    writable fill group or drain read waits, and the cycle is not urgent with a write-back read ready.
+   A decode read granted in a cycle in which the engines refuse a chunk is dropped (see `Stall`_).
 5. Write-back reads. Every bank that has a pending write-back, none in flight and no reserved write
    reads in the same cycle, when no writable fill group or drain read waits, and either the cycle is
    urgent or sweep control asks for no decode read.
 
-A cycle is urgent when the flip buffer's registered over-half flag is set (more than ``FB_ENTRIES``/2
-entries valid) or ``hold`` was high in the cycle before. In an urgent cycle write-back reads go ahead
-of the decode read as soon as one bank is ready for one. Write-back reads of other banks can share a
+A cycle is urgent in two cases.
+
+- The flip buffer refused the engines' posts in the cycle before (``post_wait`` registered).
+- The flip buffer's registered over-half flag is set (more than ``FB_ENTRIES``/2 entries valid), and
+  either at least three banks have a write-back staged or the flip buffer had no entry to offer in the
+  cycle before. A bank has a write-back staged when its pending register is valid, nothing is in flight
+  and it has no reserved write. This count is taken from registers and ignores the late cancel of a
+  pending tile, to keep it off the grant path.
+
+In an urgent cycle write-back reads go ahead of the decode read as soon as one bank is ready for one. Write-back reads of other banks can share a
 cycle with reserved writes. In a cycle that is not urgent they are granted only when no decode read is
 asked for, so a decode read that waits on a reserved write leaves that cycle to the reserved writes.
 
@@ -255,10 +264,15 @@ clear within three cycles and the group goes. No rule of the schedule depends on
 registers are full. A write-back read is never refused on account of the fill, because the fill can be
 waiting on a drain that needs those write-backs.
 
-The cycle after a hold is urgent because the engines then wait for free flip-buffer entries, and only
-write-back frees them. A decode read in that cycle is dropped again if the hold goes on. This matters at
-``FB_ENTRIES`` = 12 to 14, where a band's eight posts can be refused while the buffer is not yet over
-half full.
+The cycle after refused posts is urgent because the engines then wait for free flip-buffer entries,
+and only write-back frees them. This matters at ``FB_ENTRIES`` = 12 to 14, where a band's eight posts
+can be refused while the buffer is not yet over half full. The refusal is taken from a register to keep
+the post grant off the address path.
+
+A write-back read costs decode two cycles, its read and its write, whatever the number of banks in it.
+With the buffer over half full, write-back reads therefore go first only as a batch of three banks or
+more. When the buffer had no entry left to offer, every bank with work is already staged, and the
+batch goes first whatever its size.
 
 Bank budget
 ~~~~~~~~~~~
@@ -290,32 +304,45 @@ leaves 15 cycles per sweep without decode reads, and these cycles count among th
 Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8 = 0, can put more than
 384 write-backs of one block into that bank. Eight single-port banks cannot serve that at 2,048 cycles
 a block. This is a stated limit of the design. The one-bank bench run measures the rate of such a
-pattern, and the figure is reported with the sign-off results. Run *B1: block rate of the RTL* puts 992
-write-backs a block into bank 0 and measures 2,759 cycles a block.
+pattern, and the figure is reported with the sign-off results. Run *B2: elastic engine pipeline*
+measures 2,749 cycles a block at the default of 12 entries (see `Block rate`_).
 
 Stall
 -----
 
-``hold`` is high in a cycle in which the flip buffer refuses the posts offered by the engines. While it
-is high every engine pipeline register holds, the input registers E included. Every decode chunk in
-stages A, S, R and M is dropped at the end of the cycle, and so is a decode read granted in that
-cycle. Sweep control rewinds its read pointer to ``need_ptr``, the chunk that E will load next, and
-reads it again after the hold. ``need_ptr`` advances when E loads a decode chunk. Chunk ids run 0 to
-127 within a sweep ({band, chunk}), and the read pointer runs 0 to 128.
+The engines form an elastic pipeline (see `Engines`_). ``post_wait`` is high in a cycle in which the
+flip buffer refuses the posts offered by the engines. It stops only the post stage. The stages behind it
+keep moving until each is full, and the engines refuse a new chunk (``in_ready`` low) only when E and
+every stage between E and the post stage are full.
 
-Write-back and drain tags are never dropped. Because R and M are never held, a write-back always writes
-its bank exactly three cycles after its read, and so the write-backs that end a stall always complete.
-A decode chunk that waited in S, R or M during a stall would either block the write-back that clears the
-stall or be overwritten by it, and a chunk that waited ahead of its merge would miss the entries freed
-meanwhile. Re-reading avoids both. Each stall costs the sweep about four cycles after it ends, while the
-re-read chunk travels from its grant to E, and one more for each urgent cycle taken by write-back reads.
+``drop`` is high in a cycle in which a decode chunk is in M and the engines refuse it. Then every decode
+chunk in stages A, S, R and M is dropped at the end of the cycle, and so is a decode read granted in
+that cycle. Sweep control rewinds its read pointer to ``need_ptr``, the chunk that E will load next, and
+reads it again. ``need_ptr`` advances when E loads a decode chunk. Chunk ids run 0 to 127 within a
+sweep ({band, chunk}), and the read pointer runs 0 to 128. A refused post with no refused chunk drops
+nothing.
+
+Write-back and drain tags are never dropped. Because R and M never wait, a write-back always writes its
+bank exactly three cycles after its read, and so the write-backs that free entries for refused posts
+always complete. A decode chunk that waited in S, R or M would either block the write-back that frees
+the entries or be overwritten by it, and a chunk that waited ahead of its merge would miss the entries
+freed meanwhile. Re-reading avoids both. Each drop costs the sweep about four cycles, while the re-read
+chunk travels from its grant to E, and one more for each urgent cycle taken by write-back reads. A
+re-read chunk that the engines refuse again is dropped again.
 
 Engines
 -------
 
-The eight engines run in lockstep with one global ``hold``. Engine e takes its 64-bit word per chunk
-and, counted from the cycle in which the read of a band's last chunk is presented, works through the
-band as follows when nothing holds.
+The eight engines run in lockstep. They take the same chunks and the same post grant, so their
+stages move together and they raise ``in_ready`` together, which an assertion checks. Each engine is
+an elastic pipeline of the stages E, syndrome, search, root, tally and post. Each stage holds one band,
+except E and the root register, which hold one chunk. A stage moves on when its successor is empty or
+moves on in the same cycle. Only the post stage waits for the flip buffer, and a waiting stage keeps its
+band unchanged. Every move is formed for both outcomes of the post grant from registers alone, and the
+late grant selects one of them through a single multiplexer.
+
+Engine e takes its 64-bit word per chunk and, counted from the cycle in which the read of a band's last
+chunk is presented, works through the band as follows when no stage waits.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +357,10 @@ band as follows when nothing holds.
    * - 4
      - last chunk in the syndrome stage, S1, S3 and P complete at the end of the cycle
    * - 5
-     - locator coefficients S1^2 and S3 + S1^3 formed and loaded into the search registers
+     - locator coefficients S1^2 and S3 + S1^3 formed and loaded into the search registers, four
+       copies of the Chien terms
    * - 6 to 9
-     - Chien search, 64 positions a cycle, chunks 0 to 3
+     - Chien search, 64 positions a cycle in four groups of sixteen, chunks 0 to 3
    * - 7 to 10
      - roots of each chunk counted and gathered by tile, a cycle behind the search
    * - 11
@@ -344,11 +372,18 @@ band as follows when nothing holds.
 
 A band's flips must be posted within 16 cycles of its last tile read, without contention. Posts in cycles
 12 and 13 (13 and 14 cycles after the grant) make the entries valid from cycles 13 and 14, which leaves
-three cycles spare. Each held cycle moves the rest of the band one cycle later. Every stage takes at most
-four cycles per band, so a new band can enter every four cycles, which matches the four chunks of a band.
-A band reports its result (fail flag and flip count per engine) in its second post cycle, once that cycle
-passes with ``hold`` low, and sweep control adds the flips of the eight engines into one count per band.
+three cycles spare. Each cycle that a band waits in a stage moves the rest of it one cycle later. Every
+stage takes at most four cycles per band, so a new band can enter every four cycles, which matches the
+four chunks of a band. The syndrome registers take a band's chunks one by one, and a complete band waits
+there until the search starts it, so chunk 0 of the next band stays in E until then. The first post cycle
+of a band can directly follow the granted second post cycle of the band ahead. A band
+reports its result (fail flag and flip count per engine) in its second post cycle, once the posts of
+that cycle are granted, and sweep control adds the flips of the eight engines into one count per band.
 An engine is idle when no band is anywhere in it, E included.
+
+The search terms S1 alpha^(128 q) and S1^2 alpha^(64 q) and the constant go to all 64 positions. Each
+group of sixteen positions therefore has its own registered copy of them, which steps from its own
+value, so no net of a copy drives more than sixteen loads.
 
 "Without contention" means the buffer has room for the band's posts. A band can post 16 entries, eight
 in each post cycle, so with fewer free entries its posting waits. The second post cycle of a band can
@@ -361,14 +396,14 @@ stretch posting beyond 16 cycles.
 Flip buffer
 -----------
 
-The flip buffer is a standard-cell register file of ``FB_ENTRIES`` entries (16 by default, 12 to 24
+The flip buffer is a standard-cell register file of ``FB_ENTRIES`` entries (12 by default, 12 to 24
 legal, 5-bit index). An entry holds valid, claimed, slot, tile i, tile j, the tile's bank and a 64-bit
 mask.
 
 Posting
   Post port p belongs to engine p. Posting is all or nothing per cycle. With n ports requesting, the
   posts are granted when n = 0 or ``cand_ok[0]`` to ``cand_ok[n-1]`` are set, and the k-th requesting
-  port in port order writes candidate entry ``cand[k]``. A refused cycle raises ``hold``. An entry
+  port in port order writes candidate entry ``cand[k]``. A refused cycle raises ``post_wait``. An entry
   posted in cycle t is valid from cycle t + 1.
 
 Candidates
@@ -412,8 +447,8 @@ Occupancy and peak
   ``FB_ENTRIES``/2) and a peak register, the largest registered count since reset or since FLIP_PEAK
   was last written. It also reports, per slot, whether any valid entry of that slot exists.
 
-A full buffer stops posting. The engines then hold their results and stall their input, and write-back
-keeps running, so the stall always clears. The interlock and the drain of a slot wait on the buffer
+A full buffer stops posting. The engines then keep their results in the post stage, fill the stages
+behind it and then refuse chunks. Write-back keeps running, so the posts are always granted in the end. The interlock and the drain of a slot wait on the buffer
 (see `Slots and block flow`_).
 
 Write-back
@@ -520,7 +555,31 @@ One block every 2,048 cycles means 0.5 tile a cycle on each line port.
   port is the limit at 0.5 tile a cycle.
 
 The rate holds for up to 1,024 write-backs a block with at most 384 in any one bank. The sustained bench
-run measures it and prints the cycles per block.
+run measures it and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in cycles
+per block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - 12 entries (default)
+     - 16 entries
+     - 24 entries
+   * - ``+test=workload``
+     - 1,361
+     - 1,358
+     - 1,356
+   * - ``+test=wbstress``
+     - 1,883
+     - 1,758
+     - 1,646
+   * - ``+test=onebank``
+     - 2,749
+     - 2,712
+     - 2,605
+
+The sustained and write-back stress runs hold 2,048 cycles a block at every size. The one-bank run
+exceeds it, as stated under `Bank budget`_.
 
 Registers and crossings
 -----------------------
@@ -617,8 +676,9 @@ Scan and clock gating
 
 - Full scan in 16 chains. Chains 0 to 14 hold the ``clk_dec`` flops, balanced to within one flop, and
   chain 15 holds the ``clk_cfg`` flops. No chain crosses a clock domain, so no lockup latch is needed.
-  Run S1 counts 6,897 registers at 16 entries. The ``clk_cfg`` side has 81 flops besides its reset
-  synchronizer, so a ``clk_dec`` chain is about 455 flops long, 4.6 us of shift at 100 MHz.
+  Synthesis at the default of 12 entries counts 7,096 registers. The ``clk_cfg`` side has 81 flops
+  besides its reset synchronizer, so a ``clk_dec`` chain is about 467 flops long, 4.7 us of shift at
+  100 MHz.
 - The reset synchronizer flops and the SRAMs are outside the chains.
 - The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
   low. Scan flops are swapped in after the floorplan and stitched by location after global placement.
@@ -636,10 +696,11 @@ Vt
 Outline
   Core area = (synthesized cell area with scan flops + 8 x 702.24 um2) / 0.50, with width = 1.3 x
   height. Each bank is 16.72 x 42.0 um (702.24 um2). The first estimate of about 6,700 um2 of cells
-  gave a core of about 179 x 138 um. The synthesized RTL at 16 entries has about 7,996 um2 of cells
-  with scan flops, which gives (7,996 + 5,618) / 0.50 = 27,228 um2, a core of 188.136 x 144.72 um on
-  the site grid and a die of 192.456 x 149.04 um with 2.16 um margins. These are the figures of run
-  *P1 and P2: placement at 941 ps*. The outline is fixed at RTL freeze, which is not declared yet.
+  gave a core of about 179 x 138 um. The synthesized RTL at 12 entries has 7,084 um2 of cells, and the
+  swap to scan flops adds 517 um2, which gives (7,601 + 5,618) / 0.50 = 26,438 um2, a core of 185.328 x
+  142.56 um on the site grid and a die of 189.648 x 146.88 um with 2.16 um margins. Run *P3: placement
+  at 12 entries* places this outline at 51.5% utilization. The outline is fixed at RTL freeze, which is
+  not declared yet.
 
 Columns
   - The centre column is as wide as a bank row. Four banks take 4 x 16.72 = 66.9 um, two pair
@@ -650,11 +711,11 @@ Columns
     of a pair is mirrored (MY) and the east bank is placed R0, and both face the shared channel.
   - A pair's channel is at least 14 um wide and holds both banks' port muxes, read and merge registers,
     fill registers and the hold buffers at the SRAM inputs.
-  - Between the bank rows, 144.7 - 2 x 42 = 60.7 um high, lie the flip buffer, the eight
-    ``tile_merge`` units, the transpose, write-back and sweep control, about 101 x 61 um.
+  - Between the bank rows, 142.6 - 2 x 42 = 58.6 um high, lie the flip buffer, the eight
+    ``tile_merge`` units, the transpose, write-back and sweep control, about 101 x 59 um.
   - Engines 0 to 3 are stacked in the west column with the line input pipeline, and engines 4 to 7 in
     the east column with the drain registers and the line output pipeline. Each side column is about
-    (188.1 - 101.4) / 2 = 43 um wide. The transpose sends 256 bits to each side, and each side's posts
+    (185.3 - 101.4) / 2 = 42 um wide. The transpose sends 256 bits to each side, and each side's posts
     come back to the centre.
   - The register bridge sits at the north end of a side column, at the north edge.
 
@@ -721,12 +782,36 @@ corner, where their 50 ps hold check, derated by 10%, misses by 14 to 21 ps. The
 hold repair after clock-tree synthesis, which has not run yet.
 
 ``FB_ENTRIES`` is set after the first synthesis, within 12 to 24. The sizing rule takes the size whose
-placed cell count comes nearest 50,000, which is 12 (46,631 synthesized cells, about 50,000 placed).
-At 12 entries, however, the write-back stress run takes 2,131 cycles per block, above 2,048 (run *B1:
-block rate of the RTL*), so the rate does not hold over the whole legal range. We therefore keep the
-planned size of 16 as the default. It holds every rate and places at 56,663 cells, so the planned count
-of about 50,000 is corrected to about 57,000. Nothing is padded or cut. The miss at 12 entries stays
-listed as a pending item until the rate holds there.
+placed cell count comes nearest 50,000, which is 12, the smallest legal size. With the global hold of
+the first RTL, the write-back stress run took 2,131 cycles per block at 12 entries, above 2,048 (run
+*B1: block rate of the RTL*), so the default stayed at 16 until the rate held at 12. The elastic engine
+pipeline drops decode chunks only when the engines refuse one, and the stress run now takes 1,883
+cycles per block at 12 entries (run *B2: elastic engine pipeline*). The rate holds at 12, 16 and 24
+entries, so the default is 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 12 entries
+     - value
+   * - synthesized cells, flat
+     - 48,437
+   * - registers
+     - 7,096
+   * - placed cells, taps not counted (run *P3: placement at 12 entries*)
+     - 51,230
+   * - taps
+     - 4,299
+   * - utilization
+     - 51.5%
+   * - SLVT cells
+     - 3.0%
+   * - setup WNS at the slow corner, before the clock tree
+     - 0 ps
+   * - minimum period before the clock tree
+     - 920.9 ps
+
+The placed count of 51,230 comes within 2.5% of the planned 50,000. Nothing is padded or cut.
 
 Verification
 ------------
@@ -742,6 +827,9 @@ and every register read against the model.
 
    * - bench run
      - what it checks
+   * - every run
+     - ``line_out_last`` keeps the value of the last tile taken while ``line_out_valid`` is low, and is
+       cleared by the ``clk_dec`` reset
    * - ``+test=workload``
      - sustained stream of blocks with random errors at the line rate, bit-exact, prints
        ``FIGURE cycles_per_block`` and ``FIGURE flip_peak`` and gives the activity for power
@@ -751,7 +839,8 @@ and every register read against the model.
    * - ``+test=onebank``
      - errors confined to the tiles of one bank, rate measured and printed
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - random stalls on both line ports, pauses inside a group included, bit-exact
+     - random stalls on both line ports, pauses inside a group included, and the last two tiles of
+       every block held back on the output, bit-exact
    * - ``+test=regs``
      - every register and unused address, illegal ITERATIONS, counter and FLIP_PEAK clear, protocol order
    * - ``+test=fail``
@@ -759,10 +848,11 @@ and every register read against the model.
    * - ``+test=iters``
      - ITERATIONS 1 to 4, changed mid-stream, taken at the next block start
    * - ``+test=parity``
-     - single errors at (255, 255) and in other parity bits (r, 255) and (255, c)
+     - single errors at (255, 255) and in other parity bits (r, 255) and (255, c), then the
+       flip-buffer posting patterns of case ``posting``
    * - ``+test=rst_dec``
      - ``rst_dec_n`` in mid-traffic, back-to-back register reads across it, an access in the first cycle
-       after it, no transfer during it
+       after it, no transfer during it, and a reset in the first column sweep of a lone block
    * - ``+test=rst_cfg``
      - ``rst_cfg_n`` in mid-traffic with a request open, an access in the first cycle after it
    * - ``+test=short``
@@ -777,6 +867,7 @@ Assertions in the RTL check that
   cycles later,
 - every bank has at most one user in a cycle,
 - a post cycle refused while the buffer has room is granted in the next cycle,
+- a waiting engine stage keeps its band, and the eight engines take chunks and report together,
 - no slot drains, and no fill group is written into a slot, while the flip buffer or write-back holds
   anything of that slot.
 
@@ -786,7 +877,7 @@ Beyond the bench, we run
 - a short four-state simulation in which no control output is unknown after reset,
 - a scan shift simulation through every chain on the netlist,
 - placed and routed timing at the slow corner, and hold at the fast corner,
-- the sustained and write-back stress runs built at 12 and 24 entries, outside sign-off, both at 2,048
+- the sustained and write-back stress runs built at 16 and 24 entries, outside sign-off, both at 2,048
   cycles a block,
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
   proof of the register port's handshake and counters.

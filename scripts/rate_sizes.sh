@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/ci/rate_sizes}
-sizes=${SIZES:-12 24}
+sizes=${SIZES:-16 24}
 limit=${RATE_LIMIT:-2048}
 cd "$root"
 
