@@ -49,7 +49,9 @@ module bch_engine_tb;
   logic                      clk;
   logic                      rst;
   logic                      scan_en;
-  logic                      hold;
+  logic                      hold;                 // the flip buffer refuses this cycle's posts
+  logic [ENGINES-1:0]        in_ready;
+  logic                      ready_sample;         // in_ready before the edge
   logic                      in_valid;
   logic [ENGINES-1:0][63:0]  in_data;
   logic [1:0]                in_chunk;
@@ -71,13 +73,14 @@ module bch_engine_tb;
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
-      .hold         (hold),
+      .post_grant   (~hold),
       .in_valid     (in_valid),
       .in_data      (in_data[e]),
       .in_chunk     (in_chunk),
       .in_dir       (in_dir),
       .in_band      (in_band),
       .in_slot      (in_slot),
+      .in_ready     (in_ready[e]),
       .post_valid   (post_valid[e]),
       .post_slot    (post_slot[e]),
       .post_ti      (post_ti[e]),
@@ -93,6 +96,13 @@ module bch_engine_tb;
   initial begin
     clk = 1'b0;
     forever #1 clk = ~clk;
+  end
+
+  // in_ready follows the grant, which changes at the falling edge
+  always begin
+    @(negedge clk);
+    #0.5;
+    ready_sample = in_ready[0];
   end
 
   // REFERENCE DECODER
@@ -435,7 +445,10 @@ module bch_engine_tb;
       end
 
       // loads
-      if (in_valid && !hold) begin
+      if (in_ready != '0 && in_ready != '1) begin
+        check(1'b0, $sformatf("in_ready not in lockstep: %b", in_ready));
+      end
+      if (in_valid && ready_sample) begin
         if (in_chunk == 2'd0) begin
           in_flight++;
         end
@@ -471,7 +484,7 @@ module bch_engine_tb;
         in_data[e] = item.words[e][64 * chunk +: 64];
       end
       @(posedge clk);
-      if (!hold || abort) begin
+      if (ready_sample || abort) begin
         break;
       end
       idle_cycles($urandom_range(3));
