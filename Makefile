@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place check-floorplan picture cts route finish handoff signoff clean \
+.PHONY: all synth floorplan place check-floorplan picture cts route finish views signoff clean \
   model-test unit bench equiv early four-state rate-sizes ci
 
 all: place
@@ -160,9 +160,7 @@ ci:
 	@MAKE="$(MAKE)" bash scripts/ci.sh
 
 # LATER STAGES
-cts route finish handoff signoff:
-	@echo "make $@: this stage is not written yet" >&2
-	@exit 1
+include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -62,7 +62,9 @@ set_false_path -hold -from [get_ports rst_cfg_n]
 # No chain crosses a domain, so only the functional crossings remain: two-flop sync_cell
 # synchronizers and data held stable while their level is up. A third of the period bounds the
 # skew between a level and its data, and hold across the crossing is not meaningful.
-set_max_delay -ignore_clock_latency 3000 -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
+# The bounds start at the registers: scan_en is timed on both clocks, and a bound from a clock
+# would also take in its paths to the other domain, where its 3 ns input delay already fills it.
+set_max_delay -ignore_clock_latency 3000 -from [all_registers -clock clk_cfg] -to [get_clocks clk_dec]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dec]
-set_max_delay -ignore_clock_latency 3000 -from [get_clocks clk_dec] -to [get_clocks clk_cfg]
+set_max_delay -ignore_clock_latency 3000 -from [all_registers -clock clk_dec] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_dec] -to [get_clocks clk_cfg]

@@ -160,13 +160,39 @@ of 0.096 um, and the check passes on it.
 Sign-off
 --------
 
-``SIGNOFF FAIL``: 25 checks passed, crossings, slack and record failed, and mutants is open as
-listed in ``signoff/pending``.
+The first whole run gave ``SIGNOFF FAIL``: 25 checks passed, crossings, slack and record failed,
+and mutants was open as listed in ``signoff/pending``.
 
-- crossings: the configuration lists no scheme for the register bridge's levels, held data and
-  the resets in the shift mode (75 crossings in func, 79 in shift).
-- slack: setup in the shift mode, -545 ps at SS over 7,062 scan-enable endpoints. The shift
-  constraints bounded the crossings from ``clk_cfg`` with a ``set_max_delay`` of 3 ns from the
-  clock, which also took in ``scan_en``, timed against ``clk_cfg`` with a 3 ns input delay. The
-  bounds now start at the registers.
-- record: ``runs/signoff.csv`` has no row yet.
+- crossings: the configuration listed no scheme for the register port's levels, held data and
+  the resets in the shift mode (75 crossings in func, 79 in shift). The configuration lists them
+  since.
+- slack: setup in the shift mode, -545 ps at SS over 7,062 scan-enable endpoints::
+
+      Startpoint: scan_en (input port clocked by clk_cfg)
+      Endpoint: g_merge[6].u_tile_merge.m_data[51]$_DFF_P_
+                              3.0000    3.0000   max_delay
+                                       -0.5451   slack (VIOLATED)
+
+  The shift constraints bounded the crossings from ``clk_cfg`` by a ``set_max_delay`` of 3 ns
+  from the clock, which also took in ``scan_en``, timed against ``clk_cfg`` with a 3 ns input
+  delay. The bounds now start at the registers, and shift setup has 2.69 ns of slack at SS.
+- record: ``runs/signoff.csv`` had no row.
+
+The second whole run, with ``--record`` on the same layout, gave ``SIGNOFF FAIL`` on one item
+only: the bench now catches enough mutants, and the pending row ``fec_slice:mutants`` has nothing
+left to cover. All 27 other checks passed, among them slack in both modes at SS, TT and FF,
+clocks, electrical, routing, DRC, LVS and drop:
+
+==================================== ==========
+figure                               sign-off
+==================================== ==========
+setup slack, func, SS                +77.5 ps
+setup slack, shift, SS               +2.69 ns
+hold slack, func and shift, FF       +2.5 ps
+clock skew                           50 ps
+register clock slew                  26 ps
+port skew                            32 ps
+power                                72.7 mW
+static drop                          1.25%
+router violations, DRC markers       0, 0
+==================================== ==========

@@ -1,0 +1,76 @@
+# CLOCK TREE, ROUTING AND FINISH
+# The stages after placement run the stock flow on a configuration of their own, which takes in
+# flow/config.mk, so that a change to them leaves the placement as it is.
+BACKEND_CONFIG := $(CURDIR)/flow/backend_config.mk
+FINAL := $(BUILD)/final
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?= build/signoff/full
+
+# Hold repair may use the delay cells HB1 to HB4, which the platform bars with every other cell
+# whose name holds "xp". Over the scan chains a delay cell takes the place of three or four
+# buffers; the other "xp" cells stay barred by name.
+XP_CELLS := $(sort $(shell sed -n 's/^MACRO \(.*xp[0-9]*_ASAP7_75t_\).*/\1*/p' $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef))
+BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_CELLS))
+
+BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
+
+.PHONY: cts global-route route finish views signoff
+
+# A changed script of a later stage clears the results from the clock tree on; the scripts of
+# the pictures and the views leave them.
+STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl,$(wildcard flow/backend/*.tcl))
+
+$(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+cts: place $(RESULTS)/backend_scripts.stamp
+	$(BACKEND_FLOW) cts
+
+# Global routing alone, to judge a change before the detailed route.
+global-route: cts
+	$(BACKEND_FLOW) grt
+
+route: cts
+	$(BACKEND_FLOW) route
+
+# The final DEF and GDS, the netlist and the constraints go to $(FINAL) under the block's name.
+finish: route
+	$(BACKEND_FLOW) finish
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
+	PICTURE_DEF=$(abspath $(FINAL))/$(TOP).def PICTURE_PNG=$(abspath $(FINAL))/$(TOP).png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/backend/routed_picture.tcl > $(FINAL)/picture.log 2>&1
+	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --config flow/config.mk
+
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session of its own, with only that corner's libraries
+# and an SDC without the driving cells, which the top's own drivers replace.
+VIEWS := $(BUILD)/views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VIEW_LIBS_ss = $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*) $(LIB_DIR)/fakeram_256x64.lib
+VIEW_LIBS_ff = $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*) $(LIB_DIR)/fakeram_256x64.lib
+RESERVED_M7 = $(foreach name,OFFSET PITCH,RESERVED_M7_$(name)_UM=$(shell sed -n 's/^export RESERVED_M7_$(name)_UM = //p' flow/config.mk)) \
+  RESERVED_M7_WIDTH_UM=0.032 RESERVED_M7_SPACING_UM=0.032
+VIEW_RUN = $(RESERVED_M7) VIEW_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SDC=$(abspath $(VIEWS))/$(TOP)_views.sdc \
+  VIEW_SPEF=$(abspath $(RESULTS))/6_final.spef VIEW_THREADS=$(NUM_CORES) $(PNR_EXE) -exit flow/backend/views.tcl
+
+views: finish
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/$(TOP)_views.sdc
+	VIEW_LIBS="$(VIEW_LIBS_ss)" VIEW_LIBRARY=$(TOP)_ss VIEW_LIB=$(abspath $(VIEWS))/$(TOP)_ss.lib \
+	  VIEW_LEF=$(abspath $(VIEWS))/$(TOP).lef $(VIEW_RUN) > $(VIEWS)/views_ss.log 2>&1
+	VIEW_LIBS="$(VIEW_LIBS_ff)" VIEW_LIBRARY=$(TOP)_ff VIEW_LIB=$(abspath $(VIEWS))/$(TOP)_ff.lib \
+	  $(VIEW_RUN) > $(VIEWS)/views_ff.log 2>&1
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --lef $(VIEWS)/$(TOP).lef --config flow/config.mk
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8

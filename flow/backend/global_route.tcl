@@ -1,0 +1,9 @@
+# ROUTING LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CAPACITY
+# The horizontal layers M4 and M6 carry the buses between the centre column and the engines.
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

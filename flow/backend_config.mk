@@ -1,0 +1,34 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CLOCK TREE
+# The tree is built without timing repair; the hook hangs the banks on it, reads the constraints
+# again for the port budgets and then repairs.
+export BANK_MASTER = fakeram_256x64
+export BANK_CLOCK_PIN = clk
+export CONSTRAINTS_SDC = $(FLOW_DIR)/flow.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leaves are held to 16 sinks within 25 um: with 64 sinks or long leaf wires, clock gates and
+# leaf buffers gave slews far over 60 ps at the registers.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
+export PRE_CTS_TCL = $(FLOW_DIR)/backend/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
+
+# TIMING REPAIR
+# In ps. Setup aims a little past zero for the wires to come; hold keeps 2 ps for the
+# extracted parasitics. Repair swaps no thresholds, so that SLVT stays within 35% of the cells.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 2
+export SKIP_VT_SWAP = 1
+
+# GLOBAL ROUTING
+# The 512-bit buses between the centre column and the engines run on the horizontal layers, and
+# with the platform's 25% on every layer M4 and M6 overflowed over the flip buffer while the
+# vertical layers had room. Adjustments as a share of each layer's tracks.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/backend/global_route.tcl
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.15 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/backend/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/backend/final_timing.tcl
