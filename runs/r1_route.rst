@@ -178,7 +178,7 @@ and mutants was open as listed in ``signoff/pending``.
   delay. The bounds now start at the registers, and shift setup has 2.69 ns of slack at SS.
 - record: ``runs/signoff.csv`` had no row.
 
-The second whole run, with ``--record`` on the same layout, gave ``SIGNOFF FAIL`` on one item
+The second whole run, with ``--record`` on the same layout and the bench of commit 8599f47, gave ``SIGNOFF FAIL`` on one item
 only: the bench now catches enough mutants, and the pending row ``fec_slice:mutants`` has nothing
 left to cover. All 27 other checks passed, among them slack in both modes at SS, TT and FF,
 clocks, electrical, routing, DRC, LVS and drop:
@@ -196,3 +196,7 @@ power                                72.7 mW
 static drop                          1.25%
 router violations, DRC markers       0, 0
 ==================================== ==========
+
+``runs/signoff.csv`` holds this run's figures, written by the sign-off command's ``--record``. The
+RTL of commit 601c6dd (elastic engines, 12 entries) moves them, so the next whole run on that RTL
+has to record again. No whole sign-off run has been made on that RTL yet.

@@ -79,3 +79,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - not run
      - 51,230 cells, 51.5%
      - P3: placement at 12 entries
+   * - R1
+     - RTL of 141ae29, flow scripts of the back-end commit
+     - routed GDS, full sign-off
+     - +77.5 (func), +2,690 (shift)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 62,086 cells, 53.7%
+     - R1: clock tree, routing and the first sign-off run
