@@ -36,9 +36,9 @@ listed in `signoff/pending`.
 | static IR drop | at most 2% per rail | not yet run on this commit | |
 | DRC, LVS, antennas | clean | not yet run on this commit | |
 
-Runs are recorded in `runs/runs.rst`. The specification is `doc/specification.rst`, the ports and
-registers are in `doc/interface.rst`, and the review of the architecture is in
-`doc/design_review.rst`.
+Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
+specification*, its ports and registers in *fec_slice interface*, and the review of the
+architecture in *fec_slice design review*, all under `doc/`.
 
 ## Test
 
@@ -54,7 +54,7 @@ sign-off run on the placed DEF and a four-state simulation. It ends with a line 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
-`tools/README.rst` (synthesis, place and route, simulation and equivalence), OpenROAD-flow-scripts
+*Tools* under `tools/` (synthesis, place and route, simulation and equivalence), OpenROAD-flow-scripts
 with its ASAP7 platform in `$FLOW_HOME`, Verilator, Yosys, SymbiYosys and Python 3 with NumPy and
 pytest. `.ci/run` installs the Python packages.
 
