@@ -89,3 +89,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 62,086 cells, 53.7%
      - R1: clock tree, routing and the first sign-off run
+   * - R2
+     - 601c6dd, flow scripts of the back-end commit
+     - routed GDS, full sign-off
+     - +83.4 (flow), setup met at every corner (sign-off)
+     - 0
+     - -1.8 (shift, FF, 2 scan inputs)
+     - 1 track, cleared by detailed routing
+     - 0
+     - 57,004 cells, 53.3%
+     - R2: routed layout at 12 entries and its sign-off run

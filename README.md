@@ -7,34 +7,34 @@ gives out one block every 2,048 cycles of `clk_dec` (1.0625 GHz). It is hardened
 flat macro with eight 256 x 64 SRAM banks, eight BCH engines and a flip buffer of pending
 corrections between them.
 
-![Placed layout, run P3](runs/fec_slice_placed.png)
+![Routed layout, run R2](runs/fec_slice_routed.png)
 
-The design is **not signed off**. The committed flow reaches detailed placement at 941 ps.
-Clock-tree synthesis, routing and the full sign-off run are still to come, and the open items are
-listed in `signoff/pending`.
+The design is **not signed off**. `make signoff` builds the routed GDS and runs the sign-off
+command. Its last whole run (R2) failed on one item, hold in the shift mode at the fast corner by
+1.8 ps on two scan inputs, and the open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_dec` | 941 ps, setup met in every mode | placed WNS 0 ps, minimum period 920.9 ps, slow corner, ideal clocks | P3 |
+| clock `clk_dec` | 941 ps, setup met in every mode | met in func and shift at SS, TT, FF after routing; flow's worst slack +83.4 ps | R2 |
 | placed timing goal before the tree | WNS no worse than -47 ps | 0 ps | P3 |
 | block rate, sustained run | at most 2,048 cycles per block | 1,361 | B2 |
 | block rate, 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | B2 |
 | flip-buffer peak, sustained run | recorded | 12 of 12 | B2 |
 | one-bank write-back pattern | stated limit | 2,749 cycles per block | B2 |
-| placed cells | about 50,000 | 51,230 plus 4,299 taps (12 entries) | P3 |
+| placed cells | about 50,000 | 51,230 placed, 57,004 after the tree and repair (12 entries) | P3, R2 |
 | bank macro area | 5,617 to 5,619 um2 | 5,617.92 | P3 |
 | starting utilization | 50% | 51.5% placed | P3 |
 | aspect ratio | 1.3 : 1 | core 185.328 x 142.56 um (1.300) | P3 |
 | SLVT share | at most 35% of cells | 3.0% | P3 |
-| reserved M7 tracks | free of any shape | every one under a blockage in the placed DEF | P3 |
+| reserved M7 tracks | free of any shape | no shape on any reserved track in the routed DEF and GDS | R2 |
 | posting of a band's flips | within 16 cycles of its last read | RTL assertion; longest seen 13 cycles without contention | B1 |
 | bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 28 of 30, 17 of 20 | B2 |
 | equivalence, placed netlist and RTL | proved | proved (exit 0) | CI of 13d3173 |
-| hold at the fast corner | met | not yet run on this commit (before the tree: 65 SRAM-input endpoints) | P3 |
-| static IR drop | at most 2% per rail | not yet run on this commit | |
-| DRC, LVS, antennas | clean | not yet run on this commit | |
+| hold at the fast corner | met | func met; shift -1.8 ps on 2 scan-input endpoints (miss) | R2 |
+| static IR drop | at most 2% per rail | passed in sign-off | R2 |
+| DRC, LVS, antennas | clean | LVS and routing clean; DRC in R1 clean (16 entries) | R1, R2 |
 
 Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
 specification*, its ports and registers in *fec_slice interface*, and the review of the
