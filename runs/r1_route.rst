@@ -197,6 +197,4 @@ static drop                          1.25%
 router violations, DRC markers       0, 0
 ==================================== ==========
 
-``runs/signoff.csv`` holds this run's figures, written by the sign-off command's ``--record``. The
-RTL of commit 601c6dd (elastic engines, 12 entries) moves them, so the next whole run on that RTL
-has to record again. No whole sign-off run has been made on that RTL yet.
+This run's recorded figures were replaced by those of run R2, on the RTL of commit 601c6dd.

@@ -49,9 +49,11 @@ The whole run failed one item::
           fail hold/shift/FF: -0.001802 ns (at least 0), scan_in[13] to
           g_engine[6].u_bch_engine.term_linear[17]/SI; 2 of 22121 endpoints miss
 
-Every other check that had finished when this record was written passed: placement, size,
+Its verdict was ``SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: slack``. Every other
+check passed: placement, size,
 structure, grid, design, crossings, equivalence, LVS, macros, routing, electrical, parasitics,
-corners, power, bench, coverage, rtl, IR drop, exceptions, clocks, constrained and sdc. Setup
+corners, power, bench, coverage, rtl, IR drop, exceptions, clocks, constrained, sdc, gate-level
+simulation, DRC, mutants (both draws) and goals. Setup
 passes in both modes at every corner. The two hold misses are scan-input paths in shift mode at
 the fast corner, 1.8 ps short. Hold repair ran with a margin of 2 ps on the flow's own extraction,
 which reads hold slightly better than sign-off on these paths. A hold ECO on the routed database
@@ -59,3 +61,5 @@ which reads hold slightly better than sign-off on these paths. A hold ECO on the
 ``signoff/pending``.
 
 The routed layout is ``runs/fec_slice_routed.png`` (M4 to M7, no fill).
+
+``runs/signoff.csv`` now holds this run's figures, written by the sign-off command's ``--record``.
