@@ -23,3 +23,7 @@ FOUR_STATE_SIM := tools/four_state_sim.sh
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 900
 EQUIV_RUN = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh
+
+# SCAN SHIFT SIMULATION
+# Called with a file list, a list of cell libraries, the top and a seed.
+SCAN_SHIFT_SIM := tools/scan_sim.sh
