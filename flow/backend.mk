@@ -14,7 +14,7 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route finish views signoff
+.PHONY: cts global-route route finish views signoff scan-shift
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
@@ -74,3 +74,13 @@ views: finish
 
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8
+
+# SCAN SHIFT
+# A stream shifted through every chain of the routed netlist. SCAN_SHIFT_ARGS may name a chain to
+# break in a copy of the netlist, such as --break-chain 5, to see the check fail.
+SCAN_SHIFT_ARGS ?=
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
+	  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out build/scan_shift --threads $(NUM_CORES) \
+	  $(SCAN_SHIFT_ARGS)
