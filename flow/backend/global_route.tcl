@@ -7,3 +7,6 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# A report of an earlier run would stand in for this one's in the overflow check.
+file delete $::global_route_congestion_report
