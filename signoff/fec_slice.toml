@@ -2,10 +2,14 @@ include = "signoff/fec_slice.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of the layout; a trial layout is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/fec_slice.v"
-def = "build/flow/final/fec_slice.def"
-gds = "build/flow/final/fec_slice.gds"
+synth = "$flow/synth/fec_slice.v"
+def = "$flow/final/fec_slice.def"
+gds = "$flow/final/fec_slice.gds"
 
 # MODES
 [[mode]]
