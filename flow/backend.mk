@@ -14,11 +14,12 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route finish views signoff scan-shift
+.PHONY: cts global-route route eco finish views signoff scan-shift
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
-STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl,$(wildcard flow/backend/*.tcl))
+STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl,\
+  $(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
 	@mkdir -p $(RESULTS)
@@ -35,8 +36,22 @@ global-route: cts
 route: cts
 	$(BACKEND_FLOW) route
 
+# HOLD ECO
+# On the routed database, before fill: ends that miss the ECO margin at the fast corner on the
+# extracted wires get delay cells, which are placed and routed without moving anything else. The
+# result takes the place of the routed database, so the finish starts from it.
+ECO_HOLD_MARGIN ?= 8
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $@ $(RESULTS)/5_route.odb
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
 # The final DEF and GDS, the netlist and the constraints go to $(FINAL) under the block's name.
-finish: route
+finish: eco
 	$(BACKEND_FLOW) finish
 	@mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
