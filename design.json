@@ -63,7 +63,8 @@
     "plusargs": [
       "+test=workload",
       "+test=wbstress",
-      "+test=onebank",
+      "+test=onebank,bankburst",
+      "+test=workload,wbstress +sink=half",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=regs",
@@ -71,8 +72,7 @@
       "+test=iters",
       "+test=parity",
       "+test=rst_dec",
-      "+test=rst_cfg",
-      "+test=short"
+      "+test=rst_cfg"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,6 +207,13 @@ class Sweep:
     failed_components: int
     entries: list = field(default_factory=list)   # (ti, tj, mask) per posted entry
 
+    def tiles_per_bank(self):
+        """Tiles with an entry in this sweep, by bank."""
+        counts = np.zeros(BANKS, dtype=np.int64)
+        for ti, tj in {(ti, tj) for ti, tj, _mask in self.entries}:
+            counts[bank_of_tile(ti, tj)] += 1
+        return counts
+
 
 @dataclass
 class DecodeResult:

@@ -186,6 +186,53 @@ def grid(rng, size, rows=range(fm.SIZE), cols=range(fm.SIZE)):
     return {(r, c) for r in chosen_rows for c in chosen_cols}
 
 
+def bank_layers():
+    """Three layers of errors, each cleared by one sweep and written back in one bank alone.
+
+    The tiles of bank b in tile row i sit in tile columns (b - i) mod 8 + 8k, k = 0 to 3, and u = i // 8
+    tells apart the four tile rows that share a tile column. Layer 0 puts two errors into each of rows
+    8i + 6 and 8i + 7, in the four bank-0 tiles of the band, and row sweep 0 clears them. Layer 1 puts one
+    error into each of rows 8i to 8i + 5, at tile bits 4 to 7 of bank-1 tiles, so that every column it
+    uses holds two of them. Layer 2 puts three errors into every bank-2 tile, at tile bits 0 to 3 other
+    than u, so that each of its rows holds two and each of its columns three. Rows 8i to 8i + 5 then fail
+    in sweep 0 and the layer-2 columns in sweep 1, so sweeps 0, 1 and 2 each correct 128 tiles of bank 0,
+    1 and 2 in turn.
+    """
+    errors = set()
+    for i in range(32):
+        u = i // 8
+        tile_columns = [[(bank - i) % 8 + 8 * k for k in range(4)] for bank in range(3)]
+
+        # layer 0, cleared by row sweep 0
+        for k in range(4):
+            errors.add((8 * i + 6 + k // 2, 8 * tile_columns[0][k] + k))
+
+        # layer 1, cleared by column sweep 1
+        for r in range(6):
+            k = r % 4
+            if k >= 2:
+                bit = 4 + u % 2
+            elif r < 4:
+                bit = 4 + u
+            else:
+                bit = 4 + (u + 2) % 4
+            errors.add((8 * i + r, 8 * tile_columns[1][k] + bit))
+
+        # layer 2, cleared by row sweep 2
+        for k in range(4):
+            rows = range(3 * (k % 2), 3 * (k % 2) + 3)
+            bits = [bit for bit in range(4) if bit != u]
+            errors |= {(8 * i + r, 8 * tile_columns[2][k] + bit) for r, bit in zip(rows, bits)}
+
+    result = fm.decode_block(add_errors(np.zeros((fm.SIZE, fm.SIZE), np.uint8), errors))
+    tiles = [sweep.tiles_per_bank() for sweep in result.sweeps]
+    if (result.failed or result.block.any()
+            or any(tiles[sweep][sweep] != 128 or tiles[sweep].sum() != 128 for sweep in range(3))
+            or any(counts.any() for counts in tiles[3:])):
+        raise RuntimeError("bank layers do not clear one bank per sweep")
+    return errors
+
+
 # POSTING PATTERNS
 def _tile_bit_pairs():
     """The 28 pairs of bit positions in a tile row, in seven sets of four disjoint pairs."""
@@ -296,6 +343,12 @@ def case_onebank(rng):
         blocks.append((errors, "staged pattern in bank-0 tiles only, per tile-row class "
                                "rows 10/14/6 and columns 20/8/4, 2 absorbing rows"))
     return blocks
+
+
+def case_bankburst(rng):
+    errors = bank_layers()
+    return [(errors, "three layers of 128 tiles each, in banks 0, 1 and 2, cleared by sweeps 0, 1 "
+                     "and 2 in turn") for _ in range(4)]
 
 
 def case_parity(rng):
@@ -412,6 +465,7 @@ CASES = {
     "stalls": (1007, case_stalls, [4]),
     "short": (1008, case_short, [4]),
     "posting": (1020, case_posting, [4]),
+    "bankburst": (1021, case_bankburst, [4]),
 }
 
 

@@ -107,6 +107,7 @@ module fec_slice_tb;
   realtime dec_low = 0.0;
   string test_name = "";
   string cases_dir = "";
+  string sink_mode = "";
   int seed = 0;
   longint cycle_limit = 0;
   logic [64:0] load_buffer [MAX_LINES];
@@ -298,6 +299,10 @@ module fec_slice_tb;
       return;
     end
     finishing = 1'b1;
+    if (drain_monitor_on) begin
+      $display("drain: %0d group reads landed, %0d dropped", drain_groups_landed, drain_groups_dropped);
+      $display("FIGURE drain_drops %0d", drain_groups_dropped);
+    end
     $display("FIGURE cycles %0d", dec_cycle);
     $display("test %s: %0d blocks in, %0d blocks out, %0d clk_dec cycles, %0d errors",
              test_name, source_blocks_accepted, sink_blocks_done, dec_cycle, error_count);
@@ -482,14 +487,15 @@ module fec_slice_tb;
     counter_check_done = 1'b1;
   end
 
-  function automatic int cycles_per_block();
+  // Rate of the blocks that left from entry first of last_tile_cycles on.
+  function automatic int cycles_per_block(input int first);
     int blocks;
-    blocks = last_tile_cycles.size();
+    blocks = last_tile_cycles.size() - first;
     if (blocks >= 3) begin
       // the first interval still carries the pipeline start
-      return int'((last_tile_cycles[blocks-1] - last_tile_cycles[1] + blocks - 3) / (blocks - 2));
+      return int'((last_tile_cycles[first+blocks-1] - last_tile_cycles[first+1] + blocks - 3) / (blocks - 2));
     end else if (blocks == 2) begin
-      return int'(last_tile_cycles[1] - last_tile_cycles[0]);
+      return int'(last_tile_cycles[first+1] - last_tile_cycles[first]);
     end
     return 0;
   endfunction
@@ -527,12 +533,16 @@ module fec_slice_tb;
 
   // STREAM RUNS
   // From reset, the source offers tile 0 through the reset, so the reset check sees a real offer.
-  task automatic stream_case(input string name, input int iterations, input bit from_reset);
+  // A negative count streams every block from first on.
+  task automatic stream_case(input string name, input int iterations, input bit from_reset,
+                             input int first = 0, input int count = -1);
     int base;
+    int blocks;
+    blocks = count < 0 ? block_count - first : count;
     base = sink_blocks_done;
-    cycle_limit = dec_cycle + 20000 + 6000 * block_count;
+    cycle_limit = dec_cycle + 20000 + 6000 * blocks;
     source_on = 1'b0;
-    for (int block = 0; block < block_count; block++) begin
+    for (int block = first; block < first + blocks; block++) begin
       void'(enqueue_block(block, iterations));
     end
     if (from_reset) begin
@@ -544,44 +554,95 @@ module fec_slice_tb;
       source_on = 1'b1;
     end
     reg_check(ITERATIONS, iterations, {name, " ITERATIONS"});
-    wait_blocks_out(base + block_count);
+    wait_blocks_out(base + blocks);
     // let the status levels settle
     wait_dec_cycles(64);
   endtask
 
-  // Runs of one case at ITERATIONS 4: workload, wbstress, onebank, stalls, parity and short.
-  // workload and wbstress must hold the block rate; onebank reports its rate as a stated limit.
+  // A stream run plays each case of a comma-separated test list in turn at ITERATIONS 4, the first
+  // from reset and the others from rest. workload and wbstress must hold the block rate; onebank and
+  // bankburst report theirs as a stated limit. The half-rate sink alone takes 2,048 cycles a block,
+  // so with it every case reports its rate under its own name and is held to no bound.
+  string stream_cases [$];
+  int stream_first [$];      // first case block of each
+
+  function automatic bit is_stream_case(input string name);
+    case (name)
+      "workload", "wbstress", "onebank", "bankburst", "stalls", "short": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // comma-separated names
+  function automatic void split_stream_cases(input string text);
+    int start;
+    start = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == ",") begin
+        stream_cases.push_back(text.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
+  endfunction
+
   task automatic test_stream();
+    int count;
+    for (int k = 0; k < stream_cases.size(); k++) begin
+      count = k + 1 < stream_cases.size() ? stream_first[k+1] - stream_first[k] : block_count - stream_first[k];
+      stream_pass(stream_cases[k], stream_first[k], count, k == 0);
+    end
+  endtask
+
+  task automatic stream_pass(input string name, input int first, input int count, input bit from_reset);
     int rate;
+    int measured;
+    int blocks;
+    longint landed;
+    longint dropped;
     logic [31:0] peak;
-    if (test_name == "stalls") begin
+    if (name == "stalls") begin
       set_stalls();
     end
-    stream_case(test_name, 4, 1'b1);
-    check_counters(test_name);
+    // the flip peak of this case alone
+    if (!from_reset) begin
+      reg_write(FLIP_PEAK, 32'h0);
+    end
+    measured = last_tile_cycles.size();
+    landed = drain_groups_landed;
+    dropped = drain_groups_dropped;
+    stream_case(name, 4, from_reset, first, count);
+    check_counters(name);
+    if (drain_monitor_on) begin
+      $display("%s: %0d drain group reads landed, %0d dropped", name, drain_groups_landed - landed,
+               drain_groups_dropped - dropped);
+    end
     if (!busy_seen) begin
       report_error("status_busy never seen high during decode");
     end
-    rate = cycles_per_block();
-    for (int n = 1; n < last_tile_cycles.size(); n++) begin
-      $display("block %0d left %0d cycles after block %0d", n, last_tile_cycles[n] - last_tile_cycles[n-1], n - 1);
+    rate = cycles_per_block(measured);
+    blocks = last_tile_cycles.size() - measured;
+    for (int n = 1; n < blocks; n++) begin
+      $display("%s block %0d left %0d cycles after block %0d", name, n,
+               last_tile_cycles[measured+n] - last_tile_cycles[measured+n-1], n - 1);
     end
-    if (test_name == "workload") begin
+    if (sink_half_rate) begin
+      $display("FIGURE %s_half_cycles_per_block %0d", name, rate);
+    end else if (name == "workload") begin
       $display("FIGURE cycles_per_block %0d", rate);
       // the window over which the rate was measured, for activity
-      if (last_tile_times.size() >= 3) begin
-        $display("FIGURE steady_start_ns %0d", longint'(last_tile_times[1]));
-        $display("FIGURE steady_end_ns %0d", longint'(last_tile_times[last_tile_times.size()-1]));
+      if (blocks >= 3) begin
+        $display("FIGURE steady_start_ns %0d", longint'(last_tile_times[measured+1]));
+        $display("FIGURE steady_end_ns %0d", longint'(last_tile_times[measured+blocks-1]));
       end
-    end else if (test_name == "wbstress" || test_name == "onebank") begin
-      $display("FIGURE %s_cycles_per_block %0d", test_name, rate);
+    end else if (name == "wbstress" || name == "onebank" || name == "bankburst") begin
+      $display("FIGURE %s_cycles_per_block %0d", name, rate);
     end
-    if ((test_name == "workload" || test_name == "wbstress") && rate > MAX_CYCLES_PER_BLOCK) begin
-      report_error($sformatf("%s: %0d cycles per block, over %0d", test_name, rate, MAX_CYCLES_PER_BLOCK));
+    if ((name == "workload" || name == "wbstress") && !sink_half_rate && rate > MAX_CYCLES_PER_BLOCK) begin
+      report_error($sformatf("%s: %0d cycles per block, over %0d", name, rate, MAX_CYCLES_PER_BLOCK));
     end
-    if (test_name == "workload") begin
+    if (name == "workload") begin
       reg_read(FLIP_PEAK, peak);
-      $display("FIGURE flip_peak %0d", peak);
+      $display("FIGURE %sflip_peak %0d", sink_half_rate ? "workload_half_" : "", peak);
       if (peak < 1 || peak > 24) begin
         report_error($sformatf("FLIP_PEAK %0d outside 1 to 24 after the workload", peak));
       end
@@ -1037,14 +1098,24 @@ module fec_slice_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) begin
       cases_dir = "tests/cases";
     end
+    if ($value$plusargs("sink=%s", sink_mode)) begin
+      if (sink_mode == "half") begin
+        sink_half_rate = 1'b1;
+      end else begin
+        report_error($sformatf("unknown sink %s", sink_mode));
+        finish_run();
+      end
+    end
     cycle_limit = 200000;
     source_on = 1'b0;
     count_from = 0;
     case (test_name)
-      "workload", "wbstress", "onebank", "stalls", "short": load_case(test_name, 4'b1000);
+      // one pass over both cases
       "parity": begin
         load_case("parity", 4'b1000);
         load_case("posting", 4'b1000, 1'b1);
+        stream_cases.push_back("parity");
+        stream_first.push_back(0);
       end
       "regs": load_case("fail", 4'b1000);
       "fail": load_case("fail", 4'b1001);
@@ -1055,8 +1126,19 @@ module fec_slice_tb;
       end
       "rst_cfg": load_case("workload", 4'b1000);
       default: begin
-        report_error($sformatf("unknown test %s", test_name));
-        finish_run();
+        split_stream_cases(test_name);
+        foreach (stream_cases[k]) begin
+          if (!is_stream_case(stream_cases[k])) begin
+            report_error($sformatf("unknown test %s in %s", stream_cases[k], test_name));
+            finish_run();
+          end
+          if (stream_cases[k] == "stalls" && stream_cases.size() > 1) begin
+            report_error("test stalls runs alone");
+            finish_run();
+          end
+          stream_first.push_back(block_count);
+          load_case(stream_cases[k], 4'b1000, k > 0);
+        end
       end
     endcase
     case (test_name)

@@ -59,12 +59,19 @@ package fec_slice_tb_pkg;
   int sink_long_stall_permille = 0;
   int sink_long_stall_max = 0;
   int sink_end_stall = 0;                 // ready low for this many cycles before tiles 1022 and 1023
+  bit sink_half_rate = 1'b0;              // ready on every other clk_dec edge, no other stall
   int sink_tile = 0;
   int sink_blocks_done = 0;
   longint sink_tiles_received = 0;
   longint last_tile_cycles [$];
   realtime last_tile_times [$];
   int sink_done_sequence [$];
+
+  // DRAIN MONITOR
+  // Filled only where a monitor is bound into the drain, which the sign-off runs leave out.
+  bit drain_monitor_on = 1'b0;
+  longint drain_groups_landed = 0;
+  longint drain_groups_dropped = 0;
 
   // RUN STATE
   longint dec_cycle = 0;

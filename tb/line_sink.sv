@@ -19,6 +19,7 @@ module line_sink
   logic waiting_last;
   int mismatches = 0;
   int end_stall_tile = -1;           // tile of the block end that had its stall
+  bit half_phase = 1'b0;
 
   function automatic bit draw(input int percent);
     random_state = random_step(random_state);
@@ -121,7 +122,10 @@ module line_sink
           stall_left = sink_end_stall;
         end
       end
-      if (stall_left > 0) begin
+      if (sink_half_rate) begin
+        half_phase = !half_phase;
+        ready = half_phase;
+      end else if (stall_left > 0) begin
         stall_left--;
         ready = 1'b0;
       end else if (draw_permille(sink_long_stall_permille)) begin

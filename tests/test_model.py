@@ -301,6 +301,22 @@ def test_wbstress_spreads_entries_over_banks():
         assert result.sweep_tiles() == result.entry_count()
 
 
+def test_bankburst_writes_back_one_bank_a_sweep():
+    # a write-back serves one tile, so the tiles of a sweep stand for its write-backs
+    rng = random.Random(gen_cases.CASES["bankburst"][0])
+    errors, _text = gen_cases.case_bankburst(rng)[0]
+    block = random_block(44)
+    result = fm.decode_block(flipped_block(block, errors), 4)
+    assert np.array_equal(result.block, block)
+    assert result.corrected_bits == 704
+    assert not result.failed
+    for sweep in range(3):
+        counts = result.sweeps[sweep].tiles_per_bank()
+        assert counts[sweep] == 128
+        assert counts.sum() == 128
+    assert not any(sweep.entries for sweep in result.sweeps[3:])
+
+
 def test_posting_frames_hold_every_engine_and_bit_pair():
     rng = random.Random(gen_cases.CASES["posting"][0])
     blocks = gen_cases.case_posting(rng)
