@@ -29,9 +29,12 @@ module line_drain (
 
   // GROUP READS
   // A group read is made while up to five tiles still wait, so that at full
-  // output rate the group lands just as the last tile leaves. A group that
-  // lands on waiting tiles is dropped and read again, and drain_count counts
-  // landed groups only, so that fill never overwrites a group not yet kept.
+  // output rate the group lands just as the last tile leaves. Once the sink
+  // has refused a tile of the current group, the read waits until two tiles
+  // are left, since a slower sink would still hold tiles when the group lands.
+  // A group that lands on waiting tiles is dropped and read again, and
+  // drain_count counts landed groups only, so that fill never overwrites a
+  // group not yet kept.
   logic armed;                              // groups of the slot still to read
   logic read_pending;
   logic held;                               // drain registers hold tiles to send
@@ -43,10 +46,13 @@ module line_drain (
   logic drop;
   logic count_clk;
   logic next_clk;
+  logic sink_refused;                       // the sink refused a tile since the last landing
+  logic early_read;
 
   assign drain_busy = armed | read_pending;
   assign drain_group = next_group;
-  assign drain_req = armed & ~read_pending & (~held | (send_index >= 3'd3));
+  assign early_read = ~sink_refused & (send_index >= 3'd3);
+  assign drain_req = armed & ~read_pending & (~held | early_read | (send_index >= 3'd6));
 
   clock_gate u_cg_count (
     .clk(clk),
@@ -165,41 +171,60 @@ module line_drain (
     end
   end
 
-  // OUTPUT SKID BUFFER
+  // OUTPUT BUFFER
+  // The output register and three spare entries. A group read waits on reserved
+  // writes and fill for up to three cycles, and the spares carry a sink that
+  // takes a tile every other cycle across that wait.
+  localparam int SPARES = 3;
   logic out_valid;
-  logic spare_valid;
-  logic [63:0] spare_data;
-  logic spare_last;
+  logic [1:0] spare_count;
+  logic [SPARES-1:0][63:0] spare_data;
+  logic [SPARES-1:0] spare_last;
   logic out_load;
+  logic shift;
+  logic push_spare;
+  logic [1:0] push_slot;
   logic out_clk;
-  logic spare_clk;
 
-  assign skid_ready = ~spare_valid;
+  assign skid_ready = spare_count != 2'(SPARES);
   assign line_out_valid = out_valid & ~rst;
   assign out_load = ~out_valid | line_out_ready;
+  assign shift = out_load & (spare_count != 2'd0);
+  assign push_spare = push & ~(out_load & (spare_count == 2'd0));
+  assign push_slot = spare_count - 2'(shift);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= spare_valid | push;
-      spare_valid <= 1'b0;
+      spare_count <= 2'd0;
     end else begin
-      spare_valid <= spare_valid | push;
+      if (out_load) begin
+        out_valid <= (spare_count != 2'd0) | push;
+      end
+      spare_count <= spare_count - 2'(shift) + 2'(push_spare);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sink_refused <= 1'b0;
+    end else if (out_valid && !line_out_ready) begin
+      sink_refused <= 1'b1;
+    end else if (land) begin
+      sink_refused <= 1'b0;
     end
   end
 
   clock_gate u_cg_out (
     .clk(clk),
-    .enable(out_load & (spare_valid | push)),
+    .enable(out_load & ((spare_count != 2'd0) | push)),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (spare_valid) begin
-      line_out_data <= spare_data;
+    if (spare_count != 2'd0) begin
+      line_out_data <= spare_data[0];
     end else begin
       line_out_data <= push_data;
     end
@@ -209,21 +234,46 @@ module line_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       line_out_last <= 1'b0;
-    end else if (out_load && (spare_valid || push)) begin
-      line_out_last <= spare_valid ? spare_last : push_last;
+    end else if (out_load && (spare_count != 2'd0 || push)) begin
+      line_out_last <= (spare_count != 2'd0) ? spare_last[0] : push_last;
     end
   end
 
-  clock_gate u_cg_spare (
-    .clk(clk),
-    .enable(push & ~out_load),
-    .test_enable(scan_en),
-    .gated_clk(spare_clk)
-  );
+  // spare k takes spare k + 1 on a shift, or the pushed tile at the free end
+  for (genvar k = 0; k < SPARES; k++) begin : g_spare
+    logic load_next;
+    logic load_push;
+    logic [63:0] next_data;
+    logic next_last;
+    logic spare_clk;
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
-    spare_last <= push_last;
+    assign load_push = push_spare & (push_slot == 2'(k));
+    if (k < SPARES - 1) begin : g_shift
+      assign load_next = shift & (spare_count > 2'(k + 1));
+      assign next_data = spare_data[k + 1];
+      assign next_last = spare_last[k + 1];
+    end else begin : g_end
+      assign load_next = 1'b0;
+      assign next_data = push_data;
+      assign next_last = push_last;
+    end
+
+    clock_gate u_cg_spare (
+      .clk(clk),
+      .enable(load_next | load_push),
+      .test_enable(scan_en),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      if (load_push) begin
+        spare_data[k] <= push_data;
+        spare_last[k] <= push_last;
+      end else begin
+        spare_data[k] <= next_data;
+        spare_last[k] <= next_last;
+      end
+    end
   end
 
   // CHECKS
