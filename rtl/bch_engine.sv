@@ -497,22 +497,41 @@ module bch_engine #(
 
   always_ff @(posedge tally_clock) begin
     tally_count <= earlier_count + chunk_count;
-    case (earlier_count)
-      2'd0: begin
-        first_tile <= {root_chunk, low_tile};
-        first_flags <= low_flags;
-        second_tile <= {root_chunk, high_tile};
-        second_flags <= high_flags;
-        second_present <= chunk_count != 2'd0 && !one_tile;
-      end
-      2'd1: begin
-        second_tile <= {root_chunk, low_tile};
-        second_flags <= low_flags;
-        second_present <= chunk_count != 2'd0;
-      end
-      default: begin
-      end
-    endcase
+  end
+
+  // the first tile with roots, then the second
+  logic first_clock;
+  logic second_clock;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (root_move & (earlier_count == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_tile <= {root_chunk, low_tile};
+    first_flags <= low_flags;
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (root_move & ~earlier_count[1]),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    if (earlier_count == 2'd0) begin
+      second_tile <= {root_chunk, high_tile};
+      second_flags <= high_flags;
+      second_present <= chunk_count != 2'd0 && !one_tile;
+    end else begin
+      second_tile <= {root_chunk, low_tile};
+      second_flags <= low_flags;
+      second_present <= chunk_count != 2'd0;
+    end
   end
 
   // band facts for the accept test, taken in the last search cycle

@@ -112,30 +112,40 @@ module sweep_control
   // When the engines refuse a chunk, every decode chunk short of the engine input
   // registers is dropped, so the read pointer goes back to the chunk they need next.
   logic need_step;
-  logic pointer_clk;
+  logic read_clk;
+  logic need_clk;
 
   assign need_step = m_dec & ~drop;
 
-  clock_gate u_cg_pointer (
+  clock_gate u_cg_read (
     .clk(clk),
-    .enable(dec_start | sweep_end | drop | dec_grant | need_step | rst),
+    .enable(dec_start | sweep_end | drop | dec_grant | rst),
     .test_enable(scan_en),
-    .gated_clk(pointer_clk)
+    .gated_clk(read_clk)
   );
 
-  always_ff @(posedge pointer_clk) begin
+  always_ff @(posedge read_clk) begin
     if (rst || dec_start || sweep_end) begin
       read_ptr <= 8'd0;
+    end else if (drop) begin
+      read_ptr <= need_ptr;
+    end else begin
+      read_ptr <= read_ptr + 8'd1;
+    end
+  end
+
+  clock_gate u_cg_need (
+    .clk(clk),
+    .enable(dec_start | sweep_end | need_step | rst),
+    .test_enable(scan_en),
+    .gated_clk(need_clk)
+  );
+
+  always_ff @(posedge need_clk) begin
+    if (rst || dec_start || sweep_end) begin
       need_ptr <= 8'd0;
     end else begin
-      if (drop) begin
-        read_ptr <= need_ptr;
-      end else if (dec_grant) begin
-        read_ptr <= read_ptr + 8'd1;
-      end
-      if (need_step) begin
-        need_ptr <= need_ptr + 8'd1;
-      end
+      need_ptr <= need_ptr + 8'd1;
     end
   end
 
