@@ -5,10 +5,13 @@ The review was held on the architecture before any design work, and its findings
 specification. Each finding below came with a concrete failing case. A second review of the same
 architecture worked through the fixes and found three more cases, SR-1 to SR-3. Their fixes replace
 part of the fixes for DR-1 and DR-2, as the rows say. The rules as built are in *fec_slice
-specification*. The RTL then added a pipeline stage for registered SRAM inputs, the early read of the
-next drain group, the urgent cycle after refused posts, the moved list of flip-buffer candidates, the
-elastic engine pipeline that replaced the global hold, with drops only for refused chunks, and the
-write-back batch rule in urgent cycles. These changes have not yet had a review of their own.
+specification*.
+
+The RTL then added a pipeline stage for registered SRAM inputs, the early read of the next drain group,
+the urgent cycle after refused posts, the moved list of flip-buffer candidates, the elastic engine
+pipeline that replaced the global hold, with drops only for refused chunks, and the write-back batch
+rule in urgent cycles, and the flip buffer was set to 12 entries. A third review took these changes
+from the specification alone and found R3-1 to R3-6.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +135,51 @@ write-back batch rule in urgent cycles. These changes have not yet had a review 
      - serious
      - As SR-1. ``line_in_ready`` is low while a full group waits, so no fill register is overwritten.
      - Fill-register overwrite assertion. ``+test=wbstress`` at full line rate.
+   * - R3-1
+     - A write-back reads its bank in cycle w and writes it in w + 3, so one bank serves one write-back
+       every four cycles, and the next sweep starts only when the buffer has taken every post. A block
+       whose sweeps 0, 1 and 2 each correct 128 tiles of a single bank (384 write-backs, 128 a bank)
+       makes each of these sweeps last at least 4 x (128 - 12) = 464 cycles.
+     - serious
+     - No fix within the required banks and buffer sizes. With a read and a write per write-back and at
+       most 24 entries, a sweep with W write-backs in one bank lasts at least 2 x (W - 24) cycles
+       whatever the schedule. The limit is stated under *Bank budget* in the specification.
+     - ``+test=onebank,bankburst``: bit-exact, bankburst reports 2,420 cycles a block (run B3).
+   * - R3-2
+     - With 15 interlock cycles a sweep, a bank cannot be busy in every cycle of a block, so 384
+       write-backs in one bank cannot all be served.
+     - minor
+     - The per-bank figure is restated as at most 372, with the reason.
+     - *Bank budget* in the specification.
+   * - R3-3
+     - A sink that takes a tile every other cycle still holds three tiles when an early drain read lands,
+       so every group is dropped and read again. The extra reads take bank cycles from write-back, and
+       the write-back stress run misses 2,048.
+     - serious
+     - Once the sink has refused a tile of the current group, the drain asks only when two tiles or fewer
+       wait. Three spare output entries carry the sink across a group read that waits on reserved
+       writes or fill.
+     - ``+test=workload,wbstress +sink=half``: 2,087 before the fix, 2,048 after; drain group drops at
+       that sink from 1,023 of 1,024 to none (run B3).
+   * - R3-4
+     - The staged count behind an urgent cycle is taken from registers, so a bank whose write-back is
+       cancelled late can leave one bank to read alone, which costs decode two cycles for one
+       write-back.
+     - minor
+     - No change. The count stays off the grant path, as the specification states, and the cost is in
+       the measured rates.
+     - ``+test=wbstress`` rate at 12, 16 and 24 entries.
+   * - R3-5
+     - When a band's first post cycle has fewer than eight candidates, the moved list has a gap, and the
+       next post cycle, of the same band or the next one, can be refused while the buffer has room.
+       Each such refusal makes the next cycle urgent.
+     - minor
+     - No change in the RTL. The refused cycle recounts and the posts go in the cycle after it. The
+       text now says that the next post cycle of any band can be refused.
+     - Posting assertion (16 cycles), ``+test=parity`` with the posting case, wbstress rate.
+   * - R3-6
+     - A cycle in which no port posts could keep the old candidates or recount, with different outcomes.
+     - minor
+     - A cycle without a granted post of at least one entry recounts, as the RTL does. The
+       specification says so.
+     - ``+test=stalls`` seeds 1 and 2, wbstress.

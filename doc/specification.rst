@@ -294,7 +294,10 @@ Decode reads, fill and drain use all eight banks at once. Per block of 2,048 cyc
      - 768
 
 A tile write-back uses its bank twice, for the read and for the write three cycles later. One bank can
-therefore serve at most (2,048 - 1,280) / 2 = 384 write-backs in one block at the full rate. The
+therefore serve at most (2,048 - 1,280) / 2 = 384 write-backs in one block at the full rate. In each
+of the eight interlocks (15 cycles, see `Slots and block flow`_) a bank can take at most eight
+write-back operations and two fill writes and two drain reads, so at least three of its cycles stay
+idle, and the bound is (768 - 24) / 2 = 372. The
 heaviest load of 1,024 write-backs a block spread over the banks needs 2,048 bank operations in those
 768 cycles, about 2.7 banks a cycle. The schedule gets this by granting write-back reads to every ready
 bank in the same cycle, so their writes also fall in one cycle. Random errors give about 128 write-backs
@@ -306,6 +309,16 @@ Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8
 a block. This is a stated limit of the design. The one-bank bench run measures the rate of such a
 pattern, and the figure is reported with the sign-off results. Run *B2: elastic engine pipeline*
 measures 2,749 cycles a block at the default of 12 entries (see `Block rate`_).
+
+The flip buffer holds a sweep's corrections only until they are written back, and a sweep ends only
+when the buffer has taken every post. A sweep that corrects W tiles of one bank therefore lasts at
+least 4 x (W - ``FB_ENTRIES``) cycles, since the bank completes one write-back every four cycles. With
+a read and a write for each write-back, no schedule of single-port banks does better than
+2 x (W - 24) at the largest legal buffer. A sweep takes about 143 cycles, so more than about 48
+write-backs of one bank in one sweep lengthen that sweep at 12 entries. Random errors put about 16 in a
+bank per sweep. This is the second stated limit. The bank-burst bench run corrects 128 tiles of one
+bank in each of sweeps 0, 1 and 2 and measures 2,420 cycles a block (run *B3: drain at a half-rate
+sink*).
 
 Stall
 -----
@@ -416,8 +429,9 @@ Candidates
   own eight candidates followed by the eight lowest entries, free or freed in that cycle, that are not
   among them. The next candidates are this list from position n on, so the second post cycle of a band
   finds its entries without a recount. When the first post cycle has fewer than eight candidates, the
-  moved list has a gap, and the second post cycle can be refused while the buffer has room. That refused
-  cycle recounts, and the posts are granted in the cycle after it.
+  moved list has a gap, and the next post cycle, of the same band or of the next one, can be refused
+  while the buffer has room. That refused cycle recounts, and the posts are granted in the cycle after
+  it. A cycle without a granted post of at least one entry also recounts.
 
 Lookup and visibility
   A tile read presented in cycle 0 is merged in cycle 2 with every entry that is valid in cycle 2 and
@@ -502,18 +516,24 @@ on a tile that the next block has already filled. The drain reads groups 0 to 12
 come through S, R and M and load the eight drain registers, by bank, at the end of cycle 3, the fourth
 cycle after the grant. The drain therefore asks for the next group read while up to five tiles of the
 current group still wait, so that at the full output rate the group lands in the cycle in which the
-last of them leaves. A group that lands while tiles still wait is dropped and read again. The group
-count that the fill checks counts only groups that have landed, so the fill never overwrites a group
-that the drain has not kept.
+last of them leaves. Once the sink has refused a tile since the last group landed, the drain asks only
+when two tiles or fewer wait, because a sink that takes a tile every other cycle would still hold three
+tiles when the group lands. A group that lands while tiles still wait is dropped and read again. The
+group count that the fill checks counts only groups that have landed, so the fill never overwrites a
+group that the drain has not kept.
 
-Tiles leave in tile order through a two-entry skid buffer, and ``line_out_valid``, ``line_out_data``
-and ``line_out_last`` come straight from its registers, with the valid ANDed with the inverted reset.
-``line_out_last`` marks tile 1023. It has its own reset and loads only with a tile, so it keeps its
-value while ``line_out_valid`` is low. ``line_out_ready`` feeds only the skid buffer.
+Tiles leave in tile order through an output register and three spare entries. A group read can wait up
+to three cycles on reserved writes and a fill group, and the spares keep a sink that takes a tile every
+other cycle supplied across that wait. ``line_out_valid``, ``line_out_data`` and ``line_out_last`` come
+straight from the output register, with the valid ANDed with the inverted reset. ``line_out_last``
+marks tile 1023. It has its own reset and loads only with a tile, so it keeps its value while
+``line_out_valid`` is low. ``line_out_ready`` feeds only the output register, the spares and the
+refusal flag.
 
-With its group reads granted at once the drain sends one tile every cycle, across groups too. While the
-sink stops taking tiles and five or fewer wait in the drain registers, the drain repeats its read, one
-read of all banks every five cycles, and drops each result until the tiles have left.
+With its group reads granted at once the drain sends one tile every cycle, across groups too. At a sink
+that takes a tile every other cycle, each group is read once and the output has no gap. While the sink
+stops taking tiles and two or fewer wait in the drain registers, the drain repeats its read, one read of
+all banks every five cycles, and drops each result until the tiles have left.
 
 Slots and block flow
 --------------------
@@ -554,9 +574,10 @@ One block every 2,048 cycles means 0.5 tile a cycle on each line port.
 - The fill accepts up to 8 tiles in 9 cycles and the drain sends up to one tile a cycle, so neither line
   port is the limit at 0.5 tile a cycle.
 
-The rate holds for up to 1,024 write-backs a block with at most 384 in any one bank. The sustained bench
-run measures it and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in cycles
-per block:
+The rate holds for up to 1,024 write-backs a block with at most 372 in any one bank and no sweep that
+corrects much more than 48 tiles of one bank, as derived under `Bank budget`_. It holds at a sink that
+takes a tile every other cycle, the lowest rate that can carry it. The sustained bench run measures it
+and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in cycles per block:
 
 .. list-table::
    :header-rows: 1
@@ -580,6 +601,23 @@ per block:
 
 The sustained and write-back stress runs hold 2,048 cycles a block at every size. The one-bank run
 exceeds it, as stated under `Bank budget`_.
+
+Run *B3: drain at a half-rate sink* adds runs with the sink taking a tile every other cycle and the
+bank-burst pattern, at 12 entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - cycles per block
+   * - ``+test=workload +sink=half``
+     - 2,048
+   * - ``+test=wbstress +sink=half``
+     - 2,048
+   * - ``+test=bankburst``
+     - 2,420 (stated limit)
+
+At that sink the drain itself needs 2,048 cycles a block, so these runs show a drain without gaps.
 
 Registers and crossings
 -----------------------
@@ -699,8 +737,8 @@ Outline
   gave a core of about 179 x 138 um. The synthesized RTL at 12 entries has 7,084 um2 of cells, and the
   swap to scan flops adds 517 um2, which gives (7,601 + 5,618) / 0.50 = 26,438 um2, a core of 185.328 x
   142.56 um on the site grid and a die of 189.648 x 146.88 um with 2.16 um margins. Run *P3: placement
-  at 12 entries* places this outline at 51.5% utilization. The outline is fixed at RTL freeze, which is
-  not declared yet.
+  at 12 entries* places this outline at 51.5% utilization. The RTL is frozen (see `RTL freeze`_), and
+  this outline with it: die 0 0 189.648 146.88 um, core 2.16 2.16 187.488 144.72 um.
 
 Columns
   - The centre column is as wide as a bank row. Four banks take 4 x 16.72 = 66.9 um, two pair
@@ -735,6 +773,19 @@ Power
   the block's supply pins. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
   slice is one level, so the 2% is its share from its M8 and M9 pins down. The top's drop above those
   pins adds to it and is budgeted by the top.
+
+Routing and closure
+  Detailed routing starts only from a global route in which no gcell edge is over its adjusted
+  capacity, and the flow stops otherwise. Each horizontal layer keeps 10% of its tracks in reserve, M3
+  15% and M5 and M7 20%. The flow repairs hold to 2 ps at placement and after the tree. On the routed
+  database a hold ECO then extracts the wires, reads them for each corner, and puts delay cells on the
+  ends under 8 ps at the fast corner, with no other cell moved or resized. The margin covers the 4.3 ps
+  by which the sign-off extraction read hold worse than the flow's in run *R2*. Fill and the final
+  database follow the ECO.
+
+RTL freeze
+  The RTL is frozen at the commit that run *R4* names, with the outline above. Later RTL changes need a
+  reason from a report, a review or a failing test, and each comes with its run.
 
 Sizing
 ------
@@ -836,8 +887,11 @@ and every register read against the model.
    * - ``+test=wbstress``
      - about 1,024 write-backs a block spread over the banks, line input at full rate, 2,048 cycles a
        block
-   * - ``+test=onebank``
-     - errors confined to the tiles of one bank, rate measured and printed
+   * - ``+test=onebank,bankburst``
+     - errors confined to the tiles of one bank, then blocks whose sweeps 0, 1 and 2 each correct 128
+       tiles of one bank, each rate measured and printed as a stated limit
+   * - ``+test=workload,wbstress +sink=half``
+     - both streams with the sink taking a tile every other cycle, bit-exact, rates printed
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on both line ports, pauses inside a group included, and the last two tiles of
        every block held back on the output, bit-exact
@@ -856,7 +910,8 @@ and every register read against the model.
    * - ``+test=rst_cfg``
      - ``rst_cfg_n`` in mid-traffic with a request open, an access in the first cycle after it
    * - ``+test=short``
-     - two blocks with a few errors, the run used for the four-state simulation
+     - two blocks with a few errors, the run used for the four-state simulation, outside the sign-off
+       list, which holds twelve runs
 
 Assertions in the RTL check that
 
@@ -875,7 +930,11 @@ Beyond the bench, we run
 
 - every bench run on the synthesized and final netlists, from random start states and from all ones,
 - a short four-state simulation in which no control output is unknown after reset,
-- a scan shift simulation through every chain on the netlist,
+- a scan shift simulation through every chain on the routed netlist, which traces each chain and shifts
+  a random stream and a 0011 flush through all sixteen at once,
+- a check of the final layout for the SLVT share, for clock gates in front of every group of eight or
+  more registers with a common enable, and for utilization, and a report of the clock insertion at the
+  line port registers,
 - placed and routed timing at the slow corner, and hold at the fast corner,
 - the sustained and write-back stress runs built at 16 and 24 entries, outside sign-off, both at 2,048
   cycles a block,
