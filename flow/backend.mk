@@ -14,7 +14,7 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route eco finish views signoff scan-shift
+.PHONY: cts global-route route eco finish views signoff scan-shift check-cells check-cells-faults port-clocks
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
@@ -87,8 +87,23 @@ views: finish
 	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
 	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --lef $(VIEWS)/$(TOP).lef --config flow/config.mk
 
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8
+# SIGN-OFF
+# The sign-off command on the final layout, then the project's own checks of what it does not
+# measure. Every step runs, and the target fails if any of them failed.
+OWN_CHECKS = scan-shift check-cells port-clocks four-state rate-sizes
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 # A stream shifted through every chain of the routed netlist. SCAN_SHIFT_ARGS may name a chain to
@@ -99,3 +114,30 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out build/scan_shift --threads $(NUM_CORES) \
 	  $(SCAN_SHIFT_ARGS)
+
+# OWN CHECKS OF THE FINAL LAYOUT
+# Vt share, clock gating and utilization of the final layout; the gating rule also runs on the
+# synthesized netlist, before scan.
+CELL_FAULTS ?= $(BUILD)/cell_faults
+
+check-cells:
+	python3 scripts/check_cells.py --def $(FINAL)/$(TOP).def --netlist $(FINAL)/$(TOP).v \
+	  --synth $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
+
+# Each planted fault must fail the check.
+check-cells-faults:
+	bash tests/cells/run_faults.sh $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(CELL_FAULTS)
+
+# Clock insertion and skew at the line port registers, one corner a session.
+PORT_CLOCKS := $(BUILD)/port_clocks
+PORT_CLOCKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PORT_CLOCKS_THREADS=$(NUM_CORES) PROJECT_DIR=$(CURDIR) \
+  PORT_CLOCKS_DEF=$(abspath $(FINAL))/$(TOP).def PORT_CLOCKS_SPEF=$(abspath $(RESULTS))/6_final.spef \
+  PORT_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/port_clocks.tcl
+
+port-clocks:
+	@mkdir -p $(PORT_CLOCKS)
+	PORT_CLOCKS_CORNER=SS PORT_CLOCKS_LIBS="$(VIEW_LIBS_ss)" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/ss.txt \
+	  $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/ss.log 2>&1
+	PORT_CLOCKS_CORNER=FF PORT_CLOCKS_LIBS="$(VIEW_LIBS_ff)" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/ff.txt \
+	  $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/ff.log 2>&1
+	cat $(PORT_CLOCKS)/ss.txt $(PORT_CLOCKS)/ff.txt
