@@ -26,11 +26,12 @@ export SKIP_VT_SWAP = 1
 # The 512-bit buses between the centre column and the engines run on the horizontal layers, and
 # with the platform's 25% on every layer M4 and M6 overflowed over the flip buffer while the
 # vertical layers had room. At 12 entries one horizontal edge over the flip buffer still ended a
-# track over with M2 held at 15% (run R2), while M2 carried the least of the three. Every
-# horizontal layer now keeps 10%. Adjustments as a share of each layer's tracks.
+# track over with M2 held at 15% (run R2), while M2 carried the least of the three, and one M3 edge
+# over the merge units with M3 at 20% (run R4), while M5 and M7 had room. Every horizontal layer
+# now keeps 10%, and M3 15%. Adjustments as a share of each layer's tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/backend/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/backend/global_route_check.tcl
-export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.15 M4 0.1 M5 0.2 M6 0.1 M7 0.2
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/backend/final_setup.tcl
