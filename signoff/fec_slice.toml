@@ -20,6 +20,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# Two runs carry the workload; the sustained one at the full sink rate gives the activity.
+[power]
+workload = "+test=workload"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -59,3 +64,25 @@ scheme = "qualified"
 from = ["u_reg_file.ans_rdata"]
 to = ["u_reg_bridge.cfg_rdata"]
 reason = "read data is held stable while the answer level is high and is taken under a clock gate enabled by the synchronized answer level"
+
+# OUTLINE
+# Fixed at RTL freeze: die 0 0 189.648 146.88 um, core 2.16 2.16 187.488 144.72 um.
+[[goal]]
+figure = "die_width_um"
+min = 189.647
+max = 189.649
+
+[[goal]]
+figure = "die_height_um"
+min = 146.879
+max = 146.881
+
+[[goal]]
+figure = "core_width_um"
+min = 185.327
+max = 185.329
+
+[[goal]]
+figure = "core_height_um"
+min = 142.559
+max = 142.561
