@@ -96,11 +96,11 @@ unit:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Mutants count from the first landing whose testbench passes.
+# Mutants count from the first landing whose testbench passes, coverage from RTL freeze on.
 bench:
 	@start=$$SECONDS; \
 	status=0; \
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci || status=$$?; \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci || status=$$?; \
 	echo "bench: exit $$status after $$((SECONDS - start)) s"; \
 	exit $$status
 

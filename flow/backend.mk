@@ -89,12 +89,15 @@ views: finish
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed.
+# measure. Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 OWN_CHECKS = scan-shift check-cells port-clocks four-state rate-sizes
+
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    echo "PASS $$check"; \
