@@ -99,3 +99,23 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 57,004 cells, 53.3%
      - R2: routed layout at 12 entries and its sign-off run
+   * - R3
+     - RTL of 601c6dd, flow of 7fc6edb
+     - routed GDS with the hold ECO, full sign-off
+     - +76.3 (func, SS, sign-off)
+     - 0
+     - +5.8 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 57,043 cells, 53.3%
+     - R3: hold ECO and the overflow check
+   * - B3
+     - f89a8ff, 0fcbd87
+     - RTL bench, half-rate sink and bank bursts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - B3: drain at a half-rate sink
