@@ -221,9 +221,10 @@ A tile crosses a line port at a rising edge of ``clk_dec`` where valid and ready
   it keeps the value it had with the last tile sent, so it stays high after tile 1023 until the next
   tile is offered, unless a ``clk_dec`` reset clears it.
 - One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. With the default of
-  12 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 384 of them in
-  the tiles of any one bank, the tiles with one value of (i + j) mod 8. A block with more write-backs in
-  one bank is decoded correctly but slower.
+  12 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 372 of them in
+  the tiles of any one bank, the tiles with one value of (i + j) mod 8, and no sweep that corrects much
+  more than 48 tiles of one bank. It holds at a sink that takes a tile every other cycle. A block
+  outside these limits is decoded correctly but slower.
 - The slice never drops a tile. When it cannot keep up, or when the sink stops taking tiles, it holds
   ``line_in_ready`` low.
 - A block is decoded only once all 1,024 of its tiles are in. The last block of a stream leaves without
@@ -394,7 +395,8 @@ Where requests meet
    * - line output stopped by the sink
      - The output holds its tile. The drain stops, the fill of the next block stops behind it at the same
        group, and ``line_in_ready`` goes low. Decoding of the block in the other slot goes on, more
-       slowly, because the waiting drain can repeat a read of all banks every five cycles.
+       slowly, because the waiting drain can repeat a read of all banks every five cycles while two
+       tiles or fewer of its group wait.
    * - write-back against decode reads, fill and drain
      - Not visible at the ports. Every read of a tile, for decode, drain or write-back, sees the bank data
        together with exactly the corrections not yet written into it, so the output is bit-exact with the
