@@ -772,7 +772,9 @@ Power
   M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks, and M8 and M9 straps that are
   the block's supply pins. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
   slice is one level, so the 2% is its share from its M8 and M9 pins down. The top's drop above those
-  pins adds to it and is budgeted by the top.
+  pins adds to it and is budgeted by the top. The analysis feeds each rail over its M9 pin straps,
+  17 a rail, 1.6 um wide at a 10.8 um pitch across the whole die, where the top's grid joins the block,
+  with the power of the sustained run at the typical corner.
 
 Routing and closure
   Detailed routing starts only from a global route in which no gcell edge is over its adjusted
