@@ -786,8 +786,8 @@ Routing and closure
   database follow the ECO.
 
 RTL freeze
-  The RTL is frozen at the commit that run *R4* names, with the outline above. Later RTL changes need a
-  reason from a report, a review or a failing test, and each comes with its run.
+  The RTL is frozen at commit 0fcbd87, with the outline above. Run *R4* signs it off. Later RTL changes
+  need a reason from a report, a review or a failing test, and each comes with its run.
 
 Sizing
 ------

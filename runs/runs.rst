@@ -119,3 +119,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - n/a
      - B3: drain at a half-rate sink
+   * - R4
+     - 36095ec (RTL of 0fcbd87, frozen)
+     - make signoff from an empty build: routed GDS, hold ECO, views, full sign-off, own checks
+     - +63.8 (func, SS, sign-off)
+     - 0
+     - +4.6 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 57,087 cells, 53.4%
+     - R4: frozen RTL, sign-off pass

@@ -1,4 +1,5 @@
 name,figure,value
+fec_slice,bench_bankburst_cycles_per_block,2420
 fec_slice,bench_cycles,13394
 fec_slice,bench_cycles_per_block,1361
 fec_slice,bench_flip_peak,12
@@ -6,16 +7,19 @@ fec_slice,bench_onebank_cycles_per_block,2749
 fec_slice,bench_steady_end_ns,12421
 fec_slice,bench_steady_start_ns,4739
 fec_slice,bench_wbstress_cycles_per_block,1883
-fec_slice,cell_area_um2,8349.37
+fec_slice,bench_wbstress_half_cycles_per_block,2048
+fec_slice,bench_workload_half_cycles_per_block,2048
+fec_slice,bench_workload_half_flip_peak,12
+fec_slice,cell_area_um2,8377.13
 fec_slice,core_area_um2,26420.4
 fec_slice,die_area_um2,27855.5
-fec_slice,excepted_endpoints,7619
+fec_slice,excepted_endpoints,7770
 fec_slice,exceptions,21
-fec_slice,hold_slack_ns,-0.001802
+fec_slice,hold_slack_ns,0.004553
 fec_slice,max_delays_ns,17.941
 fec_slice,period_ns,0.941
-fec_slice,power_mw,73.6665
-fec_slice,setup_slack_ns,0.09127
-fec_slice,synth_cells,48429
-fec_slice,timed_endpoints,37327
-fec_slice,wire_length_um,479816
+fec_slice,power_mw,73.4803
+fec_slice,setup_slack_ns,0.063831
+fec_slice,synth_cells,48671
+fec_slice,timed_endpoints,38044
+fec_slice,wire_length_um,489683

@@ -7,38 +7,56 @@ gives out one block every 2,048 cycles of `clk_dec` (1.0625 GHz). It is hardened
 flat macro with eight 256 x 64 SRAM banks, eight BCH engines and a flip buffer of pending
 corrections between them.
 
-![Routed layout, run R2](runs/fec_slice_routed.png)
+![Routed layout, run R4](runs/fec_slice_routed.png)
 
-The design is **not signed off**. `make signoff` builds the routed GDS and runs the sign-off
-command. Its last whole run (R2) failed on one item, hold in the shift mode at the fast corner by
-1.8 ps on two scan inputs, and the open items are listed in `signoff/pending`.
+`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R4, commit 36095ec), with the
+reserved M7 tracks untouched, and the project's own checks pass. The paths through the SRAM banks
+rest on the kit's typical-only view of the SRAM, so their slack is an estimate.
+
+The RTL is frozen at commit 0fcbd87, with the outline of the 50% starting utilization and the 1.3:1
+aspect: die 189.648 x 146.88 um, core 185.328 x 142.56 um at (2.16, 2.16). The sign-off holds the
+outline as goals. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_dec` | 941 ps, setup met in every mode | met in func and shift at SS, TT, FF after routing; flow's worst slack +83.4 ps | R2 |
-| placed timing goal before the tree | WNS no worse than -47 ps | 0 ps | P3 |
-| block rate, sustained run | at most 2,048 cycles per block | 1,361 | B2 |
-| block rate, 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | B2 |
-| flip-buffer peak, sustained run | recorded | 12 of 12 | B2 |
-| one-bank write-back pattern | stated limit | 2,749 cycles per block | B2 |
-| placed cells | about 50,000 | 51,230 placed, 57,004 after the tree and repair (12 entries) | P3, R2 |
-| bank macro area | 5,617 to 5,619 um2 | 5,617.92 | P3 |
-| starting utilization | 50% | 51.5% placed | P3 |
-| aspect ratio | 1.3 : 1 | core 185.328 x 142.56 um (1.300) | P3 |
-| SLVT share | at most 35% of cells | 3.0% | P3 |
-| reserved M7 tracks | free of any shape | no shape on any reserved track in the routed DEF and GDS | R2 |
+| clock `clk_dec` | 941 ps, setup met in every mode | func +63.8 ps, shift +2,707 ps at SS after routing | R4 |
+| hold | met at the fast corner | +4.6 ps at FF in both modes | R4 |
+| block rate, sustained run | at most 2,048 cycles per block | 1,361 | R4 |
+| block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | R4 |
+| block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress | R4 |
+| flip-buffer peak, sustained run | recorded | 12 of 12 | R4 |
+| one-bank and bank-burst patterns | stated limits | 2,749 and 2,420 cycles per block | R4 |
+| placed cells | about 50,000 | 48,671 synthesized, 57,087 after the tree, repair and ECO | R4 |
+| bank macro area | 5,617 to 5,619 um2 | 5,617.92 | R4 |
+| starting utilization | 50% | 50.2% of synthesized cells with scan flops and banks, 53.4% routed | R4 |
+| aspect ratio | 1.3 : 1 | core 185.328 x 142.56 um (1.300) | R4 |
+| SLVT share | at most 35% of cells | 2.4% | R4 |
+| clock gating | every group of 8 or more registers with one enable gated | no ungated group; 94.4% of registers behind 170 gates | R4 |
+| reserved M7 tracks | free of any shape | none on any of 988 tracks in DEF, GDS and LEF | R4 |
+| scan | 16 chains, 15 on `clk_dec` within one flop | 476 to 477 flops and 81 on `clk_cfg`; shift simulation passes | R4 |
 | posting of a band's flips | within 16 cycles of its last read | RTL assertion; longest seen 13 cycles without contention | B1 |
-| bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 28 of 30, 17 of 20 | B2 |
-| equivalence, placed netlist and RTL | proved | proved (exit 0) | CI of 13d3173 |
-| hold at the fast corner | met | func met; shift -1.8 ps on 2 scan-input endpoints (miss) | R2 |
-| static IR drop | at most 2% per rail | passed in sign-off | R2 |
-| DRC, LVS, antennas | clean | DRC, LVS and routing clean | R2 |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | R4 |
+| bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 28 of 30, 16 of 20 | R4 |
+| equivalence | proved | final netlist equal to the synthesized one with `scan_en` at 0; against the RTL 22,252 of 22,386 compare points proved, 134 engine syndrome bits by 20,000 random cycles only; placed netlist proved equal to the RTL in CI | R4, CI |
+| static IR drop | at most 2% per rail | 1.26% | R4 |
+| power, sustained run | recorded, 4 mW per SRAM | 73.5 mW | R4 |
+| DRC, LVS, routing | clean | no violation; the DRC deck ran on 57 of the die's 285 windows, the command's sample, and 28,470 markers in 11 rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R4 |
 
 Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
 specification*, its ports and registers in *fec_slice interface*, and the review of the
 architecture in *fec_slice design review*, all under `doc/`.
+
+## Known limits
+
+- Write-backs packed into one bank slow the block down. A block with more than 372 write-backs in the
+  tiles of one bank, or a sweep that corrects much more than 48 tiles of one bank, takes longer than
+  2,048 cycles: the one-bank pattern 2,749 and the bank-burst pattern 2,420. Each write-back reads and
+  writes its single-port bank, so no schedule within the required banks and buffer sizes serves such
+  patterns at the block rate. The output is bit-exact in every case.
+- Six mutants survive the bench. They change when a drain may start, add a redundant read-modify-write,
+  or make more cycles urgent, and none changes data at the ports (record B3).
 
 ## Test
 
@@ -47,16 +65,34 @@ make ci
 ```
 
 runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
-(`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants`), the flow through
+(`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
+sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
+and took 485 s on a clean checkout.
+
+## Sign-off and hand-off
+
+```
+make signoff
+make views
+```
+
+`make signoff` synthesizes, places, builds the clock tree, routes, runs the hold ECO on the routed
+database, writes the GDS and the hand-off views, runs `signoff run signoff/fec_slice.toml`, and then
+the project's own checks of what the command does not measure: the scan shift simulation through
+every chain, the cell check (SLVT share, clock gating, utilization), the clock insertion at the line
+port registers, the four-state simulation and the block rate at 16 and 24 entries. It fails if any of
+them fails. `make views` alone writes the GDS, the LEF with the reserved tracks open, the
+scan-inserted netlist, SS and FF Liberty (each corner in its own session, from an SDC without driving
+cells), SPEF and the SDC of both modes to `build/flow/views/`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 *Tools* under `tools/` (synthesis, place and route, simulation and equivalence), OpenROAD-flow-scripts
-with its ASAP7 platform in `$FLOW_HOME`, Verilator, Yosys, SymbiYosys and Python 3 with NumPy and
-pytest. `.ci/run` installs the Python packages.
+with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and KLayout for pictures and the GDS merge,
+Verilator, Yosys, SymbiYosys and Python 3 with NumPy and pytest. `.ci/run` installs the Python
+packages.
 
 ## Layout of the repository
 
@@ -65,9 +101,9 @@ pytest. `.ci/run` installs the Python packages.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking bench and the simulation models of the SRAM and clock-gate cells |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases, model tests, unit benches, formal proof |
+| `tests/` | generated cases, model tests, unit benches, formal proof, faults for the cell check |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan) |
+| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views) |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
