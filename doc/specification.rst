@@ -893,7 +893,7 @@ and every register read against the model.
      - errors confined to the tiles of one bank, then blocks whose sweeps 0, 1 and 2 each correct 128
        tiles of one bank, each rate measured and printed as a stated limit
    * - ``+test=workload,wbstress +sink=half``
-     - both streams with the sink taking a tile every other cycle, bit-exact, rates printed
+     - both streams with the sink taking a tile every other cycle, bit-exact, 2,048 cycles a block
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random stalls on both line ports, pauses inside a group included, and the last two tiles of
        every block held back on the output, bit-exact

@@ -560,9 +560,9 @@ module fec_slice_tb;
   endtask
 
   // A stream run plays each case of a comma-separated test list in turn at ITERATIONS 4, the first
-  // from reset and the others from rest. workload and wbstress must hold the block rate; onebank and
-  // bankburst report theirs as a stated limit. The half-rate sink alone takes 2,048 cycles a block,
-  // so with it every case reports its rate under its own name and is held to no bound.
+  // from reset and the others from rest. workload and wbstress must hold the block rate, also at the
+  // half-rate sink, which alone takes 2,048 cycles a block; onebank and bankburst report theirs as a
+  // stated limit. With that sink every case reports its rate under its own name.
   string stream_cases [$];
   int stream_first [$];      // first case block of each
 
@@ -637,7 +637,7 @@ module fec_slice_tb;
     end else if (name == "wbstress" || name == "onebank" || name == "bankburst") begin
       $display("FIGURE %s_cycles_per_block %0d", name, rate);
     end
-    if ((name == "workload" || name == "wbstress") && !sink_half_rate && rate > MAX_CYCLES_PER_BLOCK) begin
+    if ((name == "workload" || name == "wbstress") && rate > MAX_CYCLES_PER_BLOCK) begin
       report_error($sformatf("%s: %0d cycles per block, over %0d", name, rate, MAX_CYCLES_PER_BLOCK));
     end
     if (name == "workload") begin
