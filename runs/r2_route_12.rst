@@ -38,7 +38,7 @@ Setup at the slow corner, hold at the fast corner, from the flow's own extractio
      - 53.3%
    * - SLVT share of cells
      - 3.8%
-     - 4.2%
+     - 2.0%
 
 Sign-off
 --------
@@ -63,3 +63,7 @@ which reads hold slightly better than sign-off on these paths. A hold ECO on the
 The routed layout is ``runs/fec_slice_routed.png`` (M4 to M7, no fill).
 
 ``runs/signoff.csv`` now holds this run's figures, written by the sign-off command's ``--record``.
+
+The SLVT share of R2 was first entered here as 4.2%. The cell check written later counts 1,161 SLVT
+cells of 57,004 in R2's final DEF (2.0%), and the flow's own log read 2.1%; the row now holds the
+counted figure. The same check confirms R1's 3.8% (2,381 of 62,086).
