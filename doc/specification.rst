@@ -943,6 +943,17 @@ Beyond the bench, we run
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
   proof of the register port's handshake and counters.
 
+Each of the project's own checks was seen to fail on a planted fault:
+
+- the scan shift on a copy of run R3's netlist with one flop of chain 7 skipped
+  (``make scan-shift SCAN_SHIFT_ARGS=--break-chain 7``), which traced 466 flops against 467,
+- the cell check on a layout with 40% of its cells on SLVT and on a netlist without one clock gate
+  (``make check-cells-faults``),
+- the four-state run on a copy of the RTL in which ``line_out_last`` has no reset
+  (``make four-state FOUR_STATE_RTL_DIR=...``), which found eight unknown outputs,
+- the overflow hook on the layer reserves of run R2 (run R3),
+- the reserved-track check on a layout with one wire added on a reserved track.
+
 The cell count per unit from the first synthesis and the run results are kept with the runs. The
 counters' saturation at 2^32 - 1 cannot be reached by a bench run in its time limit. It is left
 unchecked by simulation and covered by the formal proof.
