@@ -90,6 +90,9 @@ foreach entry $::bank_clocks {
 }
 detailed_placement
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
