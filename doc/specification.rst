@@ -714,12 +714,13 @@ Scan and clock gating
 
 - Full scan in 16 chains. Chains 0 to 14 hold the ``clk_dec`` flops, balanced to within one flop, and
   chain 15 holds the ``clk_cfg`` flops. No chain crosses a clock domain, so no lockup latch is needed.
-  Synthesis at the default of 12 entries counts 7,096 registers. The ``clk_cfg`` side has 81 flops
-  besides its reset synchronizer, so a ``clk_dec`` chain is about 467 flops long, 4.7 us of shift at
-  100 MHz.
+  Synthesis of the frozen RTL counts 7,228 registers. The ``clk_cfg`` side has 81 flops besides its
+  reset synchronizer, so a ``clk_dec`` chain is 476 or 477 flops long, 4.8 us of shift at 100 MHz.
 - The reset synchronizer flops and the SRAMs are outside the chains.
 - The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
   low. Scan flops are swapped in after the floorplan and stitched by location after global placement.
+  Once the clock tree stands, each chain keeps its flops and ends, and its other flops are put in runs
+  that share a clock leaf, since neighbours on one leaf need no hold delay on the scan input.
 - ``scan_en`` has its own buffer tree. In ``func`` it is held at 0 by case analysis. In ``shift`` it is
   timed, with 3.0 ns of the 10 ns period for every port.
 - Every register group of eight bits or more with a common load enable sits behind a ``clock_gate``,
