@@ -738,7 +738,7 @@ Outline
   gave a core of about 179 x 138 um. The synthesized RTL at 12 entries has 7,084 um2 of cells, and the
   swap to scan flops adds 517 um2, which gives (7,601 + 5,618) / 0.50 = 26,438 um2, a core of 185.328 x
   142.56 um on the site grid and a die of 189.648 x 146.88 um with 2.16 um margins. Run *P3: placement
-  at 12 entries* places this outline at 51.5% utilization. The RTL is frozen (see `RTL freeze`_), and
+  at 12 entries* places this outline at 51.5% utilization. The RTL is frozen (see *RTL freeze* below), and
   this outline with it: die 0 0 189.648 146.88 um, core 2.16 2.16 187.488 144.72 um.
 
 Columns
@@ -892,7 +892,7 @@ and every register read against the model.
        block
    * - ``+test=onebank,bankburst``
      - errors confined to the tiles of one bank, then blocks whose sweeps 0, 1 and 2 each correct 128
-       tiles of one bank, each rate measured and printed as a stated limit
+       tiles of one bank, each rate measured, printed and held to its figure under `Block rate`_
    * - ``+test=workload,wbstress +sink=half``
      - both streams with the sink taking a tile every other cycle, bit-exact, 2,048 cycles a block
    * - ``+test=stalls +seed=1``, ``+seed=2``
@@ -909,7 +909,8 @@ and every register read against the model.
        flip-buffer posting patterns of case ``posting``
    * - ``+test=rst_dec``
      - ``rst_dec_n`` in mid-traffic, back-to-back register reads across it, an access in the first cycle
-       after it, no transfer during it, and a reset in the first column sweep of a lone block
+       after it, no transfer during it, a reset in the first column sweep of a lone block, and a reset
+       at rest after a block whose last band posted in seven engines, after which FLIP_PEAK reads 0
    * - ``+test=rst_cfg``
      - ``rst_cfg_n`` in mid-traffic with a request open, an access in the first cycle after it
    * - ``+test=short``

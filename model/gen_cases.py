@@ -454,7 +454,8 @@ def case_posting(rng):
 
 
 # The seed of posting was picked from 1009 on as one at which, in the RTL as built, the alternating
-# bands free bursts of entries in the very cycles of later first posts.
+# bands free bursts of entries in the very cycles of later first posts. At ITERATIONS 1 its block 1
+# ends with a column band 31 in which seven of the eight engines post.
 CASES = {
     "workload": (1001, case_workload, [4]),
     "wbstress": (1002, case_wbstress, [4]),
@@ -464,7 +465,7 @@ CASES = {
     "iters": (1006, case_iters, [1, 2, 3, 4]),
     "stalls": (1007, case_stalls, [4]),
     "short": (1008, case_short, [4]),
-    "posting": (1020, case_posting, [4]),
+    "posting": (1020, case_posting, [4, 1]),
     "bankburst": (1021, case_bankburst, [4]),
 }
 

@@ -44,6 +44,9 @@ module fec_slice_tb;
   localparam real DEC_DRIVE_NS = 0.1;
   localparam real CFG_DRIVE_NS = 0.3;
   localparam int MAX_CYCLES_PER_BLOCK = 2048;
+  // stated rates of the one-bank patterns at the default of 12 entries
+  localparam int ONEBANK_CYCLES_PER_BLOCK = 2749;
+  localparam int BANKBURST_CYCLES_PER_BLOCK = 2420;
   localparam int PROGRESS_LIMIT = 40000;
   // The row sweep of the lone block in test rst_dec posts nothing, so its first column sweep
   // reads bands 0 to 7 from about 150 to 180 cycles after its last tile is taken.
@@ -126,6 +129,7 @@ module fec_slice_tb;
   bit request_acked = 1'b0;
   bit busy_seen = 1'b0;
   int checked_sink_blocks = 0;
+  int posting_first = 0;         // first block of case posting in run rst_dec
 
   // CLOCK GENERATION
   initial begin
@@ -561,8 +565,8 @@ module fec_slice_tb;
 
   // A stream run plays each case of a comma-separated test list in turn at ITERATIONS 4, the first
   // from reset and the others from rest. workload and wbstress must hold the block rate, also at the
-  // half-rate sink, which alone takes 2,048 cycles a block; onebank and bankburst report theirs as a
-  // stated limit. With that sink every case reports its rate under its own name.
+  // half-rate sink, which alone takes 2,048 cycles a block; onebank and bankburst must hold their
+  // stated rates. With that sink every case reports its rate under its own name.
   string stream_cases [$];
   int stream_first [$];      // first case block of each
 
@@ -639,6 +643,12 @@ module fec_slice_tb;
     end
     if ((name == "workload" || name == "wbstress") && rate > MAX_CYCLES_PER_BLOCK) begin
       report_error($sformatf("%s: %0d cycles per block, over %0d", name, rate, MAX_CYCLES_PER_BLOCK));
+    end
+    if (!sink_half_rate && name == "onebank" && rate > ONEBANK_CYCLES_PER_BLOCK) begin
+      report_error($sformatf("onebank: %0d cycles per block, over the stated %0d", rate, ONEBANK_CYCLES_PER_BLOCK));
+    end
+    if (!sink_half_rate && name == "bankburst" && rate > BANKBURST_CYCLES_PER_BLOCK) begin
+      report_error($sformatf("bankburst: %0d cycles per block, over the stated %0d", rate, BANKBURST_CYCLES_PER_BLOCK));
     end
     if (name == "workload") begin
       reg_read(FLIP_PEAK, peak);
@@ -1015,6 +1025,28 @@ module fec_slice_tb;
     wait_dec_cycles(64);
     check_counters("rst_dec after a reset in a column sweep");
 
+    // Fourth reset at rest, after a block whose last column band posts in seven of the eight
+    // engines at ITERATIONS 1. The engines leave the reset empty, so nothing is posted after it.
+    reg_write(ITERATIONS, 32'd1);
+    reg_wait();
+    base = sink_blocks_done;
+    void'(enqueue_block(posting_first + 1, 1));
+    wait_blocks_out(base + 1);
+    wait_dec_cycles(64);
+    check_counters("rst_dec before a reset at rest");
+    #0.37;
+    rst_dec_n = 1'b0;
+    flush_line_state();
+    wait_dec_cycles(8);
+    #(DEC_DRIVE_NS);
+    rst_dec_n = 1'b1;
+    count_from = sink_done_sequence.size();
+    for (int address = 1; address < 5; address++) begin
+      reg_check(address, 32'd0, "value after a reset at rest");
+    end
+    reg_check(ITERATIONS, 32'd4, "ITERATIONS after a reset at rest");
+    reg_wait();
+
     // short resets at changing phases under back-to-back reads; ITERATIONS is 4 before and
     // after each reset, so every read has one right answer, and a repeated or stale answer
     // shows as the other register's value
@@ -1122,7 +1154,8 @@ module fec_slice_tb;
       "iters": load_case("iters", 4'b1111);
       "rst_dec": begin
         load_case("iters", 4'b1110);
-        load_case("posting", 4'b1000, 1'b1);
+        posting_first = block_count;
+        load_case("posting", 4'b1001, 1'b1);
       end
       "rst_cfg": load_case("workload", 4'b1000);
       default: begin

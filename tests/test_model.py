@@ -332,3 +332,13 @@ def test_posting_frames_hold_every_engine_and_bit_pair():
             else:
                 seen.add((bits[0] % 8, bits[0] // 8, bits[1] // 8))
         assert len(seen) == 8 * 28
+
+
+def test_posting_column_frame_ends_with_posts_in_band_31():
+    # run rst_dec resets the slice at rest after this block at ITERATIONS 1
+    tiles = read_hex(CASES / "posting_in.hex")[fm.TILES:2 * fm.TILES]
+    state = fm.tiles_to_block(np.array(tiles, dtype=np.uint64))
+    _accepted, row_flips = fm.decode_components(state)
+    accepted, flips = fm.decode_components((state ^ row_flips).T)
+    engines = [e for e in range(8) if accepted[248 + e] and flips[248 + e].any()]
+    assert len(engines) == 7
