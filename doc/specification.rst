@@ -787,7 +787,7 @@ Routing and closure
   database follow the ECO.
 
 RTL freeze
-  The RTL is frozen at commit 0fcbd87, with the outline above. Run *R4* signs it off. Later RTL changes
+  The RTL is frozen at commit 0fcbd87, with the outline above. Runs *R4* and *R5* sign it off. Later RTL changes
   need a reason from a report, a review or a failing test, and each comes with its run.
 
 Sizing

@@ -129,3 +129,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 57,087 cells, 53.4%
      - R4: frozen RTL, sign-off pass
+   * - R5
+     - b1f4361 (RTL of 0fcbd87, frozen)
+     - make signoff from an empty build in a fresh clone, scan order by clock leaf
+     - +58.7 (func, SS, sign-off)
+     - 0
+     - +4.2 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 55,709 cells, 53.2%
+     - R5: scan chains in order by clock leaf
