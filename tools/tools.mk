@@ -27,3 +27,8 @@ EQUIV_RUN = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BU
 # SCAN SHIFT SIMULATION
 # Called with a file list, a list of cell libraries, the top and a seed.
 SCAN_SHIFT_SIM := tools/scan_sim.sh
+
+# HOLD ECO
+# The place-and-route tool's own repair options: placed cells stay where they are, and only ends
+# that miss the margin get delay cells (without the second, ends that meet it were padded too).
+ECO_REPAIR_OPTIONS := -skip_cell_moves -hold_missed_only
