@@ -44,7 +44,7 @@ ECO_HOLD_MARGIN ?= 8
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl
 	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	cp $@ $(RESULTS)/5_route.odb
 
 eco: route

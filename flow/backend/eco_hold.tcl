@@ -35,15 +35,20 @@ report_slack "ROUTED"
 # HOLD REPAIR
 # The router's extraction and the sign-off extraction disagree on hold at the fast corner by up
 # to 4.3 ps (run R2), and the flow's own repair aims at 2 ps. Ends under the ECO margin get delay
-# cells, and nothing else changes: no sizing, no moves of cells that are in place.
+# cells, and nothing else changes: no sizing, no moves of cells that are in place. The tool's own
+# options to that end come from the tool layer in ECO_REPAIR_OPTIONS.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_size_down -skip_pin_swap \
-  -skip_gate_cloning -skip_vt_swap -hold_missed_only
+set tool_options {}
+if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
+  set tool_options $::env(ECO_REPAIR_OPTIONS)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -skip_pin_swap -skip_gate_cloning \
+  -skip_vt_swap {*}$tool_options
 
 set added {}
 foreach inst [$block getInsts] {
