@@ -11,7 +11,8 @@ The RTL then added a pipeline stage for registered SRAM inputs, the early read o
 the urgent cycle after refused posts, the moved list of flip-buffer candidates, the elastic engine
 pipeline that replaced the global hold, with drops only for refused chunks, and the write-back batch
 rule in urgent cycles, and the flip buffer was set to 12 entries. A third review took these changes
-from the specification alone and found R3-1 to R3-6.
+from the specification alone and found R3-1 to R3-6. A fourth review took the drain change that
+fixed R3-3 and found R4-1 to R4-4, all in the text.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +157,9 @@ from the specification alone and found R3-1 to R3-6.
        so every group is dropped and read again. The extra reads take bank cycles from write-back, and
        the write-back stress run misses 2,048.
      - serious
-     - Once the sink has refused a tile of the current group, the drain asks only when two tiles or fewer
-       wait. Three spare output entries carry the sink across a group read that waits on reserved
-       writes or fill.
+     - Once the sink has refused any tile since the last group landed, the drain asks only when two
+       tiles or fewer wait. Three spare output entries carry the sink across a group read that waits on
+       reserved writes or fill.
      - ``+test=workload,wbstress +sink=half``: 2,087 before the fix, 2,048 after; drain group drops at
        that sink from 1,023 of 1,024 to none (run B3).
    * - R3-4
@@ -183,3 +184,30 @@ from the specification alone and found R3-1 to R3-6.
      - A cycle without a granted post of at least one entry recounts, as the RTL does. The
        specification says so.
      - ``+test=stalls`` seeds 1 and 2, wbstress.
+   * - R4-1
+     - The specification sets the drain's refusal flag on any refusal since the last landing, the R3-3
+       row on a refusal of the current group. Built to the second wording, the refusals of the
+       previous group's last tiles do not count, and at a half-rate sink every group is read twice
+       again.
+     - minor
+     - The R3-3 row now has the specification's wording, which the RTL follows. The specification also
+       says that a refusal in a landing cycle counts for the new group.
+     - ``+test=workload,wbstress +sink=half`` at 2,048 cycles a block.
+   * - R4-2
+     - A sink that refuses one tile and then takes every cycle sees two idle output cycles at the next
+       group boundary, which the specification and the interface ruled out.
+     - minor
+     - Text corrected in both. The block rate is not at risk.
+     - ``+test=stalls`` seeds 1 and 2, bit-exact.
+   * - R4-3
+     - Three write-back reads in a row and a fill group make a drain read wait four cycles, not three.
+     - minor
+     - Text corrected, and the rule that a drain request stops new write-back reads from its first
+       cycle is stated. The spares cover the wait at a half-rate sink.
+     - ``+test=workload,wbstress +sink=half``.
+   * - R4-4
+     - Between the fall of ``rst_dec_n`` and the first ``clk_dec`` edge, ``line_out_valid`` is low while
+       ``line_out_last`` still shows the offered tile.
+     - minor
+     - The window is stated in the interface. The RTL is frozen and the bench samples at clock edges.
+     - ``+test=rst_dec``.

@@ -216,10 +216,13 @@ A tile crosses a line port at a rising edge of ``clk_dec`` where valid and ready
   cycles while write-back writes already reserved in the banks finish, and longer while the bank slot
   for that group is not free yet.
 - The output can send a tile every cycle, from one group of eight into the next too. It pauses when the
-  read of its next group waits behind other bank traffic, and between blocks.
+  read of its next group waits behind other bank traffic, between blocks, and for up to two cycles at
+  the first group boundary after the sink has refused a tile.
 - ``line_out_last`` is meaningful only while ``line_out_valid`` is high. While ``line_out_valid`` is low
   it keeps the value it had with the last tile sent, so it stays high after tile 1023 until the next
-  tile is offered, unless a ``clk_dec`` reset clears it.
+  tile is offered, unless a ``clk_dec`` reset clears it. Between the fall of ``rst_dec_n`` and the first
+  ``clk_dec`` edge of the reset, ``line_out_valid`` is already low while ``line_out_last`` still shows
+  the tile that was offered.
 - One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. With the default of
   12 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 372 of them in
   the tiles of any one bank, the tiles with one value of (i + j) mod 8, and no sweep that corrects much

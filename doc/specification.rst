@@ -518,20 +518,25 @@ cycle after the grant. The drain therefore asks for the next group read while up
 current group still wait, so that at the full output rate the group lands in the cycle in which the
 last of them leaves. Once the sink has refused a tile since the last group landed, the drain asks only
 when two tiles or fewer wait, because a sink that takes a tile every other cycle would still hold three
-tiles when the group lands. A group that lands while tiles still wait is dropped and read again. The
+tiles when the group lands. Any refused tile counts, also one of the previous group still in the
+output register or the spares, and a refusal in the cycle in which a group lands counts for the new
+group. A group that lands while tiles still wait is dropped and read again. The
 group count that the fill checks counts only groups that have landed, so the fill never overwrites a
 group that the drain has not kept.
 
 Tiles leave in tile order through an output register and three spare entries. A group read can wait up
-to three cycles on reserved writes and a fill group, and the spares keep a sink that takes a tile every
+to four cycles, three on reserved writes and one on a fill group, since a drain request stops new
+write-back reads from the cycle in which it is made. The spares keep a sink that takes a tile every
 other cycle supplied across that wait. ``line_out_valid``, ``line_out_data`` and ``line_out_last`` come
 straight from the output register, with the valid ANDed with the inverted reset. ``line_out_last``
 marks tile 1023. It has its own reset and loads only with a tile, so it keeps its value while
 ``line_out_valid`` is low. ``line_out_ready`` feeds only the output register, the spares and the
 refusal flag.
 
-With its group reads granted at once the drain sends one tile every cycle, across groups too. At a sink
-that takes a tile every other cycle, each group is read once and the output has no gap. While the sink
+With its group reads granted at once the drain sends one tile every cycle, across groups too. After the
+sink has refused a tile, the late read can leave up to two idle cycles at the next group boundary even
+when the sink takes every tile from then on. At a sink that takes a tile every other cycle, each group
+is read once and the output has no gap. While the sink
 stops taking tiles and two or fewer wait in the drain registers, the drain repeats its read, one read of
 all banks every five cycles, and drops each result until the tiles have left.
 
