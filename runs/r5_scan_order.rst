@@ -89,3 +89,8 @@ survivors change no signal at the ports that the interface fixes: the reset valu
 in-flight slot and the bank-4 term of the slot-busy flag are never read while they differ, and bank
 3's in-flight slot shown one cycle early can only move a drain start by one cycle, which the
 interface leaves free.
+
+Run R6 repeated ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit fd8926c beside the
+locked limits, with the bench of 12e16e7 and the hold ECO's options taken from the tool layer. It
+gave the same layout and figures as R5, ``SIGNOFF PASS fec_slice: 28 passed``, the lock included,
+and every own check passed. The recorded figures did not change.

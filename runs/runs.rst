@@ -139,3 +139,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 55,709 cells, 53.2%
      - R5: scan chains in order by clock leaf
+   * - R6
+     - fd8926c (RTL of 0fcbd87, frozen)
+     - make signoff from an empty build in a fresh clone of the landed commit, with the lock compared
+     - +58.7 (func, SS, sign-off)
+     - 0
+     - +4.2 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 55,709 cells, 53.2%
+     - R5: scan chains in order by clock leaf (R6 repeats it)

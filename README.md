@@ -9,8 +9,8 @@ corrections between them.
 
 ![Routed layout, run R5](runs/fec_slice_routed.png)
 
-`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R5, commit b1f4361, and run
-R4 before it on 36095ec), with the reserved M7 tracks untouched, and the project's own checks pass.
+`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R6 on commit fd8926c, which
+repeats run R5 of b1f4361), with the reserved M7 tracks untouched, and the project's own checks pass.
 The paths through the SRAM banks rest on the kit's typical-only view of the SRAM, so their slack is
 an estimate.
 
