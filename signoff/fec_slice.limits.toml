@@ -80,3 +80,8 @@ max = 5619
 
 [[goal]]
 figure = "bench_flip_peak"         # FIGURE flip_peak from the sustained run, recorded
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: die 189.648 x 146.88 um
+min = 27855.4
+max = 27855.6
