@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/ci/rate_sizes}
-sizes=${SIZES:-16 24}
+sizes=${SIZES:-12 16 24}
 limit=${RATE_LIMIT:-2048}
 cd "$root"
 
@@ -11,6 +11,14 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 status=0
+
+# The monitors reach inside the slice, so they go into these builds and not into the sign-off bench.
+monitors=(tb/drain_monitor.sv tb/flip_monitor.sv)
+
+# last value of a figure, empty when the log has no such line
+figure() {
+  sed -n "s/^FIGURE $1 \([0-9][0-9]*\)\$/\1/p" "$2" | tail -n 1
+}
 
 for size in $sizes; do
   dir=$build/fb$size
@@ -41,7 +49,7 @@ PY
 
   # BUILD
   if ! verilator --binary --timing -j 4 -Wno-fatal --assert --top-module "$top" --Mdir "$dir/verilator" \
-       -o bench tb/models/*.sv "${sources[@]}" $bench > "$dir/build.log" 2>&1; then
+       -o bench tb/models/*.sv "${sources[@]}" $bench "${monitors[@]}" > "$dir/build.log" 2>&1; then
     tail -n 20 "$dir/build.log"
     echo "FB_ENTRIES $size: build FAIL"
     status=1
@@ -54,29 +62,48 @@ PY
     run=0
     "$dir/verilator/bench" "+test=$test" +period_ns=0.941 > "$log" 2>&1 || run=$?
     if [[ $test == workload ]]; then
-      rate=$(sed -n 's/^FIGURE cycles_per_block \([0-9]*\)$/\1/p' "$log" | tail -n 1)
+      rate=$(figure cycles_per_block "$log")
+      names=(flip_peak)
     else
-      rate=$(sed -n "s/^FIGURE ${test}_cycles_per_block \\([0-9]*\\)\$/\\1/p" "$log" | tail -n 1)
+      rate=$(figure "${test}_cycles_per_block" "$log")
+      names=()
     fi
-    peak=$(sed -n 's/^FIGURE flip_peak \([0-9]*\)$/\1/p' "$log" | tail -n 1)
+    names+=(post_latency_max flip_full_cycles engine_refusals post_wait_cycles)
+    declare -A value=()
+    missing=()
+    for name in "${names[@]}"; do
+      value[$name]=$(figure "$name" "$log")
+      if [[ -z ${value[$name]} ]]; then
+        missing+=("$name")
+      fi
+    done
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
     if [[ -z $verdict ]]; then
       verdict="BENCH FAIL: no verdict, exit $run"
     elif [[ $run -ne 0 && $verdict == "BENCH PASS" ]]; then
       verdict="BENCH FAIL: exit $run after BENCH PASS"
     fi
-    echo "FB_ENTRIES $size, $test: ${rate:-no} cycles per block${peak:+, flip peak $peak}, $verdict"
-
-    # The workload must hold the block rate; the write-back stress run is judged by the bench.
+    line="FB_ENTRIES $size, $test: ${rate:-no} cycles per block"
     if [[ $test == workload ]]; then
-      if [[ -z $rate || $verdict != "BENCH PASS" ]]; then
-        echo "FB_ENTRIES $size: the workload run gave no rate or failed (log $log)"
-        status=1
-      elif (( rate > limit )); then
-        echo "FB_ENTRIES $size: workload at $rate cycles per block, over $limit"
-        status=1
-      fi
+      line+=", flip peak ${value[flip_peak]:-no}"
     fi
+    line+=", post latency max ${value[post_latency_max]:-no}, flip full ${value[flip_full_cycles]:-no} cycles"
+    line+=", engine refusals ${value[engine_refusals]:-no}, post wait ${value[post_wait_cycles]:-no} cycles, $verdict"
+    echo "$line"
+
+    # Both runs must pass the bench, which holds them to the block rate, and give every figure.
+    if [[ -z $rate || $verdict != "BENCH PASS" ]]; then
+      echo "FB_ENTRIES $size: the $test run gave no rate or failed (log $log)"
+      status=1
+    elif [[ $test == workload ]] && (( rate > limit )); then
+      echo "FB_ENTRIES $size: workload at $rate cycles per block, over $limit"
+      status=1
+    fi
+    if (( ${#missing[@]} > 0 )); then
+      echo "FB_ENTRIES $size: no figure ${missing[*]} in the $test run (log $log)"
+      status=1
+    fi
+    unset value
   done
 done
 

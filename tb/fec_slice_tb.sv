@@ -131,6 +131,19 @@ module fec_slice_tb;
   int checked_sink_blocks = 0;
   int posting_first = 0;         // first block of case posting in run rst_dec
 
+  // FLIP MONITOR
+  // Filled only where tb/flip_monitor.sv is bound into the slice, which the sign-off runs leave out.
+  bit flip_monitor_on = 1'b0;
+  int post_latency_max = -1;     // bands without contention, -1 until one has posted
+  int post_latency_case_max = -1;
+  int post_latency_contended_max = -1;
+  longint flip_bands_measured = 0;
+  longint flip_bands_contended = 0;
+  longint flip_bands_unposted = 0;
+  longint flip_full_cycles = 0;
+  longint engine_refusals = 0;
+  longint post_wait_cycles = 0;
+
   // CLOCK GENERATION
   initial begin
     int period_ps;
@@ -307,6 +320,16 @@ module fec_slice_tb;
       $display("drain: %0d group reads landed, %0d dropped", drain_groups_landed, drain_groups_dropped);
       $display("FIGURE drain_drops %0d", drain_groups_dropped);
     end
+    if (flip_monitor_on) begin
+      if (flip_bands_contended > 0) begin
+        $display("posting: %0d bands without contention, %0d with (longest %0d cycles), %0d without flips",
+                 flip_bands_measured, flip_bands_contended, post_latency_contended_max, flip_bands_unposted);
+      end else begin
+        $display("posting: %0d bands without contention, none with, %0d without flips", flip_bands_measured,
+                 flip_bands_unposted);
+      end
+      flip_figures("", post_latency_max, flip_full_cycles, engine_refusals, post_wait_cycles);
+    end
     $display("FIGURE cycles %0d", dec_cycle);
     $display("test %s: %0d blocks in, %0d blocks out, %0d clk_dec cycles, %0d errors",
              test_name, source_blocks_accepted, sink_blocks_done, dec_cycle, error_count);
@@ -318,6 +341,19 @@ module fec_slice_tb;
     end
     $finish;
   endtask
+
+  // A run without a band that posted free of contention has no latency figure.
+  function automatic void flip_figures(input string prefix, input int latency, input longint full,
+                                       input longint refusals, input longint waits);
+    if (latency >= 0) begin
+      $display("FIGURE %spost_latency_max %0d", prefix, latency);
+    end else begin
+      $display("posting: no band posted without contention, no figure %spost_latency_max", prefix);
+    end
+    $display("FIGURE %sflip_full_cycles %0d", prefix, full);
+    $display("FIGURE %sengine_refusals %0d", prefix, refusals);
+    $display("FIGURE %spost_wait_cycles %0d", prefix, waits);
+  endfunction
 
   // CASE FILES
   // Files are read in the order input, then output and counts for each ITERATIONS value needed.
@@ -603,6 +639,10 @@ module fec_slice_tb;
     int blocks;
     longint landed;
     longint dropped;
+    longint full;
+    longint refusals;
+    longint waits;
+    string prefix;
     logic [31:0] peak;
     if (name == "stalls") begin
       set_stalls();
@@ -614,11 +654,23 @@ module fec_slice_tb;
     measured = last_tile_cycles.size();
     landed = drain_groups_landed;
     dropped = drain_groups_dropped;
+    full = flip_full_cycles;
+    refusals = engine_refusals;
+    waits = post_wait_cycles;
+    post_latency_case_max = -1;
     stream_case(name, 4, from_reset, first, count);
     check_counters(name);
     if (drain_monitor_on) begin
       $display("%s: %0d drain group reads landed, %0d dropped", name, drain_groups_landed - landed,
                drain_groups_dropped - dropped);
+    end
+    if (flip_monitor_on && stream_cases.size() > 1) begin
+      prefix = {name, "_"};
+      if (sink_half_rate) begin
+        prefix = {name, "_half_"};
+      end
+      flip_figures(prefix, post_latency_case_max, flip_full_cycles - full, engine_refusals - refusals,
+                   post_wait_cycles - waits);
     end
     if (!busy_seen) begin
       report_error("status_busy never seen high during decode");
@@ -652,7 +704,12 @@ module fec_slice_tb;
     end
     if (name == "workload") begin
       reg_read(FLIP_PEAK, peak);
-      $display("FIGURE %sflip_peak %0d", sink_half_rate ? "workload_half_" : "", peak);
+      // One literal per line, because a conditional of string literals is padded to the longer one.
+      if (sink_half_rate) begin
+        $display("FIGURE workload_half_flip_peak %0d", peak);
+      end else begin
+        $display("FIGURE flip_peak %0d", peak);
+      end
       if (peak < 1 || peak > 24) begin
         report_error($sformatf("FLIP_PEAK %0d outside 1 to 24 after the workload", peak));
       end
