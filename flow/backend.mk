@@ -14,7 +14,7 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route eco finish views signoff scan-shift check-cells check-cells-faults port-clocks
+.PHONY: cts global-route route eco finish check-tracks views signoff scan-shift check-cells check-cells-faults port-clocks
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
@@ -60,7 +60,12 @@ finish: eco
 	cp $(RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
 	PICTURE_DEF=$(abspath $(FINAL))/$(TOP).def PICTURE_PNG=$(abspath $(FINAL))/$(TOP).png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/backend/routed_picture.tcl > $(FINAL)/picture.log 2>&1
-	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --config flow/config.mk
+	$(MAKE) --no-print-directory check-tracks
+
+# The reserved M7 tracks in the final DEF and GDS, and in the abstract once it is written.
+check-tracks:
+	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --config flow/config.mk \
+	  $(if $(wildcard $(VIEWS)/$(TOP).lef),--lef $(VIEWS)/$(TOP).lef)
 
 # HAND-OFF VIEWS
 # Each corner's timing model comes from a session of its own, with only that corner's libraries

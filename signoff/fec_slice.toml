@@ -86,3 +86,40 @@ max = 185.329
 figure = "core_height_um"
 min = 142.559
 max = 142.561
+
+# FAULTS
+# Each own check of the layout on a bad input that tests/faults/plant.py plants in the copy.
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/plant.py slvt"
+command = "make --no-print-directory check-cells"
+says = "FAIL slvt_share"
+needs = ["build/flow/final/fec_slice.def", "build/flow/final/fec_slice.v", "build/flow/synth/fec_slice.v"]
+
+[[fault]]
+name = "ungated_registers"
+build = "python3 tests/faults/plant.py gate"
+command = "make --no-print-directory check-cells"
+says = "32 flops behind no clock gate"
+needs = ["build/flow/final/fec_slice.def", "build/flow/final/fec_slice.v", "build/flow/synth/fec_slice.v"]
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/plant.py scan --chain 5"
+command = "make --no-print-directory scan-shift"
+says = "scan shift: FAIL, chains 5 fail"
+needs = ["build/flow/final/fec_slice.v", "build/flow/results/asap7/fec_slice/base/scan_chains.txt"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/plant.py track"
+command = "make --no-print-directory check-tracks"
+says = "FAIL def:"
+needs = ["build/flow/final/fec_slice.def", "build/flow/final/fec_slice.gds", "build/flow/views/fec_slice.lef"]
+
+[[fault]]
+name = "pin_off_its_edge"
+build = "python3 tests/faults/plant.py floorplan"
+command = "make --no-print-directory check-floorplan"
+says = "line_in_valid not on the west edge"
+needs = ["build/flow/results/asap7/fec_slice/base/3_place.def", "build/flow/results/asap7/fec_slice/base/1_2_yosys.v"]

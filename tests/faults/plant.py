@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Deliberate test faults: damages a built file in place, in a copy of the project, so that one own check fails."""
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+BUILD = Path("build/flow")
+FINAL = BUILD / "final"
+RESULTS = BUILD / "results/asap7/fec_slice/base"
+PLATFORM = "/opt/orfs/flow/platforms/asap7"
+
+
+def replace(path, text):
+    """Writes over a built file; the copy under the sign-off run is the one damaged."""
+    path.unlink()
+    path.write_text(text)
+
+
+# CELL CHECK
+def cell_fault(kind):
+    scratch = Path("build/fault_cells")
+    if kind == "slvt":
+        command = ["--def", str(FINAL / "fec_slice.def"), "--netlist", str(FINAL / "fec_slice.v"), "--share", "0.40"]
+        files = [FINAL / "fec_slice.def", FINAL / "fec_slice.v"]
+    else:
+        command = ["--netlist", str(BUILD / "synth/fec_slice.v")]
+        files = [BUILD / "synth/fec_slice.v"]
+    subprocess.run([sys.executable, str(ROOT / "tests/cells/cell_faults.py"), kind, *command, "--out", str(scratch)],
+                   check=True)
+    for path in files:
+        replace(path, (scratch / path.name).read_text())
+
+
+# SCAN CHAIN
+def scan_fault(chain):
+    """The middle flop of a chain takes the previous flop's scan input, so the chain skips a flop."""
+    import scan_shift
+
+    models = scan_shift.read_models(sorted(Path(PLATFORM).glob(scan_shift.KIT_MODELS)))
+    models.update(scan_shift.read_models([ROOT / "tb/models" / name for name in scan_shift.PROJECT_MODELS]))
+    path = FINAL / "fec_slice.v"
+    netlist = scan_shift.Netlist(str(path))
+    outputs, _ = scan_shift.output_pins(netlist, models)
+    tracer = scan_shift.Tracer(netlist, outputs)
+    scratch = Path("build/fault_scan")
+    broken, what = scan_shift.break_chain(netlist, tracer, chain, "skip", scratch)
+    replace(path, Path(broken).read_text())
+    print(f"scan fault: {what}")
+
+
+# RESERVED M7 TRACK
+def track_fault():
+    """A signal net gets an M7 wire along one reserved track, 96.016 um from the die's left edge."""
+    config = (ROOT / "flow/config.mk").read_text()
+    offset = float(re.search(r"RESERVED_M7_OFFSET_UM\s*=\s*(\S+)", config)[1])
+    pitch = float(re.search(r"RESERVED_M7_PITCH_UM\s*=\s*(\S+)", config)[1])
+    path = FINAL / "fec_slice.def"
+    text = path.read_text()
+    dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+    x = round((offset + 500 * pitch) * dbu)
+    nets = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+    routed = re.compile(r"^\s*-\s+(\S+).*?\+\s+ROUTED.*?;", re.M | re.S).search(text, nets.end())
+    end = routed.end() - 1
+    wire = f"\n      NEW M7 ( {x} {20 * dbu} ) ( {x} {30 * dbu} )"
+    replace(path, text[:end] + wire + text[end:])
+    print(f"track fault: net {routed[1]} has an M7 wire at x {x / dbu:.3f} um")
+
+
+# FLOORPLAN
+def floorplan_fault():
+    """line_in_valid moves from the west edge to the east edge of the placed design."""
+    path = RESULTS / "3_place.def"
+    text = path.read_text()
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    pin = re.compile(r"(^\s*-\s+line_in_valid\s[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M | re.S)
+    match = pin.search(text)
+    if not match:
+        sys.exit("floorplan fault: no placed pin line_in_valid")
+    east = int(die[3])
+    replace(path, text[:match.start(2)] + str(east) + text[match.end(2):])
+    print(f"floorplan fault: line_in_valid placed at x {east} on the east edge")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan"])
+    parser.add_argument("--chain", type=int, default=5)
+    arguments = parser.parse_args()
+    if arguments.fault in ("slvt", "gate"):
+        cell_fault(arguments.fault)
+    elif arguments.fault == "scan":
+        scan_fault(arguments.chain)
+    elif arguments.fault == "track":
+        track_fault()
+    else:
+        floorplan_fault()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
