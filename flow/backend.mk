@@ -18,8 +18,8 @@ BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
-STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl,\
-  $(wildcard flow/backend/*.tcl))
+STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl \
+  flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl,$(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
 	@mkdir -p $(RESULTS)
@@ -149,3 +149,20 @@ port-clocks:
 	PORT_CLOCKS_CORNER=FF PORT_CLOCKS_LIBS="$(VIEW_LIBS_ff)" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/ff.txt \
 	  $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/ff.log 2>&1
 	cat $(PORT_CLOCKS)/ss.txt $(PORT_CLOCKS)/ff.txt
+
+# HOLD DELAY CELLS AND CLOCK ARRIVAL
+# Where the hold delay cells sit, by the pin they delay and by launch and capture branch, and the
+# clock arrival by branch, one corner a session.
+HOLD_CELLS := $(BUILD)/hold_cells
+HOLD_CELLS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELLS_THREADS=$(NUM_CORES) \
+  HOLD_CELLS_DEF=$(abspath $(FINAL))/$(TOP).def HOLD_CELLS_SPEF=$(abspath $(RESULTS))/6_final.spef \
+  HOLD_CELLS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/hold_cells.tcl
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(HOLD_CELLS)
+	HOLD_CELLS_CORNER=FF HOLD_CELLS_LIBS="$(VIEW_LIBS_ff)" HOLD_CELLS_REPORT=$(abspath $(HOLD_CELLS))/ff.txt \
+	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ff.log 2>&1
+	HOLD_CELLS_CORNER=SS HOLD_CELLS_LIBS="$(VIEW_LIBS_ss)" HOLD_CELLS_REPORT=$(abspath $(HOLD_CELLS))/ss.txt \
+	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ss.log 2>&1
+	cat $(HOLD_CELLS)/ff.txt $(HOLD_CELLS)/ss.txt

@@ -5,6 +5,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # again for the port budgets and then repairs.
 export BANK_MASTER = fakeram_256x64
 export BANK_CLOCK_PIN = clk
+export BANK_CLOCK_TAP_LEVEL = 2
 export CONSTRAINTS_SDC = $(FLOW_DIR)/flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Leaves are held to 16 sinks within 25 um: with 64 sinks or long leaf wires, clock gates and

@@ -42,8 +42,12 @@ proc centre {box} {
 
 # BANK CLOCK PINS
 # Each bank gets a buffer of its own beside its clock pin, of the cell of the nearest leaf of the
-# register tree and fed from that leaf's input net. The bank is then clocked with the registers
-# of its channel, which launch its inputs and capture its outputs, without a long wire on a leaf.
+# register tree. It is fed from the net at BANK_CLOCK_TAP_LEVEL buffers below the clock port on the
+# way to that leaf, so every bank is clocked about 40 ps ahead of the registers. The banks ask 50 ps
+# of hold on every input at every corner: fed from the leaves' input nets, where the tree is four or
+# five buffers deep, seven banks took their clock 25 to 33 ps after the registers and 1,311 hold
+# delay cells, and the bank fed from the second level took none. Reads have over 500 ps of setup
+# slack to spare for the earlier clock.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(BANK_HALO_UM) * $dbu)}]
 set index 0
@@ -67,7 +71,27 @@ foreach entry $::bank_clocks {
     utl::error FLW 942 "No register tree leaf of $net_name for bank $inst_name."
   }
   set master [$best getMaster]
-  set feed [[$best findITerm A] getNet]
+
+  # The nets from the clock port down to the leaf's input net
+  set chain {}
+  set net [[$best findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set chain [linsert $chain 0 $net]
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      utl::error FLW 943 "The clock net [$net getName] of bank $inst_name has no buffer driving it."
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set feed [lindex $chain [expr {min($::env(BANK_CLOCK_TAP_LEVEL), [llength $chain] - 1)}]]
   set buffer [odb::dbInst_create $block $master "bank_clock_buffer_$index"]
   set net [odb::dbNet_create $block "bank_clock_$index"]
   $net setSigType CLOCK
@@ -84,8 +108,9 @@ foreach entry $::bank_clocks {
   }
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "Bank %s clocked by %s from %s, beside leaf %s %.1f um away" $inst_name [$buffer getName] \
-    [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Bank %s clocked by %s from %s, level %d of %d, beside leaf %s %.1f um away" $inst_name \
+    [$buffer getName] [$feed getName] [lsearch $chain $feed] [llength $chain] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
   incr index
 }
 detailed_placement
