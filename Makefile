@@ -135,7 +135,7 @@ early:
 # A copy of the RTL with a fault goes in through FOUR_STATE_RTL_DIR.
 FOUR_STATE_RTL_DIR ?= rtl
 FOUR_STATE_SOURCES = tb/models/*.sv $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(RTL_FILES)) $(BENCH_FILES) \
-  tests/four_state/control_x_monitor.sv
+  tests/four_state/control_x_monitor.sv tb/flip_monitor.sv
 
 four-state:
 	@mkdir -p $(CI_DIR)/four_state
