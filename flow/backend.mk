@@ -14,12 +14,13 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route eco finish check-tracks views signoff scan-shift check-cells check-cells-faults port-clocks
+.PHONY: cts global-route route eco finish check-tracks views handoff-sdc check-handoff-sdc check-models scan-description \
+  check-lef handoff-checks signoff scan-shift check-cells check-cells-faults port-clocks
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
 STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl \
-  flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl,$(wildcard flow/backend/*.tcl))
+  flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl,$(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
 	@mkdir -p $(RESULTS)
@@ -88,15 +89,135 @@ views: finish
 	  $(VIEW_RUN) > $(VIEWS)/views_ff.log 2>&1
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+	$(MAKE) --no-print-directory handoff-sdc scan-description
 	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --lef $(VIEWS)/$(TOP).lef --config flow/config.mk
+
+# HAND-OFF CONSTRAINTS
+# The port budgets count from the mean clock arrival, which the sign-off's SDC procedures turn
+# into a reference pin as the constraints are read, in a session of one corner. The slow and the
+# fast corner's sessions choose different registers, and OpenSTA keeps one reference pin for each
+# port and clock, so the hand-off copies name the fast corner's, where the port hold checks are
+# the tightest. The copies source nothing. Sessions of the place-and-route tool, four threads.
+HANDOFF := build/handoff
+HANDOFF_THREADS := 4
+HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR ?= $(VIEWS)
+HANDOFF_PINS = HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(abspath $(RESULTS))/6_final.odb \
+  HANDOFF_SPEF=$(abspath $(RESULTS))/6_final.spef HANDOFF_LIBS="$(VIEW_LIBS_ff)" $(PNR_EXE) -exit flow/handoff/reference_pins.tcl
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF) $(HANDOFF_SDC_DIR)
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF)/pins_$${mode}_ff.log; \
+	  HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_OUT=$(abspath $(HANDOFF))/pins_$${mode}_ff.txt $(HANDOFF_PINS) > $$log 2>&1 \
+	    || { tail -5 $$log; echo "FAIL reference pins of $$mode, see $$log"; exit 1; }; \
+	  python3 scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --references $(HANDOFF)/pins_$${mode}_ff.txt --corner fast \
+	    --out $(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc; \
+	done
+
+# Each mode timed with the constraints as signed off and with the hand-off copy, in sessions of
+# the final netlist, one corner's libraries and the flow's SPEF. Setup and hold at FF, by port
+# group, and the worst setup at SS must agree; at SS the port groups are listed only, since
+# there the signed-off budgets count from the slow corner's register. HANDOFF_SDC_DIR may point
+# at another copy.
+SDC_TOLERANCE_PS ?= 0.5
+SLACK_PORT_GROUPS = line inputs,line outputs,register inputs,register outputs,scan inputs,scan outputs,resets
+SLACK_RUN = SLACK_THREADS=$(HANDOFF_THREADS) SLACK_NETLIST=$(abspath $(FINAL))/$(TOP).v SLACK_TOP=$(TOP) \
+  $(PNR_EXE) -exit flow/handoff/port_slack.tcl
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF)/sdc
+	@set -e; for mode in $(HANDOFF_MODES); do \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
+	    for kind in signed handoff; do \
+	      if [ $$kind = signed ]; then sdc=$(CURDIR)/constraints/$$mode.sdc; else sdc=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_$$mode.sdc; fi; \
+	      stem=$(HANDOFF)/sdc/$${kind}_$${mode}_$$corner; \
+	      SLACK_LIBS="$$libs" SLACK_SPEF=$(abspath $(RESULTS))/6_final.spef SLACK_SDC=$$sdc \
+	        SLACK_REPORT=$(abspath $$stem).txt $(SLACK_RUN) > $$stem.log 2>&1 \
+	        || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/compare_slacks.py --tolerance $(SDC_TOLERANCE_PS) --names "signed off,hand-off" \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
+	    --compare "$(mode) FF" $(check) "all,$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ff.txt $(HANDOFF)/sdc/handoff_$(mode)_ff.txt) \
+	    --compare "$(mode) SS" setup all $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
+	    --show "$(mode) SS" setup "$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
+	    --show "$(mode) SS" hold "all,$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt) \
+	  --table $(HANDOFF)/sdc/table.txt
+
+# TIMING MODELS
+# Each corner's model in a top of its own, with the hand-off budgets of the func mode moved onto
+# the clock ports, against the block's own timing: setup at SS and hold at FF by port group. The
+# block is timed without the credit for the clock path that a reference pin shares with the
+# launching register, since a top sees none. MODEL_DIR may point at other models.
+MODEL_DIR ?= $(VIEWS)
+MODEL_TOLERANCE_PS ?= 2
+MODEL_GROUPS = line inputs,line outputs,register inputs,register outputs
+
+check-models:
+	@mkdir -p $(HANDOFF)/models
+	@set -e; for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
+	  stem=$(HANDOFF)/models/block_$$corner; \
+	  SLACK_LIBS="$$libs" SLACK_SPEF=$(abspath $(RESULTS))/6_final.spef SLACK_SDC=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_func.sdc SLACK_CRPR=0 \
+	    SLACK_REPORT=$(abspath $$stem).txt $(SLACK_RUN) > $$stem.log 2>&1 \
+	    || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	  python3 scripts/model_wrapper.py --netlist $(FINAL)/$(TOP).v --sdc $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc --arrivals $$stem.txt \
+	    --top $(TOP) --wrapper $(TOP)_wrapper --out-verilog $(HANDOFF)/models/wrapper.v --out-sdc $(HANDOFF)/models/wrapper_$$corner.sdc; \
+	  test -f $(MODEL_DIR)/$(TOP)_$$corner.lib || { echo "FAIL $(MODEL_DIR)/$(TOP)_$$corner.lib is missing"; exit 1; }; \
+	  stem=$(HANDOFF)/models/model_$$corner; \
+	  SLACK_LIBS="$$libs $(abspath $(MODEL_DIR))/$(TOP)_$$corner.lib" SLACK_SPEF= SLACK_THREADS=$(HANDOFF_THREADS) \
+	    SLACK_NETLIST=$(abspath $(HANDOFF))/models/wrapper.v SLACK_TOP=$(TOP)_wrapper SLACK_SDC=$(abspath $(HANDOFF))/models/wrapper_$$corner.sdc \
+	    SLACK_REPORT=$(abspath $$stem).txt $(PNR_EXE) -exit flow/handoff/port_slack.tcl > $$stem.log 2>&1 \
+	    || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	done
+	python3 scripts/compare_slacks.py --tolerance $(MODEL_TOLERANCE_PS) --names "block,model" \
+	  --compare "func SS" setup "$(MODEL_GROUPS)" $(HANDOFF)/models/block_ss.txt $(HANDOFF)/models/model_ss.txt \
+	  --compare "func FF" hold "$(MODEL_GROUPS)" $(HANDOFF)/models/block_ff.txt $(HANDOFF)/models/model_ff.txt \
+	  --table $(HANDOFF)/models/table.txt
+
+# SCAN DESCRIPTION
+# The chains of the final DEF, checked against the netlist and the stitch table. SCAN_NETLIST,
+# SCAN_CHAINS and SCAN_OUT may point at other files.
+SCAN_NETLIST ?= $(FINAL)/$(TOP).v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_OUT ?= $(VIEWS)/$(TOP)_scan.txt
+
+scan-description:
+	python3 scripts/scan_description.py --def $(FINAL)/$(TOP).def --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --config flow/config.mk --platform $(PLATFORM_DIR) --top $(TOP) --out $(SCAN_OUT)
+
+# ABSTRACT
+# The LEF read back against the DEF, the GDS, the pin edges of the interface and the layers of
+# the configuration. LEF_CHECKED may point at another abstract.
+LEF_CHECKED ?= $(VIEWS)/$(TOP).lef
+
+check-lef:
+	python3 scripts/check_lef.py --lef $(LEF_CHECKED) --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --config flow/config.mk \
+	  --interface doc/interface.rst --platform $(PLATFORM_DIR) --top $(TOP)
+
+# Every hand-off check runs, and the target fails if any of them failed.
+HANDOFF_CHECKS = check-handoff-sdc check-models scan-description check-lef
+
+handoff-checks:
+	@status=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own checks of what it does not
 # measure. Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
-OWN_CHECKS = scan-shift check-cells port-clocks four-state rate-sizes
+OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-sizes
 
 SIGNOFF_ARGS ?=
 
@@ -112,6 +233,25 @@ signoff: views
 	  fi; \
 	done; \
 	exit $$status
+
+# WORST PATHS BY CLASS
+# Each mode at SS for setup and at FF for hold, on the parasitics and libraries of the sign-off
+# run in PATHS_SIGNOFF. Each session checks its worst slack against that run's report.json.
+PATHS := build/paths
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_THREADS ?= 4
+PATHS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) \
+  PATHS_DEF=$(abspath $(FINAL))/$(TOP).def PATHS_SIGNOFF=$(abspath $(PATHS_SIGNOFF)) PATHS_OUT=$(abspath $(PATHS)) \
+  $(VIEWER_EXE) -no_init -exit flow/backend/path_classes.tcl
+
+.PHONY: paths
+paths:
+	@mkdir -p $(PATHS)
+	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(VIEW_LIBS_ss)" $(PATHS_RUN) > $(PATHS)/func_SS.log 2>&1
+	PATHS_MODE=shift PATHS_CORNER=SS PATHS_LIBS="$(VIEW_LIBS_ss)" $(PATHS_RUN) > $(PATHS)/shift_SS.log 2>&1
+	PATHS_MODE=func PATHS_CORNER=FF PATHS_LIBS="$(VIEW_LIBS_ff)" $(PATHS_RUN) > $(PATHS)/func_FF.log 2>&1
+	PATHS_MODE=shift PATHS_CORNER=FF PATHS_LIBS="$(VIEW_LIBS_ff)" $(PATHS_RUN) > $(PATHS)/shift_FF.log 2>&1
+	@for run in func_SS shift_SS func_FF shift_FF; do sed -n '1,/^other/p' $(PATHS)/$$run.rpt; echo; done
 
 # SCAN SHIFT
 # A stream shifted through every chain of the routed netlist. SCAN_SHIFT_ARGS may name a chain to

@@ -123,3 +123,17 @@ build = "python3 tests/faults/plant.py floorplan"
 command = "make --no-print-directory check-floorplan"
 says = "line_in_valid not on the west edge"
 needs = ["build/flow/results/asap7/fec_slice/base/3_place.def", "build/flow/results/asap7/fec_slice/base/1_2_yosys.v"]
+
+[[fault]]
+name = "pin_off_its_layer"
+build = "python3 tests/faults/plant.py lef"
+command = "make --no-print-directory check-lef"
+says = "line_out_data[5] on ['M5'], not M4"
+needs = ["build/flow/views/fec_slice.lef", "build/flow/final/fec_slice.def", "build/flow/final/fec_slice.gds"]
+
+[[fault]]
+name = "scan_description_broken_chain"
+build = "python3 tests/faults/plant.py scan --chain 5"
+command = "make --no-print-directory scan-description"
+says = "no description written"
+needs = ["build/flow/final/fec_slice.v", "build/flow/final/fec_slice.def", "build/flow/results/asap7/fec_slice/base/scan_chains.txt"]

@@ -86,9 +86,22 @@ def floorplan_fault():
     print(f"floorplan fault: line_in_valid placed at x {east} on the east edge")
 
 
+# ABSTRACT
+def lef_fault():
+    """line_out_data[5] moves from M4 to M5 in the abstract."""
+    path = BUILD / "views/fec_slice.lef"
+    text = path.read_text()
+    pin = re.compile(r"(PIN line_out_data\[5\].*?LAYER )M4( ;.*?END line_out_data\[5\])", re.S)
+    text, count = pin.subn(r"\1M5\2", text)
+    if count != 1:
+        sys.exit("lef fault: no M4 shape of line_out_data[5]")
+    replace(path, text)
+    print("lef fault: line_out_data[5] on M5")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan"])
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef"])
     parser.add_argument("--chain", type=int, default=5)
     arguments = parser.parse_args()
     if arguments.fault in ("slvt", "gate"):
@@ -97,6 +110,8 @@ def main():
         scan_fault(arguments.chain)
     elif arguments.fault == "track":
         track_fault()
+    elif arguments.fault == "lef":
+        lef_fault()
     else:
         floorplan_fault()
     return 0
