@@ -149,3 +149,33 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 55,709 cells, 53.2%
      - R5: scan chains in order by clock leaf (R6 repeats it)
+   * - B4
+     - f35782d (RTL of 0fcbd87, frozen)
+     - RTL bench with the flip monitor at 12, 16 and 24 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - B4: posting latency and the full flip buffer
+   * - H1
+     - e74dea7 layout, scripts of 097fc21
+     - hand-off checks: constraints, timing models, scan description, LEF
+     - +52.1 (func, SS, flow extraction)
+     - 0
+     - +4.7 (FF, flow extraction)
+     - 0
+     - n/a
+     - n/a
+     - H1: hand-off views checked
+   * - R7
+     - 890a84a (RTL of 0fcbd87, frozen)
+     - make signoff in a fresh clone, banks clocked from the second tree level; sign-off with --record
+     - +74.0 (func, SS, sign-off)
+     - 0
+     - +6.8 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 55,274 cells, 53.1%
+     - R7: banks clocked ahead of the registers; R7: worst paths by class
