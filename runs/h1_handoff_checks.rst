@@ -232,3 +232,76 @@ Not checked
 - The models hold no shift timing and no reset arcs.
 - ``make views`` was not rerun with the new steps, since the layout was not to be written again. The
   steps ran on its results with the hand-off SDC in ``build/handoff/views``.
+
+On the layout of R7
+-------------------
+
+``make handoff-sdc scan-description`` and ``make handoff-checks`` ran again on the layout of run R7
+(commit 890a84a, banks clocked from the second tree level), from the working tree of commit 9a9ac82.
+Every check passed. The reference registers of the FF session are now
+``u_flip_buffer.g_entry[3].mask_q[2]`` for ``clk_dec`` and ``u_reg_bridge.u_sync_busy.q`` for
+``clk_cfg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - signed-off SDC (ps)
+     - hand-off SDC (ps)
+   * - func, SS, worst setup
+     - 69.675
+     - 69.675
+   * - func, FF, worst hold
+     - 7.055
+     - 7.055
+   * - shift, SS, worst setup
+     - 2,691.658
+     - 2,691.658
+   * - shift, FF, worst hold
+     - 7.055
+     - 7.055
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - group
+     - block (ps)
+     - model (ps)
+   * - setup SS
+     - line inputs
+     - 115.778
+     - 115.753
+   * - setup SS
+     - line outputs
+     - 140.522
+     - 138.749
+   * - setup SS
+     - register inputs
+     - 1,830.870
+     - 1,830.325
+   * - setup SS
+     - register outputs
+     - 1,828.344
+     - 1,827.849
+   * - hold FF
+     - line inputs
+     - 12.098
+     - 11.842
+   * - hold FF
+     - line outputs
+     - 38.332
+     - 39.319
+   * - hold FF
+     - register inputs
+     - 7.055
+     - 7.255
+   * - hold FF
+     - register outputs
+     - 44.996
+     - 45.237
+
+The largest difference is -1.77 ps on the line outputs at SS, within the 2 ps tolerance. The LEF
+check and the scan description passed with the same pins, chains and polarities as above (7,224
+flops on 16 chains, no disagreement). The sign-off run of R7 ran the planted faults of the LEF check
+and the scan description too (``signoff run --only faults``, 7 of 7 on the R7 layout).
