@@ -303,5 +303,5 @@ Every check passed. The reference registers of the FF session are now
 
 The largest difference is -1.77 ps on the line outputs at SS, within the 2 ps tolerance. The LEF
 check and the scan description passed with the same pins, chains and polarities as above (7,224
-flops on 16 chains, no disagreement). The sign-off run of R7 ran the planted faults of the LEF check
-and the scan description too (``signoff run --only faults``, 7 of 7 on the R7 layout).
+flops on 16 chains, no disagreement). ``signoff run --only faults`` on the R7 layout, with the
+planted faults of the LEF check and the scan description added, passed 7 of 7.
