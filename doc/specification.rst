@@ -945,8 +945,11 @@ Beyond the bench, we run
   more registers with a common enable, and for utilization, and a report of the clock insertion at the
   line port registers,
 - placed and routed timing at the slow corner, and hold at the fast corner,
-- the sustained and write-back stress runs built at 16 and 24 entries, outside sign-off, both at 2,048
-  cycles a block,
+- the sustained and write-back stress runs built at 12, 16 and 24 entries, outside sign-off, both at
+  2,048 cycles a block, with a monitor bound into the design that gives the longest posting latency
+  without contention, the cycles with a full flip buffer and the refused chunks and posts,
+- the hand-off checks: the stand-alone constraints and the timing models against the block's own
+  timing, the scan description against the netlist, and the LEF against the layout,
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
   proof of the register port's handshake and counters.
 
@@ -959,7 +962,13 @@ Each of the project's own checks was seen to fail on a planted fault:
 - the four-state run on a copy of the RTL in which ``line_out_last`` has no reset
   (``make four-state FOUR_STATE_RTL_DIR=...``), which found eight unknown outputs,
 - the overflow hook on the layer reserves of run R2 (run R3),
-- the reserved-track check on a layout with one wire added on a reserved track.
+- the reserved-track check on a layout with one wire added on a reserved track,
+- the floorplan check on a placed layout with ``line_in_valid`` moved to the east edge,
+- the LEF check on an abstract with ``line_out_data[5]`` on M5, and the scan description on a netlist
+  with a broken chain.
+
+The sign-off command plants the layout faults among these in a copy of the project on every whole run
+(its ``faults`` check).
 
 The cell count per unit from the first synthesis and the run results are kept with the runs. The
 counters' saturation at 2^32 - 1 cannot be reached by a bench run in its time limit. It is left

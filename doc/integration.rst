@@ -1,0 +1,279 @@
+fec_slice integration notes
+===========================
+
+``fec_slice`` is one flat hard macro of the outer FEC, placed twelve times on the DSP. Each copy takes
+64-bit tiles from the deinterleaver on its west edge and gives them to the deframer on its east edge,
+on ``clk_dec`` at 1.0625 GHz, with a four-phase register port on ``clk_cfg`` at its north edge. These
+notes give what the top needs to place, supply, clock, reset, test and time it. The ports and the
+register map are in *fec_slice interface*, and the design in *fec_slice specification*. Figures name
+the run that made them; the runs are in *Runs*.
+
+Views
+-----
+
+``make views`` writes every view to ``build/flow/views/`` from the final database. The release views
+are those of run R8 (see the README, section Release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents and how it is made
+   * - ``fec_slice.gds``
+     - the layout, cells and SRAM abstracts merged, top cell ``fec_slice``
+   * - ``fec_slice.lef``
+     - the abstract: outline, signal pins on M4 and M5, supply pins on M8 and M9, obstructions on M1 to
+       M7 with the reserved M7 tracks left open
+   * - ``fec_slice.v``
+     - the scan-inserted netlist of the final layout, with fill and taps left out
+   * - ``fec_slice_ss.lib``, ``fec_slice_ff.lib``
+     - timing models of the ``func`` mode, written in one session for each corner from the final
+       netlist and its parasitics, with constraints that set no driving cell
+   * - ``fec_slice.spef``
+     - parasitics of the final layout, from the flow's extraction
+   * - ``fec_slice_func.sdc``, ``fec_slice_shift.sdc``
+     - the block's constraints of each mode, written so that they read alone (see `Constraints`_)
+   * - ``fec_slice_scan.txt``
+     - the scan chains: ports, clock, length, polarity and the flops in shift order
+
+``make handoff-checks`` reads each of them back against the layout (record H1). ``make signoff`` runs
+those checks after the sign-off command.
+
+Outline and pins
+----------------
+
+The macro is 189.648 x 146.88 um with its origin at the lower left corner and is placed R0. A copy
+mirrored about the y axis would move the reserved M7 tracks off the top's 0.192 um pattern, and one
+mirrored about the x axis would swap the north and south pins. The core sits 2.16 um inside the die
+on every side. Pins are 0.084 x 0.024 um on
+M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and south edges, each touching
+the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - edge
+     - layer
+     - pins, positions from the lower left corner (um)
+   * - west, x = 0
+     - M4
+     - ``line_in_valid`` y 36.732, ``line_in_ready`` 37.836, ``line_in_data[0]`` to ``[63]`` at 38.988
+       to 110.172, bit 0 lowest
+   * - east, x = 189.648
+     - M4
+     - ``line_out_valid`` y 36.732, ``line_out_ready`` 37.836, ``line_out_last`` 38.940,
+       ``line_out_data[0]`` to ``[63]`` at 40.044 to 110.172, bit 0 lowest
+   * - north, y = 146.88
+     - M5
+     - ``clk_cfg`` x 147.564, ``rst_cfg_n`` 148.092, ``cfg_req`` 148.620, ``cfg_ack`` 149.100,
+       ``cfg_write`` 149.628, ``cfg_addr[0]`` to ``[3]`` 150.156 to 151.740, ``cfg_wdata[0]`` to
+       ``[31]`` 152.268 to 168.588, ``cfg_rdata[0]`` to ``[31]`` 169.116 to 185.436, ``status_busy``
+       185.964, ``status_fail`` 186.492
+   * - south, y = 0
+     - M5
+     - ``scan_in[n]`` and ``scan_out[n]`` side by side, chain 0 at x 4.140 and 9.516 to chain 15 at
+       180.156 and 185.484, about 10.7 um a chain; ``scan_en`` 89.484, ``clk_dec`` 94.812,
+       ``rst_dec_n`` 100.140
+
+The line input pins face the deinterleaver and the line output pins the deframer at the same heights,
+so that abutting copies join them with straight M4 wires. ``make check-lef`` holds every pin to its
+edge and layer, and the LEF's size to the DEF and GDS outline.
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track of the block, at x = 0.016 + 0.192 n um from the block's origin, belongs to the
+top for its cross-chip lane buses. The block draws nothing on or beside them, signal or supply. The
+LEF blocks M7 everywhere but in a band of 0.096 um around each of these 988 tracks, room for a
+0.032 um wire and 0.032 um of spacing to each side. It has no V6 or V7 obstruction, since a via there
+needs M7, which is open only in the bands. The other two thirds of M7 hold the block's own signal wires and its M7 straps, which stand only
+between reserved tracks. ``make check-tracks`` finds no shape within 0.048 um of a reserved track's
+centre line in the DEF, the GDS and the LEF (run R7).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's only supply pins, as straps on M8 and M9 that the top's grid
+joins from above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - M8 straps, 1.6 um high, across the core
+     - M9 straps, 1.6 um wide, the die's height
+   * - ``VDD``
+     - 14, at y 3.36 to 143.76
+     - 17, at x 3.36 to 176.16
+   * - ``VSS``
+     - 13, at y 6.56 to 136.16
+     - 17, at x 6.56 to 179.36
+
+The static drop analysis feeds each rail over its M9 straps, where the top's grid joins the block.
+It takes the power of the sustained run and 4 mW for each SRAM, and gives 1.25% of the supply on the
+worse rail, 8.8 mV, against the block's 2% (run R7). The drop in the top's grid above the M9 straps comes on
+top and is the top's to budget.
+
+Clocks
+------
+
+Both clocks enter on their own pins and drive a tree inside the block. The SRAM banks hang on the
+second level of the ``clk_dec`` tree, ahead of the registers. Insertion from the pin to the register
+clock pins, midway between early and late arrival, from ``make port-clocks`` on run R7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - line input registers (514)
+     - 258.0 / 267.4 / 275.2
+     - 140.6 / 148.7 / 154.3
+   * - ``line_out_ready`` registers (135)
+     - 262.5 / 269.1 / 275.7
+     - 151.2 / 152.2 / 156.7
+   * - line output registers (68)
+     - 262.5 / 270.9 / 274.0
+     - 149.2 / 153.2 / 154.7
+   * - every ``clk_dec`` register (7,145)
+     - 237.3 / 265.3 / 286.8
+     - 130.0 / 149.2 / 162.7
+
+The top balances the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers
+and the deframer's capturing registers to the block's mean insertion. The line port budgets (376 ps
+of input delay and 423 ps of output delay in a 941 ps period) count from the mean clock arrival at the
+block's registers, not from the clock pin, so a top that delivers the clock to the neighbours' flops at
+that same arrival keeps the budgets as specified. The ``clk_cfg`` budgets (1.8 ns in 4 ns) are
+referenced the same way, and ``clk_cfg`` is asynchronous to ``clk_dec``.
+
+Resets
+------
+
+``rst_dec_n`` and ``rst_cfg_n`` are asynchronous, active low, and each is synchronized in its own
+domain: the internal reset asserts at once and releases after two edges of that domain's clock. The
+clocks must run for a reset to act. Each reset may be asserted alone or with the other, in any order,
+and *fec_slice interface*, section *Resets at the ports*, gives the outcome of each. A top that
+releases both can take either order. The first transfers after release are:
+
+- after ``rst_dec_n``: ``line_in_ready`` is high in the first ``clk_dec`` cycle after the internal
+  reset ends, and the next tile taken is tile 0 of a new block. A register request waits until the
+  ``clk_dec`` side is ready again, one ``clk_dec`` cycle after its reset ends, and is taken at the
+  third ``clk_cfg`` edge after that, or the fourth.
+- after ``rst_cfg_n``: a request is taken at the third ``clk_cfg`` edge after the internal reset ends
+  at the earliest. The line ports and decoding carry on through a ``clk_cfg`` reset.
+
+Scan
+----
+
+Full scan in 16 chains with the scan flops' own multiplexers. ``scan_en`` high shifts every chain and
+opens every clock gate. In ``func`` the top holds ``scan_en`` low. The reset synchronizer flops and the
+SRAM banks are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - inverting, ``scan_in`` to ``scan_out``
+   * - 0 to 2
+     - ``clk_dec``, rising
+     - 477
+     - yes
+   * - 3 to 14
+     - ``clk_dec``, rising
+     - 476
+     - no
+   * - 15
+     - ``clk_cfg``, rising
+     - 81
+     - yes
+
+Each flop drives the next from its inverting output, so a chain of odd length inverts.
+``fec_slice_scan.txt`` lists every chain's flops in shift order with the polarity at each, for the
+top's test insertion. Shift runs both clocks at 100 MHz (the ``shift`` mode). The budgets there are
+3.0 ns of the 10 ns period on every port, ``scan_en`` included, so ``scan_en`` must settle 3.0 ns
+before the first shift edge. Its minimum input delay is 0 ns, so it may change right after the last
+shift edge. ``make
+scan-shift`` shifts a stream through all 16 chains of the final netlist (run R7).
+
+Crossings
+---------
+
+The two domains meet only in the register port and the status outputs, as built:
+
+- request level from ``reg_bridge`` (``clk_cfg``) into ``reg_file`` (``clk_dec``), and answer level
+  back, each through a two-flop synchronizer. The request and answer fields cross unsynchronized, held
+  stable while their level is high, and are taken under a clock gate that the synchronized level
+  enables. The constraints bound each field path to one ``clk_dec`` period.
+- ready level of ``reg_file`` and the busy and fail levels into ``clk_cfg``, each through a two-flop
+  synchronizer. The ready level is cleared at once by the ``clk_dec`` reset.
+- each reset pin into its own synchronizer.
+
+The sign-off command's crossing check finds these and no other crossing in the final netlist (run R7).
+
+Constraints
+-----------
+
+The block's constraint files take each port budget against the mean clock arrival through a procedure
+of the sign-off command. The hand-off files ``fec_slice_func.sdc`` and ``fec_slice_shift.sdc`` name the
+register that the procedure chose at the fast corner instead, and source nothing. With the final
+netlist, one corner's libraries and the SPEF they reproduce the block's worst setup slack at SS and
+worst hold slack at FF of each mode exactly (``make check-handoff-sdc``, record H1). Clocks,
+uncertainty (3% of the period for setup, 8 ps for hold), the 5% derates and the SRAM's 10%, the case
+analysis on ``scan_en``, drivers, loads and every exception with its reason are as in the block's own
+files.
+
+Timing models
+-------------
+
+The Liberty models carry the ``func`` mode. Their clock-to-output arcs are nominal and their setup and
+hold checks carry the block's derates, so the top derates the ``fec_slice`` instances like any other
+cell. A top that does so gets the block's boundary slack within 2 ps at every port group (``make
+check-models``, record H1). The block's own output slack includes the credit for the clock path that
+the reference register shares with the launching register, 9.3 ps at line outputs and 15.3 ps at the
+register port at SS, which a top cannot see. The models have no ``shift`` mode and no reset arcs.
+
+Performance and power
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - sustained block rate
+     - 1,361 ``clk_dec`` cycles a block, against 2,048 required
+     - R7
+   * - flip-buffer peak in the sustained run
+     - 12 of 12 entries, full in 3 of 13,394 cycles, no post refused
+     - R7, B4
+   * - power in the sustained run
+     - 73.4 mW at the typical corner, of which the sign-off command counts 56.2 mW for the eight
+       SRAMs and 3.5 mW for the clock tree
+     - R7
+   * - setup at SS, hold at FF
+     - +74.0 ps and +6.8 ps in ``func``, +2,701 ps and +6.8 ps in ``shift``
+     - R7
+
+A block with more than 372 write-backs in the tiles of one bank, or a sweep that corrects much more
+than 48 tiles of one bank, takes longer than 2,048 cycles: 2,749 cycles for the one-bank pattern and
+2,420 for the bank-burst pattern. The output is bit-exact in every case, and ``line_in_ready`` holds
+the source back (the README, section Known limits).
+
+Not checked or estimated
+------------------------
+
+- The SRAM has one typical timing view for all corners, derated by 10% each way, so slack on paths
+  through the banks is an estimate.
+- The DRC deck ran on 57 of the die's 285 windows, the sign-off command's sample. ASAP7 has no LVS
+  deck, so LVS traced the metal to the cells' pins and extracted no device.
+- Of the 22,386 compare points between the final netlist and the RTL, 130 engine syndrome bits rest on
+  20,000 random cycles, not on proof.
+- The drop analysis feeds the block at its M9 straps and does not include the top's grid.
+- The timing models leave out ``shift`` and the resets, and the scan chains were shifted in a zero-delay
+  simulation only.
