@@ -1,17 +1,14 @@
 R7: worst paths by class
 ========================
 
-Runs R4 and R5 gave the worst slack of each mode and corner but not the paths behind it. This record
+Runs R4 to R6 gave the worst slack of each mode and corner but not the paths behind it. This record
 groups every timed path of the final layout into classes by its start and end points and gives the
 worst setup path of each class at SS and the worst hold path at FF, in both modes, with the stages
 that take its time.
 
-The layout was built by ``make views NUM_CORES=8`` on commit e74dea7, whose RTL is the frozen RTL of
-0fcbd87 and whose layout scripts are those of R5 and R6. The sign-off timing of that layout equals
-R5's: setup +58.7 ps in ``func`` and +2,707.3 ps in ``shift``, hold +4.2 ps in both. The class
-script was run from the working tree on top of commit 097fc21, with the constraints of e74dea7.
-Commit 890a84a, which came in between, clocks the banks from another level of the tree, so the
-layout it builds is not the one recorded here.
+The figures are those of run R7: the layout of commit 890a84a, built by ``make signoff`` in a fresh
+clone, with the parasitics of its sign-off run. The script first ran on the layout of R6 (commit
+e74dea7, the same as R5), and that layout's figures are given beside R7's where they differ in kind.
 
 Method
 ------
@@ -98,7 +95,8 @@ untimed entry is crossings at hold, which ``set_false_path -hold`` removes in bo
 Results
 -------
 
-Worst slack of each class in ps. Setup is at SS and hold at FF.
+Worst slack of each class in ps on the layout of R7, with the layout of R6 in parentheses. Setup is
+at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -109,138 +107,145 @@ Worst slack of each class in ps. Setup is at SS and hold at FF.
      - hold, ``func``
      - hold, ``shift``
    * - bank read
-     - +563.9
-     - +9,351.2
-     - +119.5
-     - +119.5
+     - +663.3 (+563.9)
+     - +9,450.6
+     - +121.3 (+119.5)
+     - +121.3
    * - lookup and merge
-     - +103.8
-     - +8,891.1
-     - +34.4
-     - +34.4
+     - +111.6 (+103.8)
+     - +8,898.9
+     - +32.9 (+34.4)
+     - +32.9
    * - engine stages
-     - **+58.7**
-     - +8,846.0
-     - +9.1
-     - +9.1
+     - **+74.0** (+58.7)
+     - +8,861.3
+     - +9.2 (+9.1)
+     - +9.2
    * - posts
-     - +90.5
-     - +8,877.8
-     - +29.8
-     - +29.8
+     - +107.8 (+90.5)
+     - +8,895.1
+     - +32.6 (+29.8)
+     - +32.6
    * - write-back
-     - +116.0
-     - +8,903.3
-     - +14.2
-     - +14.2
+     - +127.3 (+116.0)
+     - +8,914.6
+     - +14.1 (+14.2)
+     - +14.1
    * - line ports
-     - +124.9
-     - +6,288.2
-     - **+4.2**
-     - **+4.2**
+     - +122.3 (+124.9)
+     - +6,285.6
+     - +10.5 (**+4.2**)
+     - +10.5
    * - register port
-     - +1,815.7
-     - +6,435.7
-     - +6.7
-     - +6.7
+     - +1,833.4 (+1,815.7)
+     - +6,453.4
+     - **+6.8** (+6.7)
+     - **+6.8**
    * - crossings
-     - +648.3
-     - **+2,707.3**
+     - +642.5 (+648.3)
+     - **+2,701.5**
      - untimed
      - untimed
    * - scan
-     - +666.0
-     - +6,214.8
-     - +7.4
-     - +7.4
+     - +661.4 (+666.0)
+     - +6,216.9
+     - +8.2 (+7.4)
+     - +8.2
    * - other
-     - +94.0
-     - +8,881.3
-     - +11.0
-     - +11.0
+     - +109.5 (+94.0)
+     - +8,896.8
+     - +13.3 (+11.0)
+     - +13.3
 
-Every session's worst slack equals the command's figure: ``setup_slack_func_SS_ns`` 0.058741,
-``setup_slack_shift_SS_ns`` 2.707294, ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``
-0.004232. Hold is the same in both modes: the clocks and the hold uncertainty are the same at FF,
-the port budgets have the same 0 ps minimum, and the scan inputs are timed for hold in ``func`` as
-well.
+Every session's worst slack equals the command's figure of R7: ``setup_slack_func_SS_ns`` 0.073996,
+``setup_slack_shift_SS_ns`` 2.701468, ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``
+0.006794. Hold is the same in both modes, because the scan links are timed in ``func`` as well and
+the hold ends of the two modes are the same registers.
 
-The decoder's setup margin is set by the engines. The worst path in ``func`` is the S3 syndrome
-update of engine 7, from the chunk register through an inverter, an AO32, a full adder, eight XOR and
-XNOR gates and the AO22 and AO221 select into ``syndrome3``. It has 13 gates and 800 ps of data path
-over only 26.5 um of placement, with no net above 2.3 ps, so logic depth limits it, not distance and
-not the SRAM. The launch clock also arrives 44.2 ps after the capture clock (35.2 ps after pessimism
-removal). Both registers sit behind clock gates that the tree reaches at the same time, but the
-chunk gate's output passes two buffer levels and the syndrome gate's one. Margin there comes from a
-faster XOR chain (SLVT cells on its gates, with the SLVT share at 2.5% of the 35% allowed) or from
-an equal buffer depth behind the two gates. A shallower XOR tree would need an RTL change, and the
-RTL is frozen.
+The decoder's setup margin is set by the engines, on both layouts. The worst path in ``func`` is the
+S3 syndrome update of engine 2, from the chunk register through XNOR, full adder and XOR gates and
+the AO22 and AO221 select into ``syndrome3``. It has 13 gates and 796 ps of data path over 24.4 um of
+placement, with no net above 2 ps, so logic depth limits it, not distance and not the SRAM. The
+launch clock also arrives 49.8 ps after the capture clock (26.9 ps after pessimism removal): both
+gates hang on the same leaf, but the chunk gate's output passes two buffer levels and the syndrome
+gate's one. Margin there comes from faster cells on the XOR chain (SLVT, with the SLVT share at 2.5%
+of the 35% allowed) or from an equal buffer depth behind the two gates. The RTL is frozen, so a
+shallower XOR tree is not open.
 
-The next classes are posts (+90.5 ps, 22 cells of post arbitration in the flip buffer), other
-(+94.0 ps, from a pending flag of ``write_back`` through the flip buffer's offer back to the clock
-gate of the pending registers) and lookup and merge (+103.8 ps). There the R address of bank 6 runs
-127 um to its merge registers, and a full adder of the tile compare takes 154 ps, so placement
-distance matters more than in the engines.
+The next classes are posts (+107.8 ps, post arbitration into the flip buffer's candidate union),
+other (+109.5 ps, from an entry's valid flag to the candidate union) and lookup and merge
+(+111.6 ps), where the flip buffer's tile tag runs 82 um to the merge registers of bank 3, so
+placement distance matters more than in the engines. The banks' earlier clock gave the bank read
+class 99 ps more and cost write-back nothing, whose worst path ends at the schedule's address
+registers.
 
 In ``shift`` the crossings class is the worst, with the decoder reset's level into the ready
-synchronizer against its 3,000 ps bound, and it has 2.7 ns to spare. At hold the line ports are the
-worst in both modes. The input ``line_in_data[5]`` has its 0 ps budget from the mean clock arrival
-(the reference pin at 134.7 ps) and reaches its fill register through one buffer in 38.1 ps, while
-that register's clock arrives at 156.5 ps. Margin there comes from a delay cell on the input net or
-from a fill register clock nearer the mean.
+synchronizer against its 3,000 ps bound, and it has 2.7 ns to spare. At hold the register port is
+the worst in both modes on R7, and the line ports were on R6. Each input has a 0 ps budget from the
+mean clock arrival and reaches its first register through its input buffer, which repair made a
+delay cell (``HB1xp67``). ``cfg_wdata[15]`` arrives 82.8 ps after the clock edge against 76.0 ps
+required. Margin there comes from a longer delay cell on the input net or from a capture register's
+clock nearer the mean.
 
 Worst paths
 -----------
 
 Setup, ``func``, SS, engine stages (``build/paths/func_SS.rpt``)::
 
-  engine stages: slack 58.7 ps (engines to engines)
-    start    g_engine[7].u_bch_engine.chunk_data[56]$_DFF_P_/CLK
-    end      g_engine[7].u_bch_engine.syndrome3[3]$_DFF_P_/D
-    arrival  1081.5 ps, required 1140.2 ps, cells 14, start to end 26.5 um, wires 34.6 um
-       110.0 ps  cell SDFHx1_ASAP7_75t_L CLK to QN, g_engine[7].u_bch_engine.chunk_data[56]$_DFF_P_
-        89.0 ps  cell FAx1_ASAP7_75t_R to SN, g_engine[7].u_bch_engine._3673_
-        70.0 ps  cell XOR2x2_ASAP7_75t_R to Y, g_engine[7].u_bch_engine._3675_
-        65.3 ps  cell XOR2x2_ASAP7_75t_R to Y, g_engine[7].u_bch_engine._3684_
+  engine stages: slack 74.0 ps (engines to engines)
+    start    g_engine[2].u_bch_engine.chunk_data[56]$_DFF_P_/CLK
+    end      g_engine[2].u_bch_engine.syndrome3[3]$_DFF_P_/D
+    arrival  1067.0 ps, required 1140.9 ps, cells 13, start to end 24.4 um, wires 28.3 um
+        94.8 ps  cell SDFHx1_ASAP7_75t_L CLK to QN, g_engine[2].u_bch_engine.chunk_data[56]$_DFF_P_
+        84.9 ps  cell XNOR2x2_ASAP7_75t_R to Y, g_engine[2].u_bch_engine._3781_
+        82.2 ps  cell XNOR2x2_ASAP7_75t_R to Y, g_engine[2].u_bch_engine._4326_
+        73.5 ps  cell FAx1_ASAP7_75t_R to SN, g_engine[2].u_bch_engine._4315_
+
+  270.9 ^ g_engine[2].u_bch_engine.chunk_data[56]$_DFF_P_/CLK (launch, two buffers behind its gate)
+ 1162.1 ^ g_engine[2].u_bch_engine.syndrome3[3]$_DFF_P_/CLK (capture, one buffer behind its gate)
+   22.9   clock reconvergence pessimism
 
 Setup, ``func``, SS, lookup and merge::
 
-  lookup and merge: slack 103.8 ps (bank_store to merge)
-    start    u_bank_store.g_stage_r[6].addr[6]$_DFF_P_/CLK
-    end      g_merge[6].u_tile_merge.m_data[37]$_DFF_P_/D
-    arrival  1028.1 ps, required 1131.9 ps, cells 10, start to end 127.2 um, wires 167.8 um
-       154.3 ps  cell FAx1_ASAP7_75t_R to SN, g_merge[6].u_tile_merge._2532_
-       120.2 ps  cell SDFHx1_ASAP7_75t_L CLK to QN, u_bank_store.g_stage_r[6].addr[6]$_DFF_P_
+  lookup and merge: slack 111.6 ps (flip_buffer to merge)
+    start    u_flip_buffer.g_entry[3].tile_q[5]$_DFF_P_/CLK
+    end      g_merge[3].u_tile_merge.m_data[31]$_DFF_P_/D
+    arrival  1028.5 ps, required 1140.1 ps, cells 12, start to end 81.8 um, wires 117.7 um
+       128.6 ps  cell SDFHx1_ASAP7_75t_L CLK to QN, u_flip_buffer.g_entry[3].tile_q[5]$_DFF_P_
+       108.0 ps  cell AO33x2_ASAP7_75t_R to Y, g_merge[3].u_tile_merge._1865_
+        97.7 ps  cell INVx1_ASAP7_75t_R to Y, _6901_
 
-Setup, ``func``, SS, bank read::
+Hold, both modes, FF, register port and line ports (``build/paths/func_FF.rpt``)::
 
-  bank read: slack 563.9 ps (banks to bank_store)
-    start    u_bank_store.g_bank[2].u_sram.u_ram/clk
-    end      u_bank_store.g_stage_r[2].data[40]$_DFF_P_/D
-    arrival  567.0 ps, required 1130.8 ps, cells 1, start to end 91.9 um, wires 91.9 um
-       239.8 ps  cell fakeram_256x64 clk to rd_out[40], u_bank_store.g_bank[2].u_sram.u_ram
-        12.1 ps  net u_bank_store._0261_, 91.9 um
+  register port: slack 6.8 ps (cfg_in to register_clock)
+    start    cfg_wdata[15]
+    end      u_reg_bridge.req_wdata[15]$_DFF_P_/D
+    arrival  82.8 ps, required 76.0 ps, cells 1, start to end 54.3 um, wires 54.3 um
+        54.4 ps  input delay and clock reference at cfg_wdata[15]
+        18.2 ps  cell HB1xp67_ASAP7_75t_R to Y, input43
 
-Hold, both modes, FF, line ports (``build/paths/func_FF.rpt``)::
+  line ports: slack 10.5 ps (line_in to control)
+    start    line_in_data[4]
+    end      u_line_fill.g_fill[1].fill_tile[4]$_DFF_P_/D
+    arrival  181.8 ps, required 171.4 ps, cells 2, start to end 96.7 um, wires 102.6 um
+       137.2 ps  input delay and clock reference at line_in_data[4]
+        16.5 ps  cell HB1xp67_ASAP7_75t_R to Y, input114
 
-  line ports: slack 4.2 ps (line_in to control)
-    start    line_in_data[5]
-    end      u_line_fill.g_fill[1].fill_tile[5]$_DFF_P_/D
-    arrival  172.8 ps, required 168.6 ps, cells 1, start to end 78.3 um, wires 78.9 um
-       134.7 ps  input delay and clock reference at line_in_data[5]
-        24.0 ps  cell BUFx2_ASAP7_75t_R to Y, input125
+The SRAM's clock-to-output delay carries the 10% derate of its typical-only view, so the bank read
+figures are estimates, as in R5.
 
 Commands
 --------
 
 ::
 
-  make views NUM_CORES=8
-  signoff run signoff/fec_slice.toml --only corners,parasitics,slack -j 4 --out build/signoff/paths
-  make paths PATHS_SIGNOFF=build/signoff/paths
+  make signoff NUM_CORES=8                     # in the clone of run R7
+  signoff run signoff/fec_slice.toml --record  # there, the sign-off run of R7
+  make paths PATHS_SIGNOFF=SIGNOFF_FOLDER_OF_R7  # on a copy of that layout
 
-The sign-off run passed its three checks (parasitics, slack and corners) in 8 min 17 s. ``make
-paths`` ran the four sessions one after another on four threads in 12 min 23 s. Each session writes
+On the layout of R6 the timing checks ran alone (``signoff run signoff/fec_slice.toml --only
+corners,parasitics,slack -j 4 --out build/signoff/paths``, 8 min 17 s). ``make paths`` runs the four
+sessions one after another on four threads in about 12 minutes. Each session writes
 ``build/paths/MODE_CORNER.rpt``, with the table, the stages, the worst start and end kinds of each
 class and the full report of each class's worst path, and ``MODE_CORNER.tsv``. Without
 ``PATHS_SIGNOFF`` the target reads ``build/signoff/full``, the folder that ``make signoff`` writes.
@@ -262,7 +267,5 @@ Open
   to other, and a class left empty stops the script.
 - Pulse-width checks are not paths and are not classified (the sign-off run passed them), and
   unconstrained paths are left out, as in the sign-off slack check.
-- The figures are those of the layout of e74dea7. The layout of 890a84a and later, with the banks
-  clocked from another level of the tree, has not been through ``make paths``.
 - The bank read figures rest on the SRAM's typical-only view with its 10% derate, so they are
   estimates, as in R5.
