@@ -105,6 +105,29 @@ timing models against the block, the scan description against the netlist and th
 layout (record H1). How the top uses them is in *fec_slice integration notes*. `make hold-cells`
 and `make paths` report where the hold delay cells sit and the worst paths by class (records R7).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. What it signs off:
+
+- the frozen RTL of 0fcbd87 in the layout of run R7 (banks clocked from the second level of the
+  tree), with `make signoff` passing from an empty build: the sign-off command, its planted faults of
+  the own checks, and the own checks (scan shift, cell check, port clocks, hand-off checks,
+  four-state run, block rate at 12, 16 and 24 entries);
+- the figures of the targets table above, each from the run it names, and the recorded figures in
+  `runs/signoff.csv` (run R7);
+- the hand-off views that `make views` writes to `build/flow/views/`, read back by `make
+  handoff-checks` (record H1), and the integration notes in *fec_slice integration notes*.
+
+The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
+run R8 (record *R8: release 1.0*). Stated limits and open items:
+
+- the one-bank and bank-burst patterns (see Known limits);
+- SRAM timing from a typical-only view, the DRC deck's window sample, 132 compare points shown only
+  by random cycles, and the other items of *fec_slice integration notes*, section Not checked or
+  estimated;
+- no shift-mode timing model and no reset arcs in the models;
+- `signoff/pending` is empty: no target is open.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
