@@ -12,7 +12,8 @@ Views
 -----
 
 ``make views`` writes every view to ``build/flow/views/`` from the final database. The release views
-are those of run R8 (see the README, section Release 1.0).
+are those of run R8, built from a clean clone of the release commit 548786b (tag ``v1.0``), whose
+layout equals that of run R7.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,9 @@ clock pins, midway between early and late arrival, from ``make port-clocks`` on 
      - 237.3 / 265.3 / 286.8
      - 130.0 / 149.2 / 162.7
 
-The top balances the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers
+The sign-off command gives 47.9 ps of ``clk_dec`` skew over all registers at SS and 10.0 ps over
+the 714 port registers, and 3.2 ps over the 74 ``clk_cfg`` port registers (run R7). The top balances
+the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers
 and the deframer's capturing registers to the block's mean insertion. The line port budgets (376 ps
 of input delay and 423 ps of output delay in a 941 ps period) count from the mean clock arrival at the
 block's registers, not from the clock pin, so a top that delivers the clock to the neighbours' flops at

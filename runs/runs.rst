@@ -179,3 +179,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 55,274 cells, 53.1%
      - R7: banks clocked ahead of the registers; R7: worst paths by class
+   * - R8
+     - 548786b, v1.0 (RTL of 0fcbd87, frozen)
+     - make signoff with the release bars from a clean clone of the release commit
+     - +74.0 (func, SS, sign-off)
+     - 0
+     - +6.8 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 55,274 cells, 53.1%
+     - R8: release 1.0

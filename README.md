@@ -9,8 +9,9 @@ corrections between them.
 
 ![Routed layout, run R7](runs/fec_slice_routed.png)
 
-`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R7 on commit 890a84a), with the
-reserved M7 tracks untouched, and the project's own checks pass. The paths through the SRAM banks
+`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R7 on commit 890a84a, and run R8
+with the release bars on the release commit 548786b), with the reserved M7 tracks untouched, and the
+project's own checks pass. The paths through the SRAM banks
 rest on the kit's typical-only view of the SRAM, so their slack is an estimate. Release 1.0 is
 described below.
 
@@ -44,6 +45,11 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 | static IR drop | at most 2% per rail | 1.25% | R7 |
 | power, sustained run | recorded, 4 mW per SRAM | 73.4 mW | R7 |
 | DRC, LVS, routing | clean | no violation; the DRC deck ran on 57 of the die's 285 windows, the command's sample, and 29,379 markers in 11 rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R7 |
+
+In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
+post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
+block at 12 entries against 1,358 at 16 and 1,356 at 24, and none of that difference comes from
+waits on the buffer (record B4).
 
 Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
 specification*, its ports and registers in *fec_slice interface*, the review of the architecture in
@@ -118,8 +124,10 @@ Release 1.0 is the commit tagged `v1.0`. What it signs off:
 - the hand-off views that `make views` writes to `build/flow/views/`, read back by `make
   handoff-checks` (record H1), and the integration notes in *fec_slice integration notes*.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
-run R8 (record *R8: release 1.0*). Stated limits and open items:
+The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit
+548786b, is run R8 (record *R8: release 1.0*). It gave **SIGNOFF PASS** with the release bars (30
+checks passed, the planted faults 7 of 7, the recorded figures all equal), and every own check
+passed. Stated limits and open items:
 
 - the one-bank and bank-burst patterns (see Known limits);
 - SRAM timing from a typical-only view, the DRC deck's window sample, 132 compare points shown only
