@@ -25,7 +25,7 @@ layout equals that of run R7.
      - the layout, cells and SRAM abstracts merged, top cell ``fec_slice``
    * - ``fec_slice.lef``
      - the abstract: outline, signal pins on M4 and M5, supply pins on M8 and M9, obstructions on M1 to
-       M7 with the reserved M7 tracks left open
+       M9 with the reserved M7 tracks left open
    * - ``fec_slice.v``
      - the scan-inserted netlist of the final layout, with fill and taps left out
    * - ``fec_slice_ss.lib``, ``fec_slice_ff.lib``
