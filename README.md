@@ -83,7 +83,7 @@ runs the model's tests, the unit benches and proof, the sign-off checks of the R
 (`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 419 s on a clean checkout of commit 591f3da.
+and took 474 s on a clean checkout of commit eb3f738.
 
 ## Sign-off and hand-off
 
