@@ -113,9 +113,9 @@ joins from above:
      - 17, at x 6.56 to 179.36
 
 The static drop analysis feeds each rail over its M9 straps, where the top's grid joins the block.
-It takes the power of the sustained run and 4 mW for each SRAM, and gives 1.25% of the supply on the
-worse rail, 8.8 mV, against the block's 2% (run R7). The drop in the top's grid above the M9 straps comes on
-top and is the top's to budget.
+It takes the power of the sustained run and 4 mW for each SRAM, and gives 1.25% of the supply on
+the worse rail, 8.8 mV, against the block's 2% (run R7). The drop in the top's grid above the M9
+straps comes on top and is the top's to budget.
 
 Clocks
 ------
@@ -145,11 +145,11 @@ clock pins, midway between early and late arrival, from ``make port-clocks`` on 
 
 The sign-off command gives 47.9 ps of ``clk_dec`` skew over all registers at SS and 10.0 ps over
 the 714 port registers, and 3.2 ps over the 74 ``clk_cfg`` port registers (run R7). The top balances
-the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers
-and the deframer's capturing registers to the block's mean insertion. The line port budgets (376 ps
-of input delay and 423 ps of output delay in a 941 ps period) count from the mean clock arrival at the
-block's registers, not from the clock pin, so a top that delivers the clock to the neighbours' flops at
-that same arrival keeps the budgets as specified. The ``clk_cfg`` budgets (1.8 ns in 4 ns) are
+the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers and the
+deframer's capturing registers to the block's mean insertion. The line port budgets (376 ps of input
+delay and 423 ps of output delay in a 941 ps period) count from the mean clock arrival at the
+block's registers, not from the clock pin, so a top that delivers the clock to the neighbours' flops
+at that same arrival keeps the budgets as specified. The ``clk_cfg`` budgets (1.8 ns in 4 ns) are
 referenced the same way, and ``clk_cfg`` is asynchronous to ``clk_dec``.
 
 Resets
