@@ -149,13 +149,13 @@ packages.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking bench and the simulation models of the SRAM and clock-gate cells |
+| `tb/` | the self-checking bench, the simulation models of the SRAM and clock-gate cells, and the pending list (`tb/pending`) |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, model tests, unit benches, formal proof, faults for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the hand-off timing sessions and the reports |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and the layout picture |
