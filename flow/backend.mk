@@ -20,7 +20,7 @@ BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
 STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl \
-  flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl,$(wildcard flow/backend/*.tcl))
+  flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl flow/backend/write_def.tcl,$(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
 	@mkdir -p $(RESULTS)
@@ -293,9 +293,12 @@ port-clocks:
 # HOLD DELAY CELLS AND CLOCK ARRIVAL
 # Where the hold delay cells sit, by the pin they delay and by launch and capture branch, and the
 # clock arrival by branch, one corner a session.
+# hold-cells-cts gives the same report after the tree, on the flow's wire estimates.
 HOLD_CELLS := $(BUILD)/hold_cells
+HOLD_CELLS_DEF ?= $(FINAL)/$(TOP).def
+HOLD_CELLS_SPEF ?= $(RESULTS)/6_final.spef
 HOLD_CELLS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELLS_THREADS=$(NUM_CORES) \
-  HOLD_CELLS_DEF=$(abspath $(FINAL))/$(TOP).def HOLD_CELLS_SPEF=$(abspath $(RESULTS))/6_final.spef \
+  HOLD_CELLS_DEF=$(abspath $(HOLD_CELLS_DEF)) HOLD_CELLS_SPEF=$(if $(HOLD_CELLS_SPEF),$(abspath $(HOLD_CELLS_SPEF))) \
   HOLD_CELLS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/hold_cells.tcl
 
 .PHONY: hold-cells
@@ -306,3 +309,10 @@ hold-cells:
 	HOLD_CELLS_CORNER=SS HOLD_CELLS_LIBS="$(VIEW_LIBS_ss)" HOLD_CELLS_REPORT=$(abspath $(HOLD_CELLS))/ss.txt \
 	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ss.log 2>&1
 	cat $(HOLD_CELLS)/ff.txt $(HOLD_CELLS)/ss.txt
+
+.PHONY: hold-cells-cts
+hold-cells-cts:
+	@mkdir -p $(BUILD)/hold_cells_cts
+	STAGE_DB=$(abspath $(RESULTS))/4_cts.odb STAGE_DEF=$(abspath $(RESULTS))/4_cts.def $(PNR_EXE) -exit flow/backend/write_def.tcl \
+	  > $(BUILD)/hold_cells_cts/def.log 2>&1
+	$(MAKE) --no-print-directory hold-cells HOLD_CELLS=$(BUILD)/hold_cells_cts HOLD_CELLS_DEF=$(RESULTS)/4_cts.def HOLD_CELLS_SPEF=

@@ -16,11 +16,38 @@ export PRE_CTS_TCL = $(FLOW_DIR)/backend/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 
+# CLOCK BRANCH BALANCE
+# Every branch head (clock gate, or leaf buffer of the free tree) is brought within 2 ps of the
+# branch mean below which 95% of the registers lie, on the placement estimates: early branches by
+# a buffer in front of the head, and any branch by the threshold voltage of its own buffers.
+export CLOCK_BALANCE_PORT = clk_dec
+export CLOCK_BALANCE_TARGET_PERCENT = 95
+export CLOCK_BALANCE_TOLERANCE_PS = 2
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_FLAVOURS = L R SL
+export CLOCK_BALANCE_ROUNDS = 4
+export CLOCK_BALANCE_LEVEL = branch
+export CLOCK_BALANCE_PARASITICS = placement
+export CLOCK_BALANCE_REPORT_NAME = 4_clock_balance.rpt
+# The hold ECO balances the branches again on the extracted wires, by threshold voltage alone,
+# which can make a branch earlier as well as later: the target is the median register.
+export ECO_CLOCK_BALANCE_TARGET_PERCENT = 50
+
+# SCAN ORDER
+# Runs of flops on one clock leaf go from the latest clock arrival to the earliest in bins of this
+# width (ps, slow corner), so that a scan link never goes to a flop clocked more than a bin later.
+export SCAN_ARRIVAL_BIN_PS = 12
+
 # TIMING REPAIR
-# In ps. Setup aims a little past zero for the wires to come; hold keeps 2 ps for the
-# extracted parasitics. Repair swaps no thresholds, so that SLVT stays within 35% of the cells.
+# In ps. Setup aims a little past zero for the wires to come. Hold keeps 2 ps after the tree, for
+# the extracted parasitics. After global routing the hold margin is just under zero: at zero and
+# above, that repair also pads ends that already meet hold, up to a share of the area (1,436
+# delay cells in run R7), and the hold ECO on the routed database gives the margin that sign-off
+# needs. Repair swaps no thresholds, so that SLVT stays within 35% of the cells.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 2
+export CTS_HOLD_SLACK_MARGIN = 2
+export HOLD_SLACK_MARGIN = -0.1
 export SKIP_VT_SWAP = 1
 
 # GLOBAL ROUTING

@@ -115,6 +115,9 @@ foreach entry $::bank_clocks {
 }
 detailed_placement
 
+# CLOCK BRANCH BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_order.tcl]
 
@@ -131,6 +134,7 @@ report_tns
 report_worst_slack -min
 
 # TIMING REPAIR
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -32,6 +32,24 @@ file delete $report
 extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack "ROUTED"
 
+# CLOCK BRANCH BALANCE
+# The branches balanced on the placement estimates after the tree come out apart on the extracted
+# wires: in run T3 the shallow branches of the engines 260 ps after the port at SS and the
+# deep ones of the flip buffer and the merge units 282 to 287 ps. They are balanced again here with
+# the threshold voltage of their buffers alone, which moves no cell and no wire.
+set ::env(CLOCK_BALANCE_CELLS) {}
+set ::env(CLOCK_BALANCE_PARASITICS) keep
+set ::env(CLOCK_BALANCE_TARGET_PERCENT) $::env(ECO_CLOCK_BALANCE_TARGET_PERCENT)
+set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance.rpt
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The deep branches spread over up to 20 ps among their own leaves, so each leaf buffer then takes
+# the threshold voltage that brings its own registers nearest the same target.
+set ::env(CLOCK_BALANCE_LEVEL) leaf
+set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance_leaves.rpt
+source [file join [file dirname [info script]] clock_balance.tcl]
+report_slack "AFTER THE CLOCK BALANCE"
+
 # HOLD REPAIR
 # The router's extraction and the sign-off extraction disagree on hold at the fast corner by up
 # to 4.3 ps (run R2), and the flow's own repair aims at 2 ps. Ends under the ECO margin get delay

@@ -10,10 +10,20 @@ foreach lib $::env(HOLD_CELLS_LIBS) {
   read_liberty $lib
 }
 read_def $::env(HOLD_CELLS_DEF)
-read_spef $::env(HOLD_CELLS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_CELLS_SDC)
 set_propagated_clock [all_clocks]
+
+# A layout before routing is timed on the flow's wire estimates, with the clock wires on M5.
+if {$::env(HOLD_CELLS_SPEF) ne ""} {
+  read_spef $::env(HOLD_CELLS_SPEF)
+  set parasitics "extracted parasitics of the final layout"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimates of [file tail $::env(HOLD_CELLS_DEF)]"
+}
 set block [ord::get_db_block]
 set corner $::env(HOLD_CELLS_CORNER)
 set report [open $::env(HOLD_CELLS_REPORT) w]
@@ -112,7 +122,7 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   dict lappend latencies [branch_of $inst] [list $time [$inst getName]]
   incr registers
 }
-say "Clock arrival at the clk_dec sinks by branch, corner $corner, extracted parasitics of the final layout"
+say "Clock arrival at the clk_dec sinks by branch, corner $corner, $parasitics"
 say [format "%-8s %6s %8s %8s %8s %8s  %s" branch sinks "min ps" "max ps" "mean ps" "spread" "earliest / latest"]
 set all {}
 dict for {branch entries} $latencies {
@@ -123,6 +133,11 @@ dict for {branch entries} $latencies {
   say [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f  %s / %s" $branch [llength $times] [lindex $times 0] [lindex $times end] \
     $mean [expr {[lindex $times end] - [lindex $times 0]}] [lindex $sorted 0 1] [lindex $sorted end 1]]
 }
+set register_times [lsort -real -index 0 [concat {*}[lmap branch {gated free port} {
+  expr {[dict exists $latencies $branch] ? [dict get $latencies $branch] : {}}
+}]]]
+say [format "%-9s %5d %8.1f %8.1f %8s %8.1f" registers [llength $register_times] [lindex $register_times 0 0] \
+  [lindex $register_times end 0] "" [expr {[lindex $register_times end 0] - [lindex $register_times 0 0]}]]
 set all [lsort -real -index 0 $all]
 say [format "%-8s %6d %8.1f %8.1f %8s %8.1f" all [llength $all] [lindex $all 0 0] [lindex $all end 0] "" \
   [expr {[lindex $all end 0] - [lindex $all 0 0]}]]

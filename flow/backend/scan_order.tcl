@@ -1,11 +1,15 @@
 set block [ord::get_db_block]
 
-# SCAN ORDER BY CLOCK LEAF
-# Chains were stitched by location before the tree existed. Neighbours on different leaves differ in
-# clock arrival, and in run R4 hold repair put 2,976 delay cells on 2,469 of 7,220 scan inputs, all
-# of them between flops on different leaves, none between flops on one leaf. Each chain keeps its
-# flops, its first and its last flop; the others are put in runs by clock net, the runs in the order
-# of their mean place along the old chain, so the chain still follows its strip.
+# SCAN ORDER BY CLOCK ARRIVAL
+# Chains were stitched by location before the tree existed. A scan link into a flop that takes its
+# clock later than the flop before it needs hold delay cells: in run R4 hold repair put 2,976 of
+# them on 2,469 of 7,220 scan inputs, all between flops on different leaves, and with runs by leaf
+# in the order of the old chain (R5 to R7) 1,472 remained. Each chain keeps its flops, its first and
+# its last flop. The others are put in runs by clock net, and the runs go from the latest clock
+# arrival to the earliest, in bins of SCAN_ARRIVAL_BIN_PS, so that no link goes to a flop clocked
+# much later than its predecessor. The runs of one bin are swept along the chain's strip, north
+# and south in turns, so each bin costs one pass of the strip's length.
+
 # The scan input reached from a net, also through buffers that repair has put on it
 proc scan_next_flop {net} {
   set nets [list $net]
@@ -27,6 +31,15 @@ proc scan_next_flop {net} {
     }
   }
   return NULL
+}
+
+# The late clock arrival at a flop at the slow corner, in ps
+proc scan_clock_arrival {flop} {
+  set late [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $late]} {
+    utl::error FLW 972 "Scan flop [$flop getName] has no clock arrival."
+  }
+  return $late
 }
 
 proc reaches_port {net} {
@@ -76,29 +89,35 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 971 "Chain $chain traced as [llength $members] flops to '$end', [dict get $expected $chain] in the table."
   }
 
-  # runs by clock net and half of the serpentine, placed by the mean index of their flops
+  # runs by clock net, latest bin first, each bin swept along the strip in turns north and south
   set inner [lrange $members 1 end-1]
-  set half [expr {[llength $inner] / 2}]
   set runs {}
-  set index 0
   foreach flop $inner {
-    set key [list [[[$flop findITerm CLK] getNet] getName] [expr {$index < $half}]]
-    dict lappend runs $key [list $index $flop]
-    incr index
+    dict lappend runs [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set keyed {}
-  dict for {clock entries} $runs {
-    set sum 0
-    foreach entry $entries {
-      incr sum [lindex $entry 0]
+  set bins {}
+  dict for {clock flops} $runs {
+    set arrival 0.0
+    set y 0
+    foreach flop $flops {
+      set arrival [expr {$arrival + [scan_clock_arrival $flop]}]
+      incr y [lindex [$flop getLocation] 1]
     }
-    lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+    set count [llength $flops]
+    set bin [expr {int(floor($arrival / $count / $::env(SCAN_ARRIVAL_BIN_PS)))}]
+    dict lappend bins $bin [list [expr {double($y) / $count}] $flops]
   }
   set order [list [lindex $members 0]]
-  foreach run [lsort -real -index 0 $keyed] {
-    foreach entry [lindex $run 1] {
-      lappend order [lindex $entry 1]
+  set north 1
+  foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+    set sweep [lsort -real -index 0 [dict get $bins $bin]]
+    if {!$north} {
+      set sweep [lreverse $sweep]
     }
+    foreach run $sweep {
+      lappend order {*}[lindex $run 1]
+    }
+    set north [expr {!$north}]
   }
   lappend order [lindex $members end]
 
@@ -116,4 +135,4 @@ foreach bterm [$block getBTerms] {
   }
   incr chains
 }
-puts "Scan chains put in order by clock leaf: $chains, scan inputs moved: $moved"
+puts "Scan chains put in order by clock arrival: $chains, scan inputs moved: $moved"

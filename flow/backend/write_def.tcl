@@ -1,0 +1,2 @@
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
