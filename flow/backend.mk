@@ -19,7 +19,7 @@ BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
-STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl \
+STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl \
   flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl flow/backend/write_def.tcl,$(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
@@ -43,7 +43,7 @@ route: cts
 # result takes the place of the routed database, so the finish starts from it.
 ECO_HOLD_MARGIN ?= 8
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl
 	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	cp $@ $(RESULTS)/5_route.odb

@@ -17,27 +17,35 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 
 # CLOCK BRANCH BALANCE
-# Every branch head (clock gate, or leaf buffer of the free tree) is brought within 2 ps of the
-# branch mean below which 95% of the registers lie, on the placement estimates: early branches by
-# a buffer in front of the head, and any branch by the threshold voltage of its own buffers.
+# After the tree every branch head (clock gate, or leaf buffer of the free tree) is brought within
+# 2 ps of the branch mean below which 95% of the registers lie, on the placement estimates: any
+# branch by the threshold voltage of its own buffers, an early one also by a later net of the free
+# tree within 20 um, else by a BUFx2 in front of its head. Few branches can be made much earlier, so
+# the target lies near the latest (run T3b); at the median the spread stayed at 48 ps (run T6).
+# Each inserted buffer takes about 2.6 uW of clock power.
 export CLOCK_BALANCE_PORT = clk_dec
 export CLOCK_BALANCE_TARGET_PERCENT = 95
 export CLOCK_BALANCE_TOLERANCE_PS = 2
-export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
-  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_REACH_UM = 20
+export CLOCK_BALANCE_MAX_FANOUT = 20
+export CLOCK_BALANCE_TRIALS = 3
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export CLOCK_BALANCE_FLAVOURS = L R SL
 export CLOCK_BALANCE_ROUNDS = 4
 export CLOCK_BALANCE_LEVEL = branch
 export CLOCK_BALANCE_PARASITICS = placement
 export CLOCK_BALANCE_REPORT_NAME = 4_clock_balance.rpt
-# The hold ECO balances the branches again on the extracted wires, by threshold voltage alone,
-# which can make a branch earlier as well as later: the target is the median register.
-export ECO_CLOCK_BALANCE_TARGET_PERCENT = 50
+export CLOCK_BALANCE_SETUP_FLOOR_PS = none
 
-# SCAN ORDER
-# Runs of flops on one clock leaf go from the latest clock arrival to the earliest in bins of this
-# width (ps, slow corner), so that a scan link never goes to a flop clocked more than a bin later.
-export SCAN_ARRIVAL_BIN_PS = 12
+# The hold ECO balances the branches again on the extracted wires, by threshold voltage alone,
+# which can make a branch earlier as well as later, so the target is the median register. No
+# choice may take the worst setup slack at a branch's registers under 60 ps, or under its own, and
+# the logic of register paths under 90 ps then takes SLVT cells of the same footprint.
+export ECO_CLOCK_BALANCE_TARGET_PERCENT = 50
+export ECO_CLOCK_BALANCE_SETUP_FLOOR_PS = 60
+export ECO_SETUP_TARGET_PS = 90
+export ECO_SETUP_PASSES = 5
+export ECO_SETUP_PATHS = 200
 
 # TIMING REPAIR
 # In ps. Setup aims a little past zero for the wires to come. Hold keeps 2 ps after the tree, for

@@ -6,15 +6,18 @@ set ::block [ord::get_db_block]
 # one gate took their clock within 0.3 to 20 ps of each other, but the gates lay 237 to 282 ps
 # apart at SS. Each branch is balanced here at its head, a clock gate or a leaf buffer of the free
 # tree that drives registers alone, against a target at CLOCK_BALANCE_TARGET_PERCENT of the
-# registers. A branch more than CLOCK_BALANCE_TOLERANCE_PS early gets a buffer in front of its
-# head, and every branch off by more than that may take another threshold voltage for its buffers
-# (those in front of the head, the head if it is a buffer, and those below it): of these, the
+# registers. Every branch off by more than CLOCK_BALANCE_TOLERANCE_PS may take another threshold
+# voltage for its buffers (those in front of the head, the head if it is a buffer, and those below
+# it). Before routing, an early branch may also move its head to a later net of the free tree
+# within CLOCK_BALANCE_REACH_UM, and failing that gets a buffer in front of its head. Of these, the
 # choice that brings the branch's mean arrival nearest the target stays. Arrivals are the late ones
 # of the slow corner, on the placement estimates after the tree (CLOCK_BALANCE_PARASITICS =
 # placement) or on the parasitics loaded (keep). The inserted buffer drives one pin beside it and
 # takes the place of that pin on the old net, so the other branches see almost no change, and a
 # change of threshold voltage keeps every cell's footprint and pins, so a routed layout keeps its
-# wires.
+# wires, and a moved head adds one pin to a net of 20 loads at most. The branches on the paths that limit the clock keep what skew they have: a choice may not
+# take the worst setup slack at a branch's registers under CLOCK_BALANCE_SETUP_FLOOR_PS, or under
+# its own where that is lower.
 set ::clock_port [$::block findBTerm $::env(CLOCK_BALANCE_PORT)]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
 set insert_cells $::env(CLOCK_BALANCE_CELLS)
@@ -203,6 +206,48 @@ proc spread {branches} {
   return [list [lindex $times 0] [lindex $times end]]
 }
 
+# Nets of the free tree that may take an early head: driven by a buffer, reached from the port
+# through buffers alone, with no bank on them and fewer than CLOCK_BALANCE_MAX_FANOUT loads.
+# Each with its driver's output pin.
+proc free_nets {} {
+  set result {}
+  set todo [list [$::clock_port getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set loads 0
+    set usable 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set usable 0
+      } elseif {[is_buffer $inst]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+    set driver [driver_of $net]
+    if {$usable && $driver ne "NULL" && $loads < $::env(CLOCK_BALANCE_MAX_FANOUT)} {
+      lappend result [list $net $driver]
+    }
+  }
+  return $result
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [$::block getDbUnitsPerMicron]}]
+}
+
+proc pin_arrival {iterm} {
+  set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [expr {[string is double -strict $value] ? $value : 0}]
+}
+
 # A buffer in front of a pin, placed on the pin's cell for the legalizer to move
 proc insert_before {pin master_name index} {
   set inst [$pin getInst]
@@ -254,22 +299,57 @@ proc set_flavour {buffers flavour} {
   }
 }
 
-# Tries each threshold voltage for the branch's buffers, with the buffer in front of the head as
-# it stands, and keeps the best. Returns the remaining distance from the target.
-proc best_flavour {registers buffers target} {
-  if {[llength $buffers] == 0} {
-    return [expr {abs($target - [mean_arrival $registers])}]
+# The worst setup slack at the branch's registers, of the paths that they capture and launch
+proc branch_setup {registers} {
+  set worst ""
+  foreach register $registers {
+    foreach name {D QN} {
+      set pin [get_pins -quiet [$register getName]/$name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
   }
+  return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+
+# Tries the branch's buffers as they stand and in each threshold voltage, with the buffer in front
+# of the head as it stands, and keeps the one nearest the target among those that leave the
+# branch's worst setup slack at the floor given or above. Returns the remaining distance from the
+# target, or "" if none qualifies, in which case the buffers are left as they stood.
+proc best_flavour {registers buffers target floor} {
+  set standing [lmap buffer $buffers {[$buffer getMaster] getName}]
   set best ""
-  foreach flavour $::flavours {
-    set_flavour $buffers $flavour
+  foreach flavour [concat standing $::flavours] {
+    if {$flavour eq "standing"} {
+      foreach buffer $buffers name $standing {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+      }
+    } elseif {[llength $buffers] == 0} {
+      continue
+    } else {
+      set_flavour $buffers $flavour
+    }
+    if {$floor > -1e9 && [branch_setup $registers] < $floor} {
+      continue
+    }
     set error [expr {abs($target - [mean_arrival $registers])}]
     if {$best eq "" || $error < $best_error} {
-      set best $flavour
+      set best [lmap buffer $buffers {[$buffer getMaster] getName}]
       set best_error $error
     }
   }
-  set_flavour $buffers $best
+  if {$best eq ""} {
+    set best $standing
+    set best_error ""
+  }
+  foreach buffer $buffers name $best {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+  }
   return $best_error
 }
 
@@ -287,6 +367,15 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set means [branch_means $branches]
   set added 0
   set swapped 0
+  set moved 0
+  if {$estimate} {
+    set nets [free_nets]
+    set arrivals {}
+    foreach entry $nets {
+      lassign $entry net driver
+      dict set arrivals [$net getName] [pin_arrival $driver]
+    }
+  }
   dict for {head mean} $means {
     set error [expr {abs($target - $mean)}]
     if {$error <= $tolerance} {
@@ -299,17 +388,62 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set before [lmap buffer $buffers {[$buffer getMaster] getName}]
     set start [mean_arrival $registers]
 
-    # the threshold voltages alone, then with each buffer in front of the head
-    set best_error [best_flavour $registers $buffers $target]
+    # the threshold voltages alone, then with each buffer in front of the head; no choice may take
+    # the branch's worst setup slack under CLOCK_BALANCE_SETUP_FLOOR_PS, or under its own if lower
+    set floor -1e9
+    if {$::env(CLOCK_BALANCE_SETUP_FLOOR_PS) ne "none"} {
+      set floor [expr {min($::env(CLOCK_BALANCE_SETUP_FLOOR_PS), [branch_setup $registers]) - 0.5}]
+    }
+    set best_error [best_flavour $registers $buffers $target $floor]
+    if {$best_error eq ""} {
+      set best_error $error
+    }
     set best_cell ""
     set best_flavours [lmap buffer $buffers {[$buffer getMaster] getName}]
-    if {$start < $target - $tolerance && [llength $insert_cells] > 0} {
+
+    # early, before the tree is routed: a later net of the free tree within reach, which costs no
+    # cell and loads that net with one pin
+    if {$start < $target - $tolerance && $estimate && $best_error > $tolerance} {
+      set home [$pin getNet]
+      set now [pin_arrival $pin]
+      set ranked {}
+      foreach entry $nets {
+        lassign $entry net driver
+        if {$net eq $home || [distance [$driver getInst] $inst] > $::env(CLOCK_BALANCE_REACH_UM)} {
+          continue
+        }
+        set guess [expr {$start - $now + [dict get $arrivals [$net getName]]}]
+        if {$guess > $start} {
+          lappend ranked [list [expr {abs($target - $guess)}] $net]
+        }
+      }
+      set best_net $home
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_BALANCE_TRIALS) - 1}]] {
+        $pin disconnect
+        $pin connect [lindex $entry 1]
+        estimate_parasitics -placement
+        set error [best_flavour $registers $buffers $target $floor]
+        if {$error ne "" && $error < $best_error - 1} {
+          set best_error $error
+          set best_net [lindex $entry 1]
+          set best_flavours [lmap one $buffers {[$one getMaster] getName}]
+        }
+      }
+      $pin disconnect
+      $pin connect $best_net
+      estimate_parasitics -placement
+      if {$best_net ne $home} {
+        incr moved
+      }
+    }
+
+    if {$start < $target - $tolerance && [llength $insert_cells] > 0 && $best_error > $tolerance} {
       set buffer [insert_before $pin [lindex $insert_cells 0] $index]
       estimate_parasitics -placement
       foreach cell $insert_cells {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
-        set error [best_flavour $registers $buffers $target]
-        if {$error < $best_error} {
+        set error [best_flavour $registers $buffers $target $floor]
+        if {$error ne "" && $error < $best_error} {
           set best_error $error
           set best_cell $cell
           set best_flavours [lmap one $buffers {[$one getMaster] getName}]
@@ -317,6 +451,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       }
       if {$best_cell eq ""} {
         remove_buffer $buffer
+        estimate_parasitics -placement
       } else {
         $buffer swapMaster [[ord::get_db] findMaster $best_cell]
         incr index
@@ -337,9 +472,9 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
   }
   lassign [spread $branches] earliest latest
-  puts [format "Clock balance round %d: %d buffers added, %d branches swapped, register arrival %.1f to %.1f ps" \
-    $round $added $swapped $earliest $latest]
-  if {$added + $swapped == 0} {
+  puts [format "Clock balance round %d: %d heads moved, %d buffers added, %d branches swapped, register arrival %.1f to %.1f ps" \
+    $round $moved $added $swapped $earliest $latest]
+  if {$moved + $added + $swapped == 0} {
     break
   }
 }

@@ -40,6 +40,7 @@ report_slack "ROUTED"
 set ::env(CLOCK_BALANCE_CELLS) {}
 set ::env(CLOCK_BALANCE_PARASITICS) keep
 set ::env(CLOCK_BALANCE_TARGET_PERCENT) $::env(ECO_CLOCK_BALANCE_TARGET_PERCENT)
+set ::env(CLOCK_BALANCE_SETUP_FLOOR_PS) $::env(ECO_CLOCK_BALANCE_SETUP_FLOOR_PS)
 set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance.rpt
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -49,6 +50,9 @@ set ::env(CLOCK_BALANCE_LEVEL) leaf
 set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance_leaves.rpt
 source [file join [file dirname [info script]] clock_balance.tcl]
 report_slack "AFTER THE CLOCK BALANCE"
+
+source [file join [file dirname [info script]] eco_setup.tcl]
+report_slack "AFTER THE SETUP SWAP"
 
 # HOLD REPAIR
 # The router's extraction and the sign-off extraction disagree on hold at the fast corner by up

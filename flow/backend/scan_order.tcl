@@ -5,10 +5,11 @@ set block [ord::get_db_block]
 # clock later than the flop before it needs hold delay cells: in run R4 hold repair put 2,976 of
 # them on 2,469 of 7,220 scan inputs, all between flops on different leaves, and with runs by leaf
 # in the order of the old chain (R5 to R7) 1,472 remained. Each chain keeps its flops, its first and
-# its last flop. The others are put in runs by clock net, and the runs go from the latest clock
-# arrival to the earliest, in bins of SCAN_ARRIVAL_BIN_PS, so that no link goes to a flop clocked
-# much later than its predecessor. The runs of one bin are swept along the chain's strip, north
-# and south in turns, so each bin costs one pass of the strip's length.
+# its last flop. The others are put in runs by clock net. The runs that hold the later half of the
+# flops go north along the chain's strip, and the earlier half comes back south, so that the link
+# from one half to the other always goes to an earlier flop. The chain still passes each bank
+# channel twice: sweeps by finer bins of arrival (run T3) passed them up to four times, and the
+# global route ended with an edge over capacity at the mouth of a channel.
 
 # The scan input reached from a net, also through buffers that repair has put on it
 proc scan_next_flop {net} {
@@ -89,13 +90,13 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 971 "Chain $chain traced as [llength $members] flops to '$end', [dict get $expected $chain] in the table."
   }
 
-  # runs by clock net, latest bin first, each bin swept along the strip in turns north and south
+  # runs by clock net; the later half of the flops north, the earlier half back south
   set inner [lrange $members 1 end-1]
   set runs {}
   foreach flop $inner {
     dict lappend runs [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set bins {}
+  set keyed {}
   dict for {clock flops} $runs {
     set arrival 0.0
     set y 0
@@ -104,20 +105,22 @@ foreach bterm [$block getBTerms] {
       incr y [lindex [$flop getLocation] 1]
     }
     set count [llength $flops]
-    set bin [expr {int(floor($arrival / $count / $::env(SCAN_ARRIVAL_BIN_PS)))}]
-    dict lappend bins $bin [list [expr {double($y) / $count}] $flops]
+    lappend keyed [list [expr {$arrival / $count}] [expr {double($y) / $count}] $flops]
+  }
+  set north {}
+  set south {}
+  set seen 0
+  foreach run [lsort -real -decreasing -index 0 $keyed] {
+    if {2 * $seen < [llength $inner]} {
+      lappend north $run
+    } else {
+      lappend south $run
+    }
+    incr seen [llength [lindex $run 2]]
   }
   set order [list [lindex $members 0]]
-  set north 1
-  foreach bin [lsort -integer -decreasing [dict keys $bins]] {
-    set sweep [lsort -real -index 0 [dict get $bins $bin]]
-    if {!$north} {
-      set sweep [lreverse $sweep]
-    }
-    foreach run $sweep {
-      lappend order {*}[lindex $run 1]
-    }
-    set north [expr {!$north}]
+  foreach run [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]] {
+    lappend order {*}[lindex $run 2]
   }
   lappend order [lindex $members end]
 
