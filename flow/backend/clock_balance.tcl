@@ -237,6 +237,26 @@ proc free_nets {} {
   return $result
 }
 
+# The nets that a head drives, through buffers: a head hung on one of them would drive itself
+proc nets_below {head} {
+  set result {}
+  set todo [list [[output_pin $head] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL" || [dict exists $result [$net getName]]} {
+      continue
+    }
+    dict set result [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend todo [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $result
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -406,10 +426,12 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     if {$start < $target - $tolerance && $estimate && $best_error > $tolerance} {
       set home [$pin getNet]
       set now [pin_arrival $pin]
+      set below [nets_below $inst]
       set ranked {}
       foreach entry $nets {
         lassign $entry net driver
-        if {$net eq $home || [distance [$driver getInst] $inst] > $::env(CLOCK_BALANCE_REACH_UM)} {
+        if {$net eq $home || [dict exists $below [$net getName]] ||
+            [distance [$driver getInst] $inst] > $::env(CLOCK_BALANCE_REACH_UM)} {
           continue
         }
         set guess [expr {$start - $now + [dict get $arrivals [$net getName]]}]
