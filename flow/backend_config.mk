@@ -19,16 +19,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 # CLOCK BRANCH BALANCE
 # After the tree every branch head (clock gate, or leaf buffer of the free tree) is brought within
 # 2 ps of the branch mean below which 95% of the registers lie, on the placement estimates: any
-# branch by the threshold voltage of its own buffers, an early one also by a later net of the free
-# tree within 20 um, else by a BUFx2 in front of its head. Few branches can be made much earlier, so
-# the target lies near the latest (run T3b); at the median the spread stayed at 48 ps (run T6).
-# Each inserted buffer takes about 2.6 uW of clock power.
+# branch by the threshold voltage of its own buffers, an early one also by a BUFx2 in front of its
+# head. Few branches can be made much earlier, so the target lies near the latest (run T3b); at the
+# median the spread stayed at 48 ps (run T6). Each inserted buffer takes about 2.6 uW of clock power.
 export CLOCK_BALANCE_PORT = clk_dec
 export CLOCK_BALANCE_TARGET_PERCENT = 95
 export CLOCK_BALANCE_TOLERANCE_PS = 2
-export CLOCK_BALANCE_REACH_UM = 20
-export CLOCK_BALANCE_MAX_FANOUT = 20
-export CLOCK_BALANCE_TRIALS = 3
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export CLOCK_BALANCE_FLAVOURS = L R SL
 export CLOCK_BALANCE_ROUNDS = 4
@@ -48,13 +44,15 @@ export ECO_SETUP_PASSES = 5
 export ECO_SETUP_PATHS = 200
 
 # TIMING REPAIR
-# In ps. Setup aims a little past zero for the wires to come. Hold keeps 2 ps after the tree, for
-# the extracted parasitics. After global routing the hold margin is just under zero: at zero and
-# above, that repair also pads ends that already meet hold, up to a share of the area (1,436
-# delay cells in run R7), and the hold ECO on the routed database gives the margin that sign-off
-# needs. Repair swaps no thresholds, so that SLVT stays within 35% of the cells.
+# In ps. Setup aims a little past zero for the wires to come. Hold repair after the tree and after
+# global routing takes a margin just under zero and so mends only the ends that fail. After global
+# routing a margin at or above zero also pads ends that already meet hold, up to a share of the
+# area (1,436 delay cells in run R7), and after the tree the 2 ps margin of R7 to R9 put in 453
+# delay cells on the placement estimates (R9). The hold ECO on the routed database gives the margin
+# that sign-off needs, on the extracted wires. Repair swaps no thresholds, so that SLVT stays within
+# 35% of the cells.
 export SETUP_SLACK_MARGIN = 5
-export CTS_HOLD_SLACK_MARGIN = 2
+export CTS_HOLD_SLACK_MARGIN = -0.1
 export HOLD_SLACK_MARGIN = -0.1
 export SKIP_VT_SWAP = 1
 

@@ -8,16 +8,14 @@ set ::block [ord::get_db_block]
 # tree that drives registers alone, against a target at CLOCK_BALANCE_TARGET_PERCENT of the
 # registers. Every branch off by more than CLOCK_BALANCE_TOLERANCE_PS may take another threshold
 # voltage for its buffers (those in front of the head, the head if it is a buffer, and those below
-# it). Before routing, an early branch may also move its head to a later net of the free tree
-# within CLOCK_BALANCE_REACH_UM, and failing that gets a buffer in front of its head. Of these, the
+# it), and before routing an early branch may also get a buffer in front of its head. Of these, the
 # choice that brings the branch's mean arrival nearest the target stays. Arrivals are the late ones
 # of the slow corner, on the placement estimates after the tree (CLOCK_BALANCE_PARASITICS =
 # placement) or on the parasitics loaded (keep). The inserted buffer drives one pin beside it and
 # takes the place of that pin on the old net, so the other branches see almost no change, and a
 # change of threshold voltage keeps every cell's footprint and pins, so a routed layout keeps its
-# wires, and a moved head adds one pin to a net of 20 loads at most. The branches on the paths that limit the clock keep what skew they have: a choice may not
-# take the worst setup slack at a branch's registers under CLOCK_BALANCE_SETUP_FLOOR_PS, or under
-# its own where that is lower.
+# wires. Unless CLOCK_BALANCE_SETUP_FLOOR_PS is none, a choice may not take the worst setup slack at
+# a branch's registers under that floor, or under its own where that is lower.
 set ::clock_port [$::block findBTerm $::env(CLOCK_BALANCE_PORT)]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
 set insert_cells $::env(CLOCK_BALANCE_CELLS)
@@ -206,68 +204,6 @@ proc spread {branches} {
   return [list [lindex $times 0] [lindex $times end]]
 }
 
-# Nets of the free tree that may take an early head: driven by a buffer, reached from the port
-# through buffers alone, with no bank on them and fewer than CLOCK_BALANCE_MAX_FANOUT loads.
-# Each with its driver's output pin.
-proc free_nets {} {
-  set result {}
-  set todo [list [$::clock_port getNet]]
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    set loads 0
-    set usable 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        set usable 0
-      } elseif {[is_buffer $inst]} {
-        lappend todo [[$inst findITerm Y] getNet]
-      }
-    }
-    set driver [driver_of $net]
-    if {$usable && $driver ne "NULL" && $loads < $::env(CLOCK_BALANCE_MAX_FANOUT)} {
-      lappend result [list $net $driver]
-    }
-  }
-  return $result
-}
-
-# The nets that a head drives, through buffers: a head hung on one of them would drive itself
-proc nets_below {head} {
-  set result {}
-  set todo [list [[output_pin $head] getNet]]
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    if {$net eq "NULL" || [dict exists $result [$net getName]]} {
-      continue
-    }
-    dict set result [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-        lappend todo [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  return $result
-}
-
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [$::block getDbUnitsPerMicron]}]
-}
-
-proc pin_arrival {iterm} {
-  set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  return [expr {[string is double -strict $value] ? $value : 0}]
-}
-
 # A buffer in front of a pin, placed on the pin's cell for the legalizer to move
 proc insert_before {pin master_name index} {
   set inst [$pin getInst]
@@ -387,15 +323,6 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set means [branch_means $branches]
   set added 0
   set swapped 0
-  set moved 0
-  if {$estimate} {
-    set nets [free_nets]
-    set arrivals {}
-    foreach entry $nets {
-      lassign $entry net driver
-      dict set arrivals [$net getName] [pin_arrival $driver]
-    }
-  }
   dict for {head mean} $means {
     set error [expr {abs($target - $mean)}]
     if {$error <= $tolerance} {
@@ -420,44 +347,6 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
     set best_cell ""
     set best_flavours [lmap buffer $buffers {[$buffer getMaster] getName}]
-
-    # early, before the tree is routed: a later net of the free tree within reach, which costs no
-    # cell and loads that net with one pin
-    if {$start < $target - $tolerance && $estimate && $best_error > $tolerance} {
-      set home [$pin getNet]
-      set now [pin_arrival $pin]
-      set below [nets_below $inst]
-      set ranked {}
-      foreach entry $nets {
-        lassign $entry net driver
-        if {$net eq $home || [dict exists $below [$net getName]] ||
-            [distance [$driver getInst] $inst] > $::env(CLOCK_BALANCE_REACH_UM)} {
-          continue
-        }
-        set guess [expr {$start - $now + [dict get $arrivals [$net getName]]}]
-        if {$guess > $start} {
-          lappend ranked [list [expr {abs($target - $guess)}] $net]
-        }
-      }
-      set best_net $home
-      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_BALANCE_TRIALS) - 1}]] {
-        $pin disconnect
-        $pin connect [lindex $entry 1]
-        estimate_parasitics -placement
-        set error [best_flavour $registers $buffers $target $floor]
-        if {$error ne "" && $error < $best_error - 1} {
-          set best_error $error
-          set best_net [lindex $entry 1]
-          set best_flavours [lmap one $buffers {[$one getMaster] getName}]
-        }
-      }
-      $pin disconnect
-      $pin connect $best_net
-      estimate_parasitics -placement
-      if {$best_net ne $home} {
-        incr moved
-      }
-    }
 
     if {$start < $target - $tolerance && [llength $insert_cells] > 0 && $best_error > $tolerance} {
       set buffer [insert_before $pin [lindex $insert_cells 0] $index]
@@ -494,9 +383,9 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
   }
   lassign [spread $branches] earliest latest
-  puts [format "Clock balance round %d: %d heads moved, %d buffers added, %d branches swapped, register arrival %.1f to %.1f ps" \
-    $round $moved $added $swapped $earliest $latest]
-  if {$moved + $added + $swapped == 0} {
+  puts [format "Clock balance round %d: %d buffers added, %d branches swapped, register arrival %.1f to %.1f ps" \
+    $round $added $swapped $earliest $latest]
+  if {$added + $swapped == 0} {
     break
   }
 }
