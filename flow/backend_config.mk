@@ -19,13 +19,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 # CLOCK BRANCH BALANCE
 # After the tree every branch head (clock gate, or leaf buffer of the free tree) is brought within
 # 2 ps of the branch mean below which 95% of the registers lie, on the placement estimates: any
-# branch by the threshold voltage of its own buffers, an early one also by a BUFx2 in front of its
+# branch by the threshold voltage of its own buffers, an early one also by a buffer in front of its
 # head. Few branches can be made much earlier, so the target lies near the latest (run T3b); at the
 # median the spread stayed at 48 ps (run T6). Each inserted buffer takes about 2.6 uW of clock power.
+# With BUFx2 alone the engines' tally gates, which drive two registers each, stayed 17 to 41 ps
+# early (run R10).
 export CLOCK_BALANCE_PORT = clk_dec
 export CLOCK_BALANCE_TARGET_PERCENT = 95
 export CLOCK_BALANCE_TOLERANCE_PS = 2
-export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
 export CLOCK_BALANCE_FLAVOURS = L R SL
 export CLOCK_BALANCE_ROUNDS = 4
 export CLOCK_BALANCE_LEVEL = branch
