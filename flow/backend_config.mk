@@ -22,8 +22,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 # branch by the threshold voltage of its own buffers, an early one also by a buffer in front of its
 # head. Few branches can be made much earlier, so the target lies near the latest (run T3b); at the
 # median the spread stayed at 48 ps (run T6). Each inserted buffer takes about 2.6 uW of clock power.
-# With BUFx2 alone the engines' tally gates, which drive two registers each, stayed 17 to 41 ps
-# early (run R10).
 export CLOCK_BALANCE_PORT = clk_dec
 export CLOCK_BALANCE_TARGET_PERCENT = 95
 export CLOCK_BALANCE_TOLERANCE_PS = 2

@@ -279,7 +279,8 @@ proc branch_setup {registers} {
 # target, or "" if none qualifies, in which case the buffers are left as they stood.
 proc best_flavour {registers buffers target floor} {
   set standing [lmap buffer $buffers {[$buffer getMaster] getName}]
-  set best ""
+  set best $standing
+  set best_error ""
   foreach flavour [concat standing $::flavours] {
     if {$flavour eq "standing"} {
       foreach buffer $buffers name $standing {
@@ -294,14 +295,10 @@ proc best_flavour {registers buffers target floor} {
       continue
     }
     set error [expr {abs($target - [mean_arrival $registers])}]
-    if {$best eq "" || $error < $best_error} {
+    if {$best_error eq "" || $error < $best_error} {
       set best [lmap buffer $buffers {[$buffer getMaster] getName}]
       set best_error $error
     }
-  }
-  if {$best eq ""} {
-    set best $standing
-    set best_error ""
   }
   foreach buffer $buffers name $best {
     $buffer swapMaster [[ord::get_db] findMaster $name]
