@@ -20,8 +20,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/backend/cts_repair.tcl
 # After the tree every branch head (clock gate, or leaf buffer of the free tree) is brought within
 # 2 ps of the branch mean below which 95% of the registers lie, on the placement estimates: any
 # branch by the threshold voltage of its own buffers, an early one also by a buffer in front of its
-# head. Few branches can be made much earlier, so the target lies near the latest (run T3b); at the
-# median the spread stayed at 48 ps (run T6). Each inserted buffer takes about 2.6 uW of clock power.
+# head. A branch can be made earlier only by SLVT buffers, by about 20 ps for a branch three levels
+# deep and 4 ps for one level, so the target lies near the latest branch. Each inserted buffer takes
+# about 2.6 uW of clock power.
 export CLOCK_BALANCE_PORT = clk_dec
 export CLOCK_BALANCE_TARGET_PERCENT = 95
 export CLOCK_BALANCE_TOLERANCE_PS = 2
