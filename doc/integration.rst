@@ -11,9 +11,13 @@ the run that made them; the runs are in *Runs*.
 Views
 -----
 
-``make views`` writes every view to ``build/flow/views/`` from the final database. The release views
-are those of run R8, built from a clean clone of the release commit 548786b (tag ``v1.0``), whose
-layout equals that of run R7.
+``make views`` writes every view to ``build/flow/views/`` from the final database. The views of
+release 1.1 are those of run R13, built from a clean clone of its release commit (tag ``v1.1``),
+whose layout equals that of run R12. Those of release 1.0 are from run R8 (tag ``v1.0``, commit
+548786b), whose layout equals that of run R7. Release 1.1 changes no pin, no outline and no
+constraint: its LEF equals release 1.0's in size and in every pin's shape and layer (compared on the
+views of R12 and R7). What changed for the top is the clock insertion (see `Clocks`_), the timing
+models and the power.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +95,7 @@ LEF blocks M7 everywhere but in a band of 0.096 um around each of these 988 trac
 0.032 um wire and 0.032 um of spacing to each side. It has no V6 or V7 obstruction, since a via there
 needs M7, which is open only in the bands. The other two thirds of M7 hold the block's own signal wires and its M7 straps, which stand only
 between reserved tracks. ``make check-tracks`` finds no shape within 0.048 um of a reserved track's
-centre line in the DEF, the GDS and the LEF (run R7).
+centre line in the DEF, the GDS and the LEF (run R12).
 
 Supply
 ------
@@ -114,43 +118,58 @@ joins from above:
 
 The static drop analysis feeds each rail over its M9 straps, where the top's grid joins the block.
 It takes the power of the sustained run and 4 mW for each SRAM, and gives 1.25% of the supply on
-the worse rail, 8.8 mV, against the block's 2% (run R7). The drop in the top's grid above the M9
+the worse rail, 8.8 mV, against the block's 2% (run R12). The drop in the top's grid above the M9
 straps comes on top and is the top's to budget.
 
 Clocks
 ------
 
 Both clocks enter on their own pins and drive a tree inside the block. The SRAM banks hang on the
-second level of the ``clk_dec`` tree, ahead of the registers. Insertion from the pin to the register
-clock pins, midway between early and late arrival, from ``make port-clocks`` on run R7:
+second level of the ``clk_dec`` tree, ahead of the registers. The branches of the ``clk_dec`` tree
+behind the clock gates are balanced against each other by the flow (*fec_slice specification*,
+section Physical design). Insertion from the pin to the register clock pins, midway between early
+and late arrival, from ``make port-clocks`` on run R12, with release 1.0's (run R7) beside:
 
 .. list-table::
    :header-rows: 1
 
    * - registers
-     - SS min / mean / max (ps)
-     - FF min / mean / max (ps)
+     - SS min / mean / max (ps), R12
+     - SS mean, R7
+     - FF min / mean / max (ps), R12
+     - FF mean, R7
    * - line input registers (514)
-     - 258.0 / 267.4 / 275.2
-     - 140.6 / 148.7 / 154.3
+     - 270.7 / 275.4 / 281.4
+     - 267.4
+     - 146.3 / 153.9 / 162.0
+     - 148.7
    * - ``line_out_ready`` registers (135)
-     - 262.5 / 269.1 / 275.7
-     - 151.2 / 152.2 / 156.7
+     - 274.4 / 278.2 / 279.3
+     - 269.1
+     - 156.2 / 160.5 / 161.4
+     - 152.2
    * - line output registers (68)
-     - 262.5 / 270.9 / 274.0
-     - 149.2 / 153.2 / 154.7
+     - 274.3 / 275.7 / 277.1
+     - 270.9
+     - 152.2 / 158.3 / 159.3
+     - 153.2
    * - every ``clk_dec`` register (7,145)
-     - 237.3 / 265.3 / 286.8
-     - 130.0 / 149.2 / 162.7
+     - 260.0 / 275.1 / 291.1
+     - 265.3
+     - 143.9 / 156.5 / 168.8
+     - 149.2
 
-The sign-off command gives 47.9 ps of ``clk_dec`` skew over all registers at SS and 10.0 ps over
-the 714 port registers, and 3.2 ps over the 74 ``clk_cfg`` port registers (run R7). The top balances
-the ``clk_dec`` pins of the twelve copies, the deinterleaver's launching registers and the
-deframer's capturing registers to the block's mean insertion. The line port budgets (376 ps of input
-delay and 423 ps of output delay in a 941 ps period) count from the mean clock arrival at the
-block's registers, not from the clock pin, so a top that delivers the clock to the neighbours' flops
-at that same arrival keeps the budgets as specified. The ``clk_cfg`` budgets (1.8 ns in 4 ns) are
-referenced the same way, and ``clk_cfg`` is asynchronous to ``clk_dec``.
+In release 1.1 the mean insertion at the port registers rose by 4.8 to 9.1 ps at SS and by 5.1 to
+8.3 ps at FF. A top balanced to release 1.0's figures must take up the new ones, which stay within
+10 ps of them. The sign-off command gives 33.0 ps of ``clk_dec`` skew over all registers at SS
+(47.9 ps in R7), 5.8 ps over the 714 port registers (10.0 ps in R7), and 3.3 ps over the 74
+``clk_cfg`` port registers (run R12). The top balances the ``clk_dec`` pins of the twelve copies,
+the deinterleaver's launching registers and the deframer's capturing registers to the block's mean
+insertion. The line port budgets (376 ps of input delay and 423 ps of output delay in a 941 ps
+period) count from the mean clock arrival at the block's registers, not from the clock pin, so a
+top that delivers the clock to the neighbours' flops at that same arrival keeps the budgets as
+specified. The ``clk_cfg`` budgets (1.8 ns in 4 ns) are referenced the same way, and ``clk_cfg`` is
+asynchronous to ``clk_dec``.
 
 Resets
 ------
@@ -201,7 +220,7 @@ top's test insertion. Shift runs both clocks at 100 MHz (the ``shift`` mode). Th
 3.0 ns of the 10 ns period on every port, ``scan_en`` included, so ``scan_en`` must settle 3.0 ns
 before the first shift edge. Its minimum input delay is 0 ns, so it may change right after the last
 shift edge. ``make
-scan-shift`` shifts a stream through all 16 chains of the final netlist (run R7).
+scan-shift`` shifts a stream through all 16 chains of the final netlist (run R12).
 
 Crossings
 ---------
@@ -216,7 +235,7 @@ The two domains meet only in the register port and the status outputs, as built:
   synchronizer. The ready level is cleared at once by the ``clk_dec`` reset.
 - each reset pin into its own synchronizer.
 
-The sign-off command's crossing check finds these and no other crossing in the final netlist (run R7).
+The sign-off command's crossing check finds these and no other crossing in the final netlist (run R12).
 
 Constraints
 -----------
@@ -251,17 +270,17 @@ Performance and power
      - run
    * - sustained block rate
      - 1,361 ``clk_dec`` cycles a block, against 2,048 required
-     - R7
+     - R12
    * - flip-buffer peak in the sustained run
      - 12 of 12 entries, full in 3 of 13,394 cycles, no post refused
-     - R7, B4
+     - R12, B4
    * - power in the sustained run
-     - 73.4 mW at the typical corner, of which the sign-off command counts 56.2 mW for the eight
-       SRAMs and 3.5 mW for the clock tree
-     - R7
+     - 73.9 mW at the typical corner, of which the sign-off command counts 56.2 mW for the eight
+       SRAMs and 4.09 mW for the clock tree (73.4 and 3.52 mW in release 1.0)
+     - R12
    * - setup at SS, hold at FF
-     - +74.0 ps and +6.8 ps in ``func``, +2,701 ps and +6.8 ps in ``shift``
-     - R7
+     - +100.4 ps and +5.4 ps in ``func``, +2,700.9 ps and +5.4 ps in ``shift``
+     - R12
 
 A block with more than 372 write-backs in the tiles of one bank, or a sweep that corrects much more
 than 48 tiles of one bank, takes longer than 2,048 cycles: 2,749 cycles for the one-bank pattern and

@@ -725,7 +725,9 @@ Scan and clock gating
 - The RTL has the ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
   low. Scan flops are swapped in after the floorplan and stitched by location after global placement.
   Once the clock tree stands, each chain keeps its flops and ends, and its other flops are put in runs
-  that share a clock leaf, since neighbours on one leaf need no hold delay on the scan input.
+  that share a clock leaf, since neighbours on one leaf need no hold delay on the scan input. The runs
+  that hold the later half of a chain's flops by clock arrival go north along the chain's strip and
+  the earlier half come back south, so the link from one half to the other goes to an earlier flop.
 - ``scan_en`` has its own buffer tree. In ``func`` it is held at 0 by case analysis. In ``shift`` it is
   timed, with 3.0 ns of the 10 ns period for every port.
 - Every register group of eight bits or more with a common load enable sits behind a ``clock_gate``,
@@ -735,7 +737,22 @@ Physical design
 ---------------
 
 Vt
-  LVT for flops and clock buffers. SLVT only where timing needs it, at most 35% of cells.
+  LVT for flops and clock buffers. SLVT only where timing needs it, at most 35% of cells. The clock
+  balance and the setup ECO below may give a clock buffer or a logic cell another Vt of the same
+  footprint.
+
+Clock tree
+  The tree builder makes the ``clk_dec`` tree with leaves of at most 16 sinks within 25 um. The banks
+  come off it and hang on its second level, ahead of the registers, since the SRAMs ask 50 ps of hold
+  on every input. A branch is a clock gate with the registers behind it, or a leaf buffer of the free
+  tree that drives registers alone. The builder leaves the branch means far apart (237.7 to 281.7 ps
+  at SS in run *R7*, shallow gates in the side columns early and deep ones in the centre column late),
+  so every branch is balanced twice. After the tree, on the placement estimates, an early branch gets
+  a BUFx2 or BUFx4 in front of its gate and any branch may take another Vt for its own buffers, to
+  within 2 ps of the branch mean below which 95% of the registers lie, since a branch can be made
+  earlier only by SLVT buffers. On the routed wires the hold ECO balances again to the median
+  register by Vt alone, per branch and then per leaf buffer, which moves no wire. There, no change may
+  take the worst setup slack at a branch's registers under 60 ps, or under its own.
 
 Outline
   Core area = (synthesized cell area with scan flops + 8 x 702.24 um2) / 0.50, with width = 1.3 x
@@ -785,11 +802,14 @@ Power
 Routing and closure
   Detailed routing starts only from a global route in which no gcell edge is over its adjusted
   capacity, and the flow stops otherwise. Each horizontal layer keeps 10% of its tracks in reserve, M3
-  15% and M5 and M7 20%. The flow repairs hold to 2 ps at placement and after the tree. On the routed
-  database a hold ECO then extracts the wires, reads them for each corner, and puts delay cells on the
-  ends under 8 ps at the fast corner, with no other cell moved or resized. The margin covers the 4.3 ps
-  by which the sign-off extraction read hold worse than the flow's in run *R2*. Fill and the final
-  database follow the ECO.
+  15% and M5 and M7 20%. The flow repairs hold to 2 ps at placement. After the tree and after global
+  routing it repairs only ends that fail, since the estimates there are not those of sign-off, and
+  after global routing a margin at or above zero also pads ends that meet hold. On the routed database an ECO then extracts the wires, reads them
+  for each corner, balances the clock branches (see Clock tree), gives SLVT cells of the same
+  footprint to the logic of register paths under 90 ps of setup slack at SS, and puts delay cells on
+  the ends under 8 ps of hold slack at the fast corner, with no other cell moved or resized. The
+  margin covers the 4.3 ps by which the sign-off extraction read hold worse than the flow's in run
+  *R2*. Fill and the final database follow the ECO.
 
 RTL freeze
   The RTL is frozen at commit 0fcbd87, with the outline above. Runs *R4* and *R5* sign it off. Later RTL changes

@@ -189,3 +189,94 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 55,274 cells, 53.1%
      - R8: release 1.0
+   * - T1
+     - scripts between 9e581b7 and bf82520 (RTL of 0fcbd87, frozen), placement of R7
+     - after the tree; a second try stopped at global routing
+     - n/a
+     - n/a
+     - 345 delay cells after the tree
+     - 9 edges
+     - not run
+     - not counted
+     - T1 to T7: clock balance trials
+   * - T2
+     - as T1
+     - after the tree, tree builder options
+     - -17.7 to +36.6 (after repair, estimates)
+     - n/a
+     - 225 to 809 delay cells after the tree
+     - n/a
+     - not run
+     - not counted
+     - T1 to T7: clock balance trials
+   * - T3, T3b
+     - as T1
+     - routed, hold ECO, final DEF
+     - +52.4 (flow extraction)
+     - 0
+     - +7.9 (FF, flow extraction)
+     - 0
+     - not run
+     - 667 and 731 hold delay cells
+     - T1 to T7: clock balance trials
+   * - T4
+     - bf82520
+     - routed, hold ECO with the clock balance, final DEF
+     - +51.1 (flow extraction)
+     - 0
+     - +7.9 (FF, flow extraction)
+     - 0
+     - not run
+     - 665 hold delay cells
+     - T1 to T7: clock balance trials
+   * - R9
+     - bf82520 (RTL of 0fcbd87, frozen)
+     - make signoff, balanced clock branches
+     - +62.7 (func, SS, sign-off)
+     - 0
+     - +6.2 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,026 cells
+     - R9: balanced clock branches
+   * - T5, T6
+     - scripts between bf82520 and 8247aff
+     - routed, hold ECO with the clock balance and the setup swap, final DEF
+     - +65.7 and +90.3 (flow extraction)
+     - 0
+     - +8.1 (FF, flow extraction)
+     - 0
+     - not run
+     - 717 and 1,288 hold delay cells
+     - T1 to T7: clock balance trials
+   * - T7
+     - scripts between 8311909 and 6685703
+     - after the tree, early heads moved to later nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 120 buffers inserted, 49 heads moved
+     - T1 to T7: clock balance trials
+   * - R10, R11
+     - 8311909, 8e11621 (RTL of 0fcbd87, frozen)
+     - make signoff in a clean clone, stopped: R10's first attempt after the tree, R10 in the
+       sign-off command and R11 after the views, once the fault of the balance was found
+     - +72.4 (flow extraction, after the setup swap)
+     - 0
+     - +1.6 (FF, flow extraction, before the hold ECO)
+     - 0
+     - not run
+     - 181 and 175 buffers inserted
+     - T1 to T7: clock balance trials
+   * - R12
+     - 7da3ffc (RTL of 0fcbd87, frozen)
+     - make signoff with --record in a clean clone: balanced branches, setup swap, hold ECO
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 53,560 cells, 52.6%
+     - R12: release 1.1 layout

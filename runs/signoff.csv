@@ -10,16 +10,16 @@ fec_slice,bench_wbstress_cycles_per_block,1883
 fec_slice,bench_wbstress_half_cycles_per_block,2048
 fec_slice,bench_workload_half_cycles_per_block,2048
 fec_slice,bench_workload_half_flip_peak,12
-fec_slice,cell_area_um2,8304.48
+fec_slice,cell_area_um2,8173.33
 fec_slice,core_area_um2,26420.4
 fec_slice,die_area_um2,27855.5
 fec_slice,excepted_endpoints,7770
 fec_slice,exceptions,21
-fec_slice,hold_slack_ns,0.006794
+fec_slice,hold_slack_ns,0.005417
 fec_slice,max_delays_ns,17.941
 fec_slice,period_ns,0.941
-fec_slice,power_mw,73.4137
-fec_slice,setup_slack_ns,0.073996
+fec_slice,power_mw,73.9331
+fec_slice,setup_slack_ns,0.10041
 fec_slice,synth_cells,48671
 fec_slice,timed_endpoints,38044
-fec_slice,wire_length_um,494378
+fec_slice,wire_length_um,498037

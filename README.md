@@ -7,13 +7,14 @@ gives out one block every 2,048 cycles of `clk_dec` (1.0625 GHz). It is hardened
 flat macro with eight 256 x 64 SRAM banks, eight BCH engines and a flip buffer of pending
 corrections between them.
 
-![Routed layout, run R7](runs/fec_slice_routed.png)
+![Routed layout, run R12](runs/fec_slice_routed.png)
 
-`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R7 on commit 890a84a, and run R8
-with the release bars on the release commit 548786b), with the reserved M7 tracks untouched, and the
-project's own checks pass. The paths through the SRAM banks
-rest on the kit's typical-only view of the SRAM, so their slack is an estimate. Release 1.0 is
-described below.
+`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R12 on commit 7da3ffc, and
+run R13 with the release bars on the commit of release 1.1), with the reserved M7 tracks untouched,
+and the project's own checks pass. The paths through the SRAM banks rest on the kit's typical-only
+view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
+and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
+and the power, are open (see Known limits). Both releases are described below.
 
 The RTL is frozen at commit 0fcbd87, with the outline of the 50% starting utilization and the 1.3:1
 aspect: die 189.648 x 146.88 um, core 185.328 x 142.56 um at (2.16, 2.16). The sign-off holds the
@@ -23,28 +24,31 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_dec` | 941 ps, setup met in every mode | func +74.0 ps, shift +2,701 ps at SS after routing | R7 |
-| hold | met at the fast corner | +6.8 ps at FF in both modes | R7 |
-| block rate, sustained run | at most 2,048 cycles per block | 1,361 | R7 |
-| block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | R7, B4 |
-| block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress | R7 |
-| flip-buffer peak, sustained run | recorded | 12 of 12, full in 3 of 13,394 cycles, no post refused | R7, B4 |
-| one-bank and bank-burst patterns | stated limits, held by the bench | 2,749 and 2,420 cycles per block | R7 |
-| placed cells | about 50,000 | 48,671 synthesized, 55,274 after the tree, repair and ECO, 2,251 of them hold delay cells | R7 |
-| bank macro area | 5,617 to 5,619 um2 | 5,617.92 | R7 |
-| starting utilization | 50% | 50.2% of synthesized cells with scan flops and banks, 53.1% routed | R7 |
-| aspect ratio | 1.3 : 1 | core 185.328 x 142.56 um (1.300) | R7 |
-| SLVT share | at most 35% of cells | 2.5% | R7 |
-| clock gating | every group of 8 or more registers with one enable gated | no ungated group; 94.4% of registers behind 170 gates | R7 |
-| reserved M7 tracks | free of any shape | none on any of 988 tracks in DEF, GDS and LEF | R7 |
-| scan | 16 chains, 15 on `clk_dec` within one flop | 476 to 477 flops and 81 on `clk_cfg`, in order by clock leaf; shift simulation passes | R7 |
+| clock `clk_dec` | 941 ps, setup met in every mode | func +100.4 ps, shift +2,700.9 ps at SS after routing | R12 |
+| hold | met at the fast corner | +5.4 ps at FF in both modes | R12 |
+| block rate, sustained run | at most 2,048 cycles per block | 1,361 | R12 |
+| block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | R12, B4 |
+| block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress | R12 |
+| flip-buffer peak, sustained run | recorded | 12 of 12, full in 3 of 13,394 cycles, no post refused | R12, B4 |
+| one-bank and bank-burst patterns | stated limits, held by the bench | 2,749 and 2,420 cycles per block | R12 |
+| placed cells | about 50,000; at most 54,000 for release 1.1 | 48,671 synthesized, 53,560 after the tree, balance, repair and ECO | R12 |
+| hold delay cells | at most 1,000 for release 1.1, each counted by class | 655: 445 on scan inputs, 153 on data inputs, 1 on a bank input, 56 on other pins (2,251 in R7) | R12 |
+| clock skew `clk_dec`, SS, `func` | at most 30 ps for release 1.1 | **33.0 ps** by the sign-off command, **31.1 ps** register spread by the hold-cell report (47.9 and 49.5 in R7); open | R12 |
+| port register skew and insertion | release 1.0's or better; mean insertion within 10 ps of release 1.0's | 5.8 ps at SS (10.0 in R7); insertion +4.8 to +9.1 ps at SS, +5.1 to +8.3 ps at FF | R12 |
+| bank macro area | 5,617 to 5,619 um2 | 5,617.92 | R12 |
+| starting utilization | 50% | 50.2% of synthesized cells with scan flops and banks, 52.6% routed | R12 |
+| aspect ratio | 1.3 : 1 | core 185.328 x 142.56 um (1.300) | R12 |
+| SLVT share | at most 35% of cells | 4.8% | R12 |
+| clock gating | every group of 8 or more registers with one enable gated | no ungated group; 94.4% of registers behind 170 gates | R12 |
+| reserved M7 tracks | free of any shape | none on any of 988 tracks in DEF, GDS and LEF | R12 |
+| scan | 16 chains, 15 on `clk_dec` within one flop | 476 to 477 flops and 81 on `clk_cfg`, in halves by clock arrival; shift simulation passes | R12 |
 | posting of a band's flips | within 16 cycles of its last read, without contention | RTL assertion; longest 13 cycles in the sustained run and 14 under write-back stress, at 12, 16 and 24 entries | B4 |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | R7 |
-| bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 29 of 30, 18 of 20 | R7 |
-| equivalence | proved | final netlist equal to the synthesized one with `scan_en` at 0; against the RTL 22,254 of 22,386 compare points proved, 132 engine syndrome bits by 20,000 random cycles only; placed netlist proved equal to the RTL in CI | R7, CI |
-| static IR drop | at most 2% per rail | 1.25% | R7 |
-| power, sustained run | recorded, 4 mW per SRAM | 73.4 mW | R7 |
-| DRC, LVS, routing | clean | no violation; the DRC deck ran on 57 of the die's 285 windows, the command's sample, and 29,379 markers in 11 rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R7 |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | R12 |
+| bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 29 of 30, 18 of 20 | R12 |
+| equivalence | proved | final netlist equal to the synthesized one with `scan_en` at 0; against the RTL 7,096 of 7,228 register next states and every output proved, 132 engine syndrome bits by random cycles only; placed netlist proved equal to the RTL in CI | R12, CI |
+| static IR drop | at most 2% per rail | 1.25% | R12 |
+| power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **73.9 mW**, of it 4.09 mW in the clock tree (73.4 and 3.52 in R7); open | R12 |
+| DRC, LVS, routing | clean | no violation; the DRC deck ran on the command's sample of windows, and 28,800 markers in rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R12 |
 
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
@@ -54,7 +58,8 @@ waits on the buffer (record B4).
 Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
 specification*, its ports and registers in *fec_slice interface*, the review of the architecture in
 *fec_slice design review*, and what the top needs in *fec_slice integration notes*, all under `doc/`.
-The worst path of each class and what limits it are in record *R7: worst paths by class*.
+The worst path of each class and what limits it are in records *R7: worst paths by class* and
+*R12: release 1.1 layout*.
 
 ## Known limits
 
@@ -69,6 +74,14 @@ The worst path of each class and what limits it are in record *R7: worst paths b
   reference register shares with the launching register, 9.3 ps at the line outputs and 15.3 ps at
   the register port at SS (record H1). A top sees none of it. The timing models are checked without
   that credit and within 2 ps of the block.
+- Two targets of release 1.1 are open, each in the pending list `tb/pending` with its figure and cause.
+  The `clk_dec` skew is 33.0 ps by the sign-off command and the register spread 31.1 ps, against
+  30 ps: the deep branches of the merge units and the flip buffer come out later on the routed wires
+  than on the estimates that the balance after the tree works on, and on the routed wires only SLVT
+  buffers can take them earlier (best 30.8 ps, run R9). The power is 73.9 mW against below 73.4 mW:
+  the 216 balance buffers toggle at the clock rate and add 0.57 mW to the clock, while the 1,596 hold
+  delay cells that went took 0.14 mW in all (records *T1 to T7: clock balance trials*, *R9: balanced
+  clock branches* and *R12: release 1.1 layout*).
 - The flip-buffer figures (posting latency, full cycles, refusals) come from a monitor bound into the
   design in the project's own bench builds (`make rate-sizes`, `make four-state`). The sign-off
   command's bench may not reach inside the design and does not print them.
@@ -83,7 +96,8 @@ runs the model's tests, the unit benches and proof, the sign-off checks of the R
 (`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 474 s on a clean checkout of commit eb3f738.
+and took 1,850 s on a clean checkout of commit d268281, on a machine that ran a sign-off run at the
+same time (474 s alone, on commit eb3f738).
 
 ## Sign-off and hand-off
 
@@ -109,7 +123,9 @@ driving cells), SPEF, the SDC of both modes written to stand alone, and the scan
 `make handoff-checks` reads them back: the hand-off SDC against the signed-off constraints, the
 timing models against the block, the scan description against the netlist and the LEF against the
 layout (record H1). How the top uses them is in *fec_slice integration notes*. `make hold-cells`
-and `make paths` report where the hold delay cells sit and the worst paths by class (records R7).
+and `make paths` report where the hold delay cells sit, the clock arrival by branch and the worst
+paths by class (records R7 and R12); `make hold-cells-cts` gives the same report after the tree, on
+the placement estimates.
 
 ## Release 1.0
 
@@ -119,8 +135,9 @@ Release 1.0 is the commit tagged `v1.0`. What it signs off:
   tree), with `make signoff` passing from an empty build: the sign-off command, its planted faults of
   the own checks, and the own checks (scan shift, cell check, port clocks, hand-off checks,
   four-state run, block rate at 12, 16 and 24 entries);
-- the figures of the targets table above, each from the run it names, and the recorded figures in
-  `runs/signoff.csv` (run R7);
+- the figures of run R7, which the targets table gave up to release 1.1 (records *R7: banks clocked
+  ahead of the registers* and *R8: release 1.0*), and the recorded figures of R7 in `runs/signoff.csv`
+  at that commit;
 - the hand-off views that `make views` writes to `build/flow/views/`, read back by `make
   handoff-checks` (record H1), and the integration notes in *fec_slice integration notes*.
 
@@ -135,6 +152,38 @@ passed. Stated limits and open items:
   estimated;
 - no shift-mode timing model and no reset arcs in the models;
 - `signoff/pending` is empty: no target is open.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. It keeps the frozen RTL of 0fcbd87, the outline, the pins,
+the placement and the constraints of release 1.0, and changes what follows placement:
+
+- the clock tree's branches (a clock gate with its registers, or a leaf of the free tree) are
+  balanced after the tree by buffers in front of early gates and by the threshold voltage of their
+  buffers, and again on the routed wires by threshold voltage alone, per branch and per leaf;
+- the scan runs go in two halves by clock arrival, so that no link between the halves goes to a
+  later flop;
+- hold repair before routing mends only failing ends, and the hold ECO on the routed database puts
+  in what sign-off needs; it first gives SLVT cells of the same footprint to the logic of register
+  paths under 90 ps of setup slack;
+- the pending list is `tb/pending`, beside the bench and cases, which are now locked.
+
+What changed for the top: the LEF's size and every pin's shape and layer equal release 1.0's; the
+mean insertion at the port registers rose by 4.8 to 9.1 ps at SS and 5.1 to 8.3 ps at FF, within the
+10 ps that the top allows, and the port register skew fell from 10.0 to 5.8 ps (run R12, *fec_slice
+integration notes*, section Clocks). The timing models and the other views are rebuilt from the new
+layout.
+
+Against release 1.0 (run R7), run R12 gives setup +100.4 ps in place of +74.0, hold +5.4 ps in place
+of +6.8, 53,560 placed cells in place of 55,274, 655 hold delay cells in place of 2,251, and
+`clk_dec` skew 33.0 ps in place of 47.9. The release run, `make signoff SIGNOFF_ARGS=--release` from
+a clean clone of the release commit, is run R13 (record *R13: release 1.1*). Open:
+
+- the `clk_dec` skew (33.0 ps against 30 ps) and the power (73.9 mW against below 73.4 mW), in
+  `tb/pending` and under Known limits;
+- the stated limits and open items of release 1.0 above, which stand as they were.
+
+Release 1.0 stays buildable from its tag: its lock check passes against the present lock.
 
 ## Tools
 
