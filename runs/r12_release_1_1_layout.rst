@@ -123,6 +123,49 @@ Figures against release 1.0:
      - 494,378 um
      - 498,037 um
 
+Worst setup path of each class in ``func`` at SS (``make paths`` on the sign-off parasitics of the
+run; its worst slack equals the command's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R7 (ps)
+     - R9 (ps)
+     - R12 (ps)
+   * - engine stages
+     - +74.0
+     - +62.7
+     - +100.4
+   * - other
+     - +109.5
+     - +75.5
+     - +104.2
+   * - posts
+     - +107.8
+     - +80.5
+     - +104.9
+   * - lookup and merge
+     - +111.6
+     - +92.3
+     - +107.1
+   * - write-back
+     - +127.3
+     - +119.8
+     - +121.0
+   * - line ports
+     - +122.3
+     - +140.4
+     - +123.1
+   * - bank read
+     - +663.3
+     - +677.1
+     - +674.1
+
+The worst engine path is again ``chunk_data`` to ``syndrome3`` (engine 6), as in R7. After the
+setup swap, which aimed at 90 ps on the flow's extraction, every class but the line ports, the
+register port, the crossings, the scan paths and the bank reads lies between +100.4 and +121.0 ps.
+
 The power by kind of cell, from the sign-off command's table of instance power (``power/instances.tsv``
 of each run; for R7 the command's power check alone ran again on R7's layout and gave 73.414 mW, as
 recorded):
