@@ -280,3 +280,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53,560 cells, 52.6%
      - R12: release 1.1 layout
+   * - R13
+     - 9c3be6e, v1.1 (RTL of 0fcbd87, frozen)
+     - make signoff with the release bars from a clean clone of the release commit
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 53,560 cells, 52.6%
+     - R13: release 1.1

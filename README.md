@@ -10,7 +10,7 @@ corrections between them.
 ![Routed layout, run R12](runs/fec_slice_routed.png)
 
 `make signoff` from an empty build folder gives **SIGNOFF PASS** (run R12 on commit 7da3ffc, and
-run R13 with the release bars on the commit of release 1.1), with the reserved M7 tracks untouched,
+run R13 with the release bars on the release commit 9c3be6e), with the reserved M7 tracks untouched,
 and the project's own checks pass. The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
@@ -177,7 +177,9 @@ layout.
 Against release 1.0 (run R7), run R12 gives setup +100.4 ps in place of +74.0, hold +5.4 ps in place
 of +6.8, 53,560 placed cells in place of 55,274, 655 hold delay cells in place of 2,251, and
 `clk_dec` skew 33.0 ps in place of 47.9. The release run, `make signoff SIGNOFF_ARGS=--release` from
-a clean clone of the release commit, is run R13 (record *R13: release 1.1*). Open:
+a clean clone of the release commit 9c3be6e, is run R13 (record *R13: release 1.1*). It gave
+**SIGNOFF PASS** with the release bars (30 checks passed, the planted faults 7 of 7, the recorded
+figures of R12 all equal, the final DEF equal to R12's), and every own check passed. Open:
 
 - the `clk_dec` skew (33.0 ps against 30 ps) and the power (73.9 mW against below 73.4 mW), in
   `tb/pending` and under Known limits;
