@@ -14,7 +14,7 @@ BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(filter-out HB%,$(XP_C
 
 BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 
-.PHONY: cts global-route route eco finish check-tracks views handoff-sdc check-handoff-sdc check-models scan-description \
+.PHONY: cts global-route route eco finish check-tracks views timing-models handoff-sdc check-handoff-sdc check-models scan-description \
   check-lef handoff-checks signoff scan-shift check-cells check-cells-faults port-clocks
 
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
@@ -69,28 +69,43 @@ check-tracks:
 	  $(if $(wildcard $(VIEWS)/$(TOP).lef),--lef $(VIEWS)/$(TOP).lef)
 
 # HAND-OFF VIEWS
-# Each corner's timing model comes from a session of its own, with only that corner's libraries
-# and an SDC without the driving cells, which the top's own drivers replace.
+# Each mode's timing model at each corner comes from a session of its own, with only that
+# corner's libraries and an SDC without the driving cells, which the top's own drivers replace.
+# The func session at SS also writes the abstract.
 VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VIEW_LIBS_ss = $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*) $(LIB_DIR)/fakeram_256x64.lib
 VIEW_LIBS_ff = $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*) $(LIB_DIR)/fakeram_256x64.lib
 RESERVED_M7 = $(foreach name,OFFSET PITCH,RESERVED_M7_$(name)_UM=$(shell sed -n 's/^export RESERVED_M7_$(name)_UM = //p' flow/config.mk)) \
   RESERVED_M7_WIDTH_UM=0.032 RESERVED_M7_SPACING_UM=0.032
-VIEW_RUN = $(RESERVED_M7) VIEW_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SDC=$(abspath $(VIEWS))/$(TOP)_views.sdc \
-  VIEW_SPEF=$(abspath $(RESULTS))/6_final.spef VIEW_THREADS=$(NUM_CORES) $(PNR_EXE) -exit flow/backend/views.tcl
+VIEW_RUN = $(RESERVED_M7) VIEW_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SPEF=$(abspath $(RESULTS))/6_final.spef \
+  VIEW_THREADS=$(NUM_CORES) $(PNR_EXE) -exit flow/backend/views.tcl
 
 views: finish
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/$(TOP)_views.sdc
-	VIEW_LIBS="$(VIEW_LIBS_ss)" VIEW_LIBRARY=$(TOP)_ss VIEW_LIB=$(abspath $(VIEWS))/$(TOP)_ss.lib \
-	  VIEW_LEF=$(abspath $(VIEWS))/$(TOP).lef $(VIEW_RUN) > $(VIEWS)/views_ss.log 2>&1
-	VIEW_LIBS="$(VIEW_LIBS_ff)" VIEW_LIBRARY=$(TOP)_ff VIEW_LIB=$(abspath $(VIEWS))/$(TOP)_ff.lib \
-	  $(VIEW_RUN) > $(VIEWS)/views_ff.log 2>&1
+	$(MAKE) --no-print-directory timing-models
 	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
 	$(MAKE) --no-print-directory handoff-sdc scan-description
 	python3 scripts/check_reserved_tracks.py --def $(FINAL)/$(TOP).def --lef $(VIEWS)/$(TOP).lef --config flow/config.mk
+
+# The models and the abstract alone, from the finished layout.
+timing-models:
+	@mkdir -p $(VIEWS)
+	@set -e; for mode in $(VIEW_MODES); do \
+	  sdc=$(abspath $(VIEWS))/$(TOP)_$${mode}_views.sdc; \
+	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $$sdc; \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
+	    lef=; if [ $$mode-$$corner = func-ss ]; then lef=VIEW_LEF=$(abspath $(VIEWS))/$(TOP).lef; fi; \
+	    name=$(TOP)_$${mode}_$$corner; \
+	    log=$(VIEWS)/views_$${mode}_$$corner.log; \
+	    start=$$SECONDS; \
+	    env $$lef VIEW_LIBS="$$libs" VIEW_SDC=$$sdc VIEW_LIBRARY=$$name VIEW_LIB=$(abspath $(VIEWS))/$$name.lib \
+	      $(VIEW_RUN) > $$log 2>&1 || { tail -5 $$log; echo "FAIL view session $$name, see $$log"; exit 1; }; \
+	    echo "$$name.lib written in $$((SECONDS - start)) s"; \
+	  done; \
+	done
 
 # HAND-OFF CONSTRAINTS
 # The port budgets count from the mean clock arrival, which the sign-off's SDC procedures turn
@@ -148,35 +163,53 @@ check-handoff-sdc:
 	  --table $(HANDOFF)/sdc/table.txt
 
 # TIMING MODELS
-# Each corner's model in a top of its own, with the hand-off budgets of the func mode moved onto
-# the clock ports, against the block's own timing: setup at SS and hold at FF by port group. The
-# block is timed without the credit for the clock path that a reference pin shares with the
-# launching register, since a top sees none. MODEL_DIR may point at other models.
+# Each mode's model at each corner in a top of its own, with the mode's hand-off budgets moved
+# onto the clock ports, against the block's own timing: setup and hold by port group. The block
+# is timed without the credit for the clock path that a reference pin shares with the launching
+# register, since a top sees none. No model may carry an arc at a reset pin, and the block's
+# reset paths must meet their bounds. MODEL_DIR may point at other models.
 MODEL_DIR ?= $(VIEWS)
 MODEL_TOLERANCE_PS ?= 2
-MODEL_GROUPS = line inputs,line outputs,register inputs,register outputs
+MODEL_GROUPS_func = line inputs,line outputs,register inputs,register outputs
+MODEL_GROUPS_shift = $(MODEL_GROUPS_func),scan_in[14:0],scan_in[15],scan_out[14:0],scan_out[15],scan_en to clk_dec,scan_en to clk_cfg
+MODEL_RESETS := rst_dec_n rst_cfg_n
+MODEL_STEM = $(HANDOFF)/models/$(1)_$(2)_$(3)
+MODEL_CORNER = $(if $(filter ss,$(1)),SS,FF)
 
 check-models:
 	@mkdir -p $(HANDOFF)/models
-	@set -e; for corner in ss ff; do \
-	  if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
-	  stem=$(HANDOFF)/models/block_$$corner; \
-	  SLACK_LIBS="$$libs" SLACK_SPEF=$(abspath $(RESULTS))/6_final.spef SLACK_SDC=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_func.sdc SLACK_CRPR=0 \
-	    SLACK_REPORT=$(abspath $$stem).txt $(SLACK_RUN) > $$stem.log 2>&1 \
-	    || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
-	  python3 scripts/model_wrapper.py --netlist $(FINAL)/$(TOP).v --sdc $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc --arrivals $$stem.txt \
-	    --top $(TOP) --wrapper $(TOP)_wrapper --out-verilog $(HANDOFF)/models/wrapper.v --out-sdc $(HANDOFF)/models/wrapper_$$corner.sdc; \
-	  test -f $(MODEL_DIR)/$(TOP)_$$corner.lib || { echo "FAIL $(MODEL_DIR)/$(TOP)_$$corner.lib is missing"; exit 1; }; \
-	  stem=$(HANDOFF)/models/model_$$corner; \
-	  SLACK_LIBS="$$libs $(abspath $(MODEL_DIR))/$(TOP)_$$corner.lib" SLACK_SPEF= SLACK_THREADS=$(HANDOFF_THREADS) \
-	    SLACK_NETLIST=$(abspath $(HANDOFF))/models/wrapper.v SLACK_TOP=$(TOP)_wrapper SLACK_SDC=$(abspath $(HANDOFF))/models/wrapper_$$corner.sdc \
-	    SLACK_REPORT=$(abspath $$stem).txt $(PNR_EXE) -exit flow/handoff/port_slack.tcl > $$stem.log 2>&1 \
-	    || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	@set -e; for mode in $(VIEW_MODES); do \
+	  sdc=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_$$mode.sdc; \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
+	    stem=$(HANDOFF)/models/block_$${mode}_$$corner; \
+	    SLACK_LIBS="$$libs" SLACK_SPEF=$(abspath $(RESULTS))/6_final.spef SLACK_SDC=$$sdc SLACK_CRPR=0 \
+	      SLACK_REPORT=$(abspath $$stem).txt $(SLACK_RUN) > $$stem.log 2>&1 \
+	      || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	    written=$$(python3 scripts/model_wrapper.py --netlist $(FINAL)/$(TOP).v --sdc $$sdc --arrivals $$stem.txt --top $(TOP) \
+	      --wrapper $(TOP)_wrapper --out-verilog $(HANDOFF)/models/wrapper.v --out-sdc $(HANDOFF)/models/wrapper_$${mode}_$$corner.sdc) \
+	      || { echo "$$written"; exit 1; }; \
+	    model=$(abspath $(MODEL_DIR))/$(TOP)_$${mode}_$$corner.lib; \
+	    test -f $$model || { echo "FAIL $$model is missing"; exit 1; }; \
+	    stem=$(HANDOFF)/models/model_$${mode}_$$corner; \
+	    SLACK_LIBS="$$libs $$model" SLACK_SPEF= SLACK_THREADS=$(HANDOFF_THREADS) SLACK_NETLIST=$(abspath $(HANDOFF))/models/wrapper.v \
+	      SLACK_TOP=$(TOP)_wrapper SLACK_SDC=$(abspath $(HANDOFF))/models/wrapper_$${mode}_$$corner.sdc \
+	      SLACK_REPORT=$(abspath $$stem).txt $(PNR_EXE) -exit flow/handoff/port_slack.tcl > $$stem.log 2>&1 \
+	      || { tail -5 $$stem.log; echo "FAIL timing session $$stem"; exit 1; }; \
+	  done; \
 	done
-	python3 scripts/compare_slacks.py --tolerance $(MODEL_TOLERANCE_PS) --names "block,model" \
-	  --compare "func SS" setup "$(MODEL_GROUPS)" $(HANDOFF)/models/block_ss.txt $(HANDOFF)/models/model_ss.txt \
-	  --compare "func FF" hold "$(MODEL_GROUPS)" $(HANDOFF)/models/block_ff.txt $(HANDOFF)/models/model_ff.txt \
-	  --table $(HANDOFF)/models/table.txt
+	@status=0; \
+	python3 scripts/compare_slacks.py --tolerance $(MODEL_TOLERANCE_PS) --names "block,model" --figures-required \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(foreach check,setup hold,\
+	    --compare "$(mode) $(call MODEL_CORNER,$(corner))" $(check) "$(MODEL_GROUPS_$(mode))" \
+	      $(call MODEL_STEM,block,$(mode),$(corner)).txt $(call MODEL_STEM,model,$(mode),$(corner)).txt))) \
+	  --table $(HANDOFF)/models/table.txt || status=1; \
+	python3 scripts/model_pins.py $(addprefix --reset ,$(MODEL_RESETS)) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,\
+	    --case "$(mode) $(call MODEL_CORNER,$(corner))" $(MODEL_DIR)/$(TOP)_$(mode)_$(corner).lib \
+	      $(call MODEL_STEM,block,$(mode),$(corner)).txt $(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc)) \
+	  --table $(HANDOFF)/models/table.txt || status=1; \
+	exit $$status
 
 # SCAN DESCRIPTION
 # The chains of the final DEF, checked against the netlist and the stitch table. SCAN_NETLIST,
@@ -254,14 +287,16 @@ paths:
 	@for run in func_SS shift_SS func_FF shift_FF; do sed -n '1,/^other/p' $(PATHS)/$$run.rpt; echo; done
 
 # SCAN SHIFT
-# A stream shifted through every chain of the routed netlist. SCAN_SHIFT_ARGS may name a chain to
-# break in a copy of the netlist, such as --break-chain 5, to see the check fail.
+# A stream shifted through every chain of the routed netlist, once after both resets were released
+# and once with both held asserted. SCAN_SHIFT_ARGS may name a chain to break in a copy of the
+# netlist, such as --break-chain 5, to see the check fail.
 SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
+  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out build/scan_shift --threads $(NUM_CORES) $(SCAN_SHIFT_ARGS)
 
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
-	  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out build/scan_shift --threads $(NUM_CORES) \
-	  $(SCAN_SHIFT_ARGS)
+	$(SCAN_SHIFT_RUN)
+	$(SCAN_SHIFT_RUN) --resets-held
 
 # OWN CHECKS OF THE FINAL LAYOUT
 # Vt share, clock gating and utilization of the final layout; the gating rule also runs on the

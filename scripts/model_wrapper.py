@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+INTERNAL = re.compile(r"^set_(max_delay|min_delay|false_path|multicycle_path)\b.*-from\s+\[all_registers\b")
 DELAY = re.compile(r"^(set_(input|output)_delay)\s+-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]\s+-(max|min)\s+(-?[\d.]+)\s+(.*)$")
 
 
@@ -44,6 +45,14 @@ def wrapper_sdc(lines, arrivals, source):
     written = [f"# Written by scripts/model_wrapper.py from {source} for the timing model check."]
     for number, line in enumerate(lines, 1):
         stripped = line.strip()
+        if "all_registers" in stripped:
+            # In the wrapper the model itself counts as a register of every clock, so an exception
+            # from the block's registers would catch its port paths. Such exceptions bound paths
+            # inside the block only, which the model does not hold, and are left out.
+            if not INTERNAL.match(stripped):
+                raise Failure(f"{source}:{number}: unread register list '{stripped}'")
+            written.append(f"# left out, inside the block only: {stripped}")
+            continue
         if "-reference_pin" in stripped:
             match = DELAY.match(stripped)
             if not match:

@@ -419,7 +419,7 @@ def vector(bits):
     return f"{len(bits)}'h{value:x}"
 
 
-def write_testbench(netlist, chains, cycles, seed, out):
+def write_testbench(netlist, chains, cycles, seed, out, resets_held=False):
     clocks = sorted(cycles)
     widest = max(count["total"] for count in cycles.values())
     longest_ns = max(count["total"] * SHIFT_PERIOD_NS[clock] for clock, count in cycles.items())
@@ -465,17 +465,27 @@ def write_testbench(netlist, chains, cycles, seed, out):
         chain = chains[index]
         lines.append(f"  localparam logic [{len(chain['stream']) - 1}:0] STREAM_{index} = {vector(chain['stream'])};")
         lines.append(f"  logic [{len(chain['stream']) - 1}:0] captured_{index};")
-    lines += [
-        "",
-        "  // RESET",
-        "  // Both resets are released with the scan enable high throughout, and the shift starts",
-        "  // once the reset synchronizers have let go.",
-        "  initial begin",
-        f"    #{reset_ns:g};",
-    ]
-    for reset in RESETS:
-        lines.append(f"    {reset} = 1'b1;")
-    lines += [f"    #{reset_ns:g};", "    shift_start = 1'b1;", "  end", ""]
+    if resets_held:
+        lines += [
+            "",
+            "  // RESET",
+            "  // Both resets stay asserted throughout, with the scan enable high.",
+            "  initial begin",
+            f"    #{2 * reset_ns:g};",
+        ]
+    else:
+        lines += [
+            "",
+            "  // RESET",
+            "  // Both resets are released with the scan enable high throughout, and the shift starts",
+            "  // once the reset synchronizers have let go.",
+            "  initial begin",
+            f"    #{reset_ns:g};",
+        ]
+        for reset in RESETS:
+            lines.append(f"    {reset} = 1'b1;")
+        lines.append(f"    #{reset_ns:g};")
+    lines += ["    shift_start = 1'b1;", "  end", ""]
     for clock in clocks:
         members = [index for index in sorted(chains) if chains[index]["clock"] == clock]
         lines += [
@@ -664,11 +674,14 @@ def main():
     parser.add_argument("--break-chain", type=int, help="run on a copy of the netlist with this chain broken")
     parser.add_argument("--break-kind", choices=["skip", "data"], default="skip",
                         help="skip: the scan input takes the previous one's net; data: it takes the flop's data input")
+    parser.add_argument("--resets-held", action="store_true", help="shift with both resets asserted throughout")
     args = parser.parse_args()
     started = time.monotonic()
     out = Path(args.out)
     if args.break_chain is not None:
         out = out / f"broken_chain_{args.break_chain}_{args.break_kind}"
+    if args.resets_held:
+        out = out / "resets_held"
     out.mkdir(parents=True, exist_ok=True)
 
     # INPUTS
@@ -762,7 +775,7 @@ def main():
     # RUN
     cycles = make_streams(runnable, args.seed)
     cells = write_cells(netlist, models, project_models, out)
-    testbench = write_testbench(netlist, runnable, cycles, args.seed, out)
+    testbench = write_testbench(netlist, runnable, cycles, args.seed, out, args.resets_held)
     sources = out / "sources.f"
     sources.write_text("\n".join(str(path.resolve()) for path in project + [cells, netlist.path, testbench]) + "\n")
     libraries = out / "libraries.f"

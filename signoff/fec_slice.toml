@@ -137,3 +137,10 @@ build = "python3 tests/faults/plant.py scan --chain 5"
 command = "make --no-print-directory scan-description"
 says = "no description written"
 needs = ["build/flow/final/fec_slice.v", "build/flow/final/fec_slice.def", "build/flow/results/asap7/fec_slice/base/scan_chains.txt"]
+
+[[fault]]
+name = "shift_model_arc_moved"
+build = "python3 tests/faults/plant.py model"
+command = "make --no-print-directory check-models"
+says = "tolerance 2.0 ps: 1 failed (shift SS setup scan_in[15])"
+needs = ["build/flow/views/fec_slice_func_ss.lib", "build/flow/views/fec_slice_func_ff.lib", "build/flow/views/fec_slice_shift_ss.lib", "build/flow/views/fec_slice_shift_ff.lib", "build/flow/views/fec_slice_func.sdc", "build/flow/views/fec_slice_shift.sdc", "build/flow/final/fec_slice.v", "build/flow/results/asap7/fec_slice/base/6_final.spef"]

@@ -7,12 +7,15 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 
 # CONSTRAINTS
-# The functional mode without the driving cells, which the top's own drivers replace, and the
-# clocks propagated through the built tree.
+# One mode without the driving cells, which the top's own drivers replace, and the clocks
+# propagated through the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
+
+# The resets are asynchronous and synchronized inside, so their pins carry no arc.
+set_false_path -from [get_ports {rst_dec_n rst_cfg_n}]
 
 # The model carries the tree's latency from the clock port on; the source latency is the top's.
 set_clock_latency -source 0 [all_clocks]

@@ -99,9 +99,49 @@ def lef_fault():
     print("lef fault: line_out_data[5] on M5")
 
 
+# TIMING MODEL
+def group_end(text, start):
+    """Index just past the brace that closes the group opening at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("model fault: a group is not closed")
+
+
+def model_fault():
+    """The setup check of scan_in[15] in the shift model at SS moves 10 ps later: every value of
+    its rise and fall constraint tables +10."""
+    path = BUILD / "views/fec_slice_shift_ss.lib"
+    text = path.read_text()
+    pin = re.search(r'pin\("scan_in\[15\]"\)\s*\{', text)
+    if not pin:
+        sys.exit("model fault: no pin scan_in[15]")
+    pin_end = group_end(text, pin.start())
+    for timing in re.compile(r"timing\(\)\s*\{").finditer(text, pin.end(), pin_end):
+        end = group_end(text, timing.start())
+        if re.search(r"timing_type\s*:\s*setup_rising\s*;", text[timing.start():end]):
+            break
+    else:
+        sys.exit("model fault: no setup arc at scan_in[15]")
+
+    def moved(values):
+        return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number[0]) + 10:g}", values[0])
+
+    arc, tables = re.subn(r"values\(.*?\);", moved, text[timing.start():end], flags=re.S)
+    if tables != 2:
+        sys.exit(f"model fault: {tables} tables in the setup arc of scan_in[15], two expected")
+    replace(path, text[:timing.start()] + arc + text[end:])
+    print("model fault: setup of scan_in[15] against clk_cfg 10 ps later in the shift model at SS")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef"])
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model"])
     parser.add_argument("--chain", type=int, default=5)
     arguments = parser.parse_args()
     if arguments.fault in ("slvt", "gate"):
@@ -112,6 +152,8 @@ def main():
         track_fault()
     elif arguments.fault == "lef":
         lef_fault()
+    elif arguments.fault == "model":
+        model_fault()
     else:
         floorplan_fault()
     return 0
