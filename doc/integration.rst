@@ -12,12 +12,15 @@ Views
 -----
 
 ``make views`` writes every view to ``build/flow/views/`` from the final database. The views of
-release 1.1 are those of run R13, built from a clean clone of its release commit (tag ``v1.1``),
-whose layout equals that of run R12. Those of release 1.0 are from run R8 (tag ``v1.0``, commit
-548786b), whose layout equals that of run R7. Release 1.1 changes no pin, no outline and no
-constraint: its LEF equals release 1.0's in size and in every pin's shape and layer (compared on the
-views of R12 and R7). What changed for the top is the clock insertion (see `Clocks`_), the timing
-models and the power.
+release 1.2 are those of run R14, built from a clean clone of its release commit (tag ``v1.2``),
+whose layout equals that of run R12 and release 1.1. Release 1.2 adds the timing models of the
+``shift`` mode and takes the arcs off the reset pins of every model (see `Timing models`_ and
+`Resets`_). It changes no layout, pin, outline or constraint. The views of release 1.1 are those of
+run R13 (tag ``v1.1``), and those of release 1.0 are from run R8 (tag ``v1.0``, commit 548786b),
+whose layout equals that of run R7. Release 1.1 changed no pin, no outline and no constraint: its
+LEF equals release 1.0's in size and in every pin's shape and layer (compared on the views of R12
+and R7). What changed for the top then was the clock insertion (see `Clocks`_), the timing models
+and the power.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +35,12 @@ models and the power.
        M9 with the reserved M7 tracks left open
    * - ``fec_slice.v``
      - the scan-inserted netlist of the final layout, with fill and taps left out
-   * - ``fec_slice_ss.lib``, ``fec_slice_ff.lib``
-     - timing models of the ``func`` mode, written in one session for each corner from the final
-       netlist and its parasitics, with constraints that set no driving cell
+   * - ``fec_slice_func_ss.lib``, ``fec_slice_func_ff.lib``, ``fec_slice_shift_ss.lib``,
+       ``fec_slice_shift_ff.lib``
+     - timing models of each mode at SS and FF, written in one session for each mode and corner from
+       the final netlist and its parasitics, with constraints that set no driving cell. Up to release
+       1.1 the ``func`` models were ``fec_slice_ss.lib`` and ``fec_slice_ff.lib``, libraries
+       ``fec_slice_ss`` and ``fec_slice_ff``
    * - ``fec_slice.spef``
      - parasitics of the final layout, from the flow's extraction
    * - ``fec_slice_func.sdc``, ``fec_slice_shift.sdc``
@@ -187,6 +193,49 @@ releases both can take either order. The first transfers after release are:
 - after ``rst_cfg_n``: a request is taken at the third ``clk_cfg`` edge after the internal reset ends
   at the earliest. The line ports and decoding carry on through a ``clk_cfg`` reset.
 
+The top does not time either reset pin against a clock. Each pin goes to the asynchronous set of its
+two synchronizer flops. The first of them may go metastable when the release comes near a clock
+edge, and the second gives it a full period to settle, so the release may come at any time. The
+timing models carry no arc at the reset pins, only their capacitance and transition limit. Inside,
+the block bounds the path from each pin to its synchronizer to one period of that pin's clock, so
+that both flops see the same release, and has no hold check on it. Its figures, from the final
+netlist and SPEF with a ``BUFx2`` driving the pin (``make check-models``, run R14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - mode
+     - bound
+     - delay at SS
+     - delay at FF
+   * - ``rst_dec_n``
+     - ``func``
+     - 941 ps
+     - 264.0 ps
+     - 129.8 ps
+   * - ``rst_cfg_n``
+     - ``func``
+     - 4,000 ps
+     - 123.1 ps
+     - 58.2 ps
+   * - ``rst_dec_n``, ``rst_cfg_n``
+     - ``shift``
+     - 10,000 ps
+     - as in ``func``
+     - as in ``func``
+
+The assertion acts at once, without a clock edge, on the outputs that *fec_slice interface*,
+section *Resets at the ports*, names (``line_in_ready``, ``line_out_valid``, ``cfg_ack``). These
+paths are not timed, and the top takes those outputs as low from the fall of the reset pin on.
+
+In ``shift`` a reset may be held asserted or released: no reset reaches a chain, since every scan
+flop takes ``scan_in`` through its own multiplexer while ``scan_en`` is high and the synchronizer
+flops are not on a chain. ``make scan-shift`` shifts all 16 chains once after both resets were
+released and once with both held asserted (run R14). A capture cycle, with ``scan_en`` low, sees
+the internal resets, so the top's test program releases both resets and lets each clock run two
+edges before the first shift, and keeps them released through the test.
+
 Scan
 ----
 
@@ -252,12 +301,22 @@ files.
 Timing models
 -------------
 
-The Liberty models carry the ``func`` mode. Their clock-to-output arcs are nominal and their setup and
-hold checks carry the block's derates, so the top derates the ``fec_slice`` instances like any other
-cell. A top that does so gets the block's boundary slack within 2 ps at every port group (``make
-check-models``, record H1). The block's own output slack includes the credit for the clock path that
-the reference register shares with the launching register, 9.3 ps at line outputs and 15.3 ps at the
-register port at SS, which a top cannot see. The models have no ``shift`` mode and no reset arcs.
+There is one Liberty model for each mode and corner. Their clock-to-output arcs are nominal and their
+setup and hold checks carry the block's derates, so the top derates the ``fec_slice`` instances like
+any other cell. Each model has capacitance and a transition limit at every pin, and outputs a
+capacitance limit. The ``func`` models time the line ports on ``clk_dec`` and the register port and
+status outputs on ``clk_cfg``. The ``shift`` models add setup and hold checks at ``scan_in[14:0]``
+against ``clk_dec``, at ``scan_in[15]`` against ``clk_cfg`` and at ``scan_en`` against both, and
+clock-to-output arcs at ``scan_out[14:0]`` from ``clk_dec`` and at ``scan_out[15]`` from ``clk_cfg``,
+besides the other ports' budgets of that mode. The reset pins carry no arc (see `Resets`_). Release
+1.2 took off the one setup arc at each reset pin that the ``func`` models of release 1.1 had (the
+synchronizer's recovery check); their other arcs are equal to release 1.1's, value for value.
+
+A top that reads the model of a mode gets the block's boundary slack within 2 ps at every port group
+of that mode, for setup and hold at both corners (``make check-models``, run R14). The block's own
+output slack includes the credit for the clock path that the reference register shares with the
+launching register, 9.3 ps at line outputs and 15.3 ps at the register port at SS, which a top
+cannot see, so the check times the block without it.
 
 Performance and power
 ---------------------
@@ -297,5 +356,4 @@ Not checked or estimated
 - Of the 22,386 compare points between the final netlist and the RTL, 130 engine syndrome bits rest on
   20,000 random cycles, not on proof.
 - The drop analysis feeds the block at its M9 straps and does not include the top's grid.
-- The timing models leave out ``shift`` and the resets, and the scan chains were shifted in a zero-delay
-  simulation only.
+- The scan chains were shifted in a zero-delay simulation only.

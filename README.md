@@ -9,9 +9,9 @@ corrections between them.
 
 ![Routed layout, run R12](runs/fec_slice_routed.png)
 
-`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R12 on commit 7da3ffc, and
-run R13 with the release bars on the release commit 9c3be6e), with the reserved M7 tracks untouched,
-and the project's own checks pass. The paths through the SRAM banks rest on the kit's typical-only
+`make signoff` from an empty build folder gives **SIGNOFF PASS** (run R12 on commit 7da3ffc, run R13
+with the release bars on the release 1.1 commit 9c3be6e, and run R14 on the release 1.2 commit), with
+the reserved M7 tracks untouched, and the project's own checks pass. The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -115,13 +115,15 @@ entries. It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figur
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
-reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain).
+reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain, a
+`shift` model arc moved by 10 ps).
 
 `make views` alone writes to `build/flow/views/` the GDS, the LEF with the reserved tracks open,
-the scan-inserted netlist, SS and FF Liberty (each corner in its own session, from an SDC without
-driving cells), SPEF, the SDC of both modes written to stand alone, and the scan description.
+the scan-inserted netlist, SS and FF Liberty of the `func` and `shift` modes (each mode and corner in
+its own session, from an SDC without driving cells, with no arc at the reset pins), SPEF, the SDC of both modes written to stand alone, and the scan description.
 `make handoff-checks` reads them back: the hand-off SDC against the signed-off constraints, the
-timing models against the block, the scan description against the netlist and the LEF against the
+timing models of both modes against the block by port group, with the reset pins' bounds and
+delays, the scan description against the netlist and the LEF against the
 layout (record H1). How the top uses them is in *fec_slice integration notes*. `make hold-cells`
 and `make paths` report where the hold delay cells sit, the clock arrival by branch and the worst
 paths by class (records R7 and R12); `make hold-cells-cts` gives the same report after the tree, on
@@ -186,6 +188,27 @@ figures of R12 all equal, the final DEF equal to R12's), and every own check pas
 - the stated limits and open items of release 1.0 above, which stand as they were.
 
 Release 1.0 stays buildable from its tag: its lock check passes against the present lock.
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. It keeps the RTL, the layout and the constraints of release
+1.1, and completes the timing views:
+
+- SS and FF models of the `shift` mode beside those of `func`, each written in a session of its own
+  mode and corner; the `func` models are now `fec_slice_func_ss.lib` and `fec_slice_func_ff.lib`
+  (libraries `fec_slice_func_ss` and `fec_slice_func_ff`), with the content of release 1.1's
+  `fec_slice_ss.lib` and `fec_slice_ff.lib` but for the reset pins;
+- no arc at `rst_dec_n` and `rst_cfg_n` in any model: the pins are asynchronous and synchronized
+  inside, and *fec_slice integration notes*, section Resets, gives the block's bound and delay for
+  each pin, mode and corner, and what the top does with the resets during scan;
+- `make check-models` reads each model of both modes against the block at every port group, setup
+  and hold at both corners, within 2 ps, and checks the reset pins; a `shift` arc moved by 10 ps is
+  among the planted faults;
+- `make scan-shift` also shifts every chain with both resets held asserted.
+
+The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
+run R14 (record *R14: release 1.2*). Open: the two targets of release 1.1 and the stated limits
+above, which stand as they were. Release 1.1 stays buildable from its tag.
 
 ## Tools
 
