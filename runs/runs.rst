@@ -290,3 +290,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53,560 cells, 52.6%
      - R13: release 1.1
+   * - R14
+     - f9f6f28, v1.2 (RTL of 0fcbd87, frozen)
+     - make signoff with the release bars from a clean clone: layout of release 1.1, models of both modes
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 53,560 cells, 52.6%
+     - R14: release 1.2
