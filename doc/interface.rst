@@ -275,15 +275,23 @@ Registers are 32 bits wide. Bits that are not listed read as 0 and ignore writes
      - read, write clears
      - 0
      - [4:0] largest number of flip-buffer entries in use since reset or since the last write
-   * - 5 to 15
+   * - 5
+     - BLOCKS
+     - read, write clears
+     - 0
+     - [31:0] blocks whose last sweep has ended, saturating at 2^32 - 1
+   * - 6 to 15
      - none
      -
      -
      - read as 0, writes ignored
 
 A write to a counter clears it whatever the write data. A block counts in CORRECTED_BITS as its sweeps
-report, band by band, and in FAILED_BLOCKS when its last sweep ends. A block is decoding from the cycle
-in which it starts its first sweep until its last sweep ends.
+report, band by band. When its last sweep ends it counts in BLOCKS, and in the same ``clk_dec`` cycle
+in FAILED_BLOCKS if it failed, so every block counts either in both or in BLOCKS alone. A block is
+decoding from the cycle in which it starts its first sweep until its last sweep ends.
+
+BLOCKS is present from release 1.3. In earlier releases address 5 reads as 0 and ignores writes.
 
 Register port protocol
 ----------------------
@@ -327,8 +335,8 @@ reset to act. No port accepts a transfer while the logic behind it is in reset.
     before the reset is discarded.
   - Every block inside the slice is lost. A block that was partly sent on the output stops without its
     ``line_out_last``. The next output block is the first block taken after the reset, from its tile 0.
-  - ITERATIONS returns to 4. CORRECTED_BITS, FAILED_BLOCKS, FLIP_PEAK and STATUS return to 0, and the
-    status ports follow after the synchronizers.
+  - ITERATIONS returns to 4. CORRECTED_BITS, FAILED_BLOCKS, BLOCKS, FLIP_PEAK and STATUS return to 0,
+    and the status ports follow after the synchronizers.
   - The register port is not reset. See `Where requests meet`_ for a request open across the reset.
 
 ``rst_cfg_n``
@@ -372,7 +380,12 @@ Where requests meet
    * - FLIP_PEAK written
      - Cleared to 0. From the next cycle it tracks the largest number of entries in use again, so a read
        soon after returns the current occupancy or more. The clear wins over an update in the same cycle.
-   * - STATUS written, addresses 5 to 15 read or written
+   * - BLOCKS against FAILED_BLOCKS
+     - Both count at the same block end, so they differ only by the blocks that ended between their
+       clears. If both are cleared with no block ending between the two writes, FAILED_BLOCKS is never
+       above BLOCKS until the next clear of BLOCKS. Each read is an access of its own, so a master
+       that compares them reads FAILED_BLOCKS first and BLOCKS after it.
+   * - STATUS written, addresses 6 to 15 read or written
      - Writes are ignored, reads return 0 for unused addresses. Every access is acknowledged.
    * - STATUS read against the status ports
      - The register gives the ``clk_dec`` levels at the access. The ports show the same levels two or
