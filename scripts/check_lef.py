@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--interface", required=True, help="the interface document, for each port's edge")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--top", default="fec_slice")
+    parser.add_argument("--reference", help="an earlier abstract whose size and pins this one must keep exactly")
     arguments = parser.parse_args()
 
     failed = []
@@ -254,6 +255,39 @@ def main():
         summary = ", ".join(f"{len(boxes)} on {layer}" for layer, boxes in sorted(pin["rects"].items()))
         print(f"  {name} {pin['use']}: {summary}")
     judge("supply pins", problems, f"{len(supplies)} pins on {' and '.join(sorted(SUPPLY_LAYERS))}")
+
+    # AGAINST AN EARLIER ABSTRACT
+    # An ECO keeps the size and every pin: direction, use, and each rectangle on each layer.
+    if arguments.reference:
+        problems = []
+        try:
+            earlier = read_abstract(arguments.reference, arguments.top)
+        except (Failure, OSError) as failure:
+            earlier = None
+            problems.append(str(failure))
+        if earlier:
+            for key in ("class", "size", "origin"):
+                if earlier.get(key) != macro.get(key):
+                    problems.append(f"{key.upper()} {macro.get(key)}, was {earlier.get(key)}")
+            for name in sorted(set(earlier["pins"]) - set(macro["pins"])):
+                problems.append(f"{name} missing")
+            for name in sorted(set(macro["pins"]) - set(earlier["pins"])):
+                problems.append(f"{name} is new")
+            for name in sorted(set(earlier["pins"]) & set(macro["pins"]), key=bit_order):
+                pin, old = macro["pins"][name], earlier["pins"][name]
+                for key in ("direction", "use"):
+                    if pin[key] != old[key]:
+                        problems.append(f"{name} {key} {pin[key]}, was {old[key]}")
+                if set(pin["rects"]) != set(old["rects"]):
+                    problems.append(f"{name} on {sorted(pin['rects'])}, was on {sorted(old['rects'])}")
+                for layer in sorted(set(pin["rects"]) & set(old["rects"])):
+                    if sorted(pin["rects"][layer]) != sorted(old["rects"][layer]):
+                        problems.append(f"{name} shapes on {layer} differ")
+            obstructions = sum(len(boxes) for boxes in macro["obs"].values())
+            before = sum(len(boxes) for boxes in earlier["obs"].values())
+            print(f"  obstructions: {obstructions} rectangles, {before} in {arguments.reference} (not compared)")
+        judge("against the earlier abstract", problems,
+              f"{len(macro['pins'])} pins and the size compared with {arguments.reference}" + ("" if problems else ", all equal"))
 
     # RESERVED M7 TRACKS
     command = [sys.executable, str(Path(__file__).parent / "check_reserved_tracks.py"), "--def", arguments.def_file,

@@ -7,13 +7,16 @@ sizes=${SIZES:-12 16 24}
 limit=${RATE_LIMIT:-2048}
 cd "$root"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# An ECO's patched sources come in through their own design description and bench folder.
+design=${DESIGN_JSON:-design.json}
+bench_dir=${BENCH_DIR:-tb}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 status=0
 
 # The monitors reach inside the slice, so they go into these builds and not into the sign-off bench.
-monitors=(tb/drain_monitor.sv tb/flip_monitor.sv)
+monitors=("$bench_dir/drain_monitor.sv" "$bench_dir/flip_monitor.sv")
 
 # last value of a figure, empty when the log has no such line
 figure() {
@@ -49,7 +52,7 @@ PY
 
   # BUILD
   if ! verilator --binary --timing -j 4 -Wno-fatal --assert --top-module "$top" --Mdir "$dir/verilator" \
-       -o bench tb/models/*.sv "${sources[@]}" $bench "${monitors[@]}" > "$dir/build.log" 2>&1; then
+       -o bench "$bench_dir"/models/*.sv "${sources[@]}" $bench "${monitors[@]}" > "$dir/build.log" 2>&1; then
     tail -n 20 "$dir/build.log"
     echo "FB_ENTRIES $size: build FAIL"
     status=1

@@ -21,23 +21,26 @@ set_propagated_clock [all_clocks]
 
 # PORT REGISTERS
 # The banks take the same clock but are no sinks of the register tree, so they are left out.
-set clock [get_clocks clk_dec]
 set registers {}
-foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
-    dict set registers [get_full_name $cell] $pin
+foreach clock_name {clk_dec clk_cfg} {
+  foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      dict set registers $clock_name [get_full_name $cell] $pin
+    }
   }
 }
 
 set groups {
-  "line inputs" {from {line_in_valid line_in_data[*]}}
-  "line_out_ready" {from {line_out_ready}}
-  "line outputs" {to {line_out_valid line_out_data[*] line_out_last line_in_ready}}
+  "line inputs" {clk_dec from {line_in_valid line_in_data[*]}}
+  "line_out_ready" {clk_dec from {line_out_ready}}
+  "line outputs" {clk_dec to {line_out_valid line_out_data[*] line_out_last line_in_ready}}
+  "register inputs" {clk_cfg from {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}}
+  "register outputs" {clk_cfg to {cfg_ack cfg_rdata[*] status_busy status_fail}}
 }
 set members {}
 foreach {name trace} $groups {
-  lassign $trace direction ports
+  lassign $trace clock_name direction ports
   if {$direction eq "from"} {
     set pins [get_fanout -from [get_ports $ports] -endpoints_only -flat]
   } else {
@@ -46,28 +49,31 @@ foreach {name trace} $groups {
   set found {}
   foreach pin $pins {
     set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $registers $cell] && $cell ni $found} {
+    if {[dict exists $registers $clock_name $cell] && $cell ni $found} {
       lappend found $cell
     }
   }
   if {![llength $found]} {
-    error "no clk_dec register on the ports of the group $name"
+    error "no $clock_name register on the ports of the group $name"
   }
-  dict set members $name $found
+  dict set members $name [list $clock_name $found]
 }
-dict set members "all clk_dec flops" [dict keys $registers]
+dict set members "all clk_dec flops" [list clk_dec [dict keys [dict get $registers clk_dec]]]
+dict set members "all clk_cfg flops" [list clk_cfg [dict keys [dict get $registers clk_cfg]]]
 
 # INSERTION AND SKEW
 # Insertion is the rising clock arrival at the register's clock pin, from the clk_dec port,
 # midway between the early and the late arrival, so that the derates of the two cancel.
 set corner $::env(PORT_CLOCKS_CORNER)
 set lines [list \
-  "Clock insertion at the line port registers, clk_dec, corner $corner, with the extracted parasitics of the final layout" \
-  [format "%-22s %9s %8s %8s %8s %8s" group registers "min ps" "max ps" "mean ps" "skew ps"]]
-foreach {name cells} $members {
+  "Clock insertion at the port registers, corner $corner, with the extracted parasitics of the final layout" \
+  [format "%-22s %-8s %9s %8s %8s %8s %8s" group clock registers "min ps" "max ps" "mean ps" "skew ps"]]
+set means {}
+foreach {name entry} $members {
+  lassign $entry clock_name cells
   set times {}
   foreach cell $cells {
-    set pin [dict get $registers $cell]
+    set pin [dict get $registers $clock_name $cell]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -78,7 +84,37 @@ foreach {name cells} $members {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  lappend lines [format "%-22s %9d %8.1f %8.1f %8.1f %8.1f" $name [llength $times] $low $high $mean [expr {$high - $low}]]
+  dict set means $name $mean
+  lappend lines [format "%-22s %-8s %9d %8.1f %8.1f %8.1f %8.1f" $name $clock_name [llength $times] $low $high $mean [expr {$high - $low}]]
+}
+
+# AGAINST A REFERENCE
+# An ECO keeps the mean insertion of each port group within a tolerance of the layout it started
+# from, whose report of the same corner PORT_CLOCKS_REFERENCE names.
+set failed 0
+if {[info exists ::env(PORT_CLOCKS_REFERENCE)] && $::env(PORT_CLOCKS_REFERENCE) ne ""} {
+  set tolerance $::env(PORT_CLOCKS_TOLERANCE_PS)
+  set file [open $::env(PORT_CLOCKS_REFERENCE)]
+  set reference {}
+  foreach line [lrange [split [string trim [read $file]] "\n"] 2 end] {
+    if {![regexp {^(.*\S)\s+(clk_\w+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> name clock_name count low high mean skew]} {
+      error "unread line in $::env(PORT_CLOCKS_REFERENCE): '$line'"
+    }
+    dict set reference $name $mean
+  }
+  close $file
+  lappend lines "Mean insertion against $::env(PORT_CLOCKS_REFERENCE), tolerance $tolerance ps"
+  foreach name {"line inputs" "line_out_ready" "line outputs" "register inputs" "register outputs"} {
+    if {![dict exists $reference $name]} {
+      error "no group $name in $::env(PORT_CLOCKS_REFERENCE)"
+    }
+    set shift [expr {[dict get $means $name] - [dict get $reference $name]}]
+    set verdict [expr {abs($shift) <= $tolerance ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failed
+    }
+    lappend lines [format "%-22s %8.1f %8.1f %+8.2f %s" $name [dict get $reference $name] [dict get $means $name] $shift $verdict]
+  }
 }
 
 set report [open $::env(PORT_CLOCKS_REPORT) w]
@@ -87,3 +123,6 @@ foreach line $lines {
   puts $report $line
 }
 close $report
+if {$failed} {
+  error "FAIL port clocks: $failed groups moved by more than $::env(PORT_CLOCKS_TOLERANCE_PS) ps"
+}
