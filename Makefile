@@ -152,8 +152,11 @@ four-state:
 	  exit 1; \
 	fi
 
+RATE_DESIGN ?= design.json
+RATE_BENCH_DIR ?= tb
+
 rate-sizes:
-	BUILD_DIR=$(CURDIR)/$(CI_DIR)/rate_sizes bash scripts/rate_sizes.sh
+	BUILD_DIR=$(CURDIR)/$(CI_DIR)/rate_sizes DESIGN_JSON=$(RATE_DESIGN) BENCH_DIR=$(RATE_BENCH_DIR) bash scripts/rate_sizes.sh
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -161,6 +164,7 @@ ci:
 
 # LATER STAGES
 include flow/backend.mk
+include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -20,6 +20,7 @@ BACKEND_FLOW = $(FLOW) DESIGN_CONFIG=$(BACKEND_CONFIG) DONT_USE_CELLS="$(BACKEND
 # A changed script of a later stage clears the results from the clock tree on; the scripts of
 # the pictures and the views leave them.
 STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.tcl flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl \
+  flow/backend/eco_hold_repair.tcl \
   flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl flow/backend/write_def.tcl,$(wildcard flow/backend/*.tcl))
 
 $(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
@@ -43,7 +44,8 @@ route: cts
 # result takes the place of the routed database, so the finish starts from it.
 ECO_HOLD_MARGIN ?= 8
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl \
+  flow/backend/eco_hold_repair.tcl
 	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	cp $@ $(RESULTS)/5_route.odb
@@ -226,10 +228,11 @@ scan-description:
 # The LEF read back against the DEF, the GDS, the pin edges of the interface and the layers of
 # the configuration. LEF_CHECKED may point at another abstract.
 LEF_CHECKED ?= $(VIEWS)/$(TOP).lef
+LEF_REFERENCE ?=
 
 check-lef:
 	python3 scripts/check_lef.py --lef $(LEF_CHECKED) --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --config flow/config.mk \
-	  --interface doc/interface.rst --platform $(PLATFORM_DIR) --top $(TOP)
+	  --interface doc/interface.rst --platform $(PLATFORM_DIR) --top $(TOP) $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
 
 # Every hand-off check runs, and the target fails if any of them failed.
 HANDOFF_CHECKS = check-handoff-sdc check-models scan-description check-lef
@@ -248,13 +251,14 @@ handoff-checks:
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# measure, and the same for the layout of each ECO on it. Every step runs, and the target fails if
+# any of them failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-sizes
 
 SIGNOFF_ARGS ?=
 
-signoff: views
+.PHONY: signoff-release
+signoff-release: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -265,6 +269,14 @@ signoff: views
 	    status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \
+	else echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
 # WORST PATHS BY CLASS
@@ -292,7 +304,7 @@ paths:
 # netlist, such as --break-chain 5, to see the check fail.
 SCAN_SHIFT_ARGS ?=
 SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --netlist $(FINAL)/$(TOP).v --chains $(RESULTS)/scan_chains.txt \
-  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out build/scan_shift --threads $(NUM_CORES) $(SCAN_SHIFT_ARGS)
+  --platform $(PLATFORM_DIR) --simulator $(SCAN_SHIFT_SIM) --out $(BUILD)/scan_shift --threads $(NUM_CORES) $(SCAN_SHIFT_ARGS)
 
 scan-shift:
 	$(SCAN_SHIFT_RUN)
@@ -317,12 +329,20 @@ PORT_CLOCKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PORT_CLOCKS_THREADS=$(NUM_CORES) 
   PORT_CLOCKS_DEF=$(abspath $(FINAL))/$(TOP).def PORT_CLOCKS_SPEF=$(abspath $(RESULTS))/6_final.spef \
   PORT_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/port_clocks.tcl
 
+# PORT_CLOCKS_REFERENCE may name another layout's report folder, whose mean insertion at each port
+# group this layout must keep within PORT_CLOCKS_TOLERANCE_PS.
+PORT_CLOCKS_REFERENCE ?=
+PORT_CLOCKS_TOLERANCE_PS ?= 2
+
 port-clocks:
 	@mkdir -p $(PORT_CLOCKS)
-	PORT_CLOCKS_CORNER=SS PORT_CLOCKS_LIBS="$(VIEW_LIBS_ss)" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/ss.txt \
-	  $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/ss.log 2>&1
-	PORT_CLOCKS_CORNER=FF PORT_CLOCKS_LIBS="$(VIEW_LIBS_ff)" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/ff.txt \
-	  $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/ff.log 2>&1
+	@set -e; for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
+	  reference=$(if $(PORT_CLOCKS_REFERENCE),$(abspath $(PORT_CLOCKS_REFERENCE))/$$corner.txt); \
+	  PORT_CLOCKS_CORNER=$$(echo $$corner | tr a-z A-Z) PORT_CLOCKS_LIBS="$$libs" PORT_CLOCKS_REPORT=$(abspath $(PORT_CLOCKS))/$$corner.txt \
+	    PORT_CLOCKS_REFERENCE=$$reference PORT_CLOCKS_TOLERANCE_PS=$(PORT_CLOCKS_TOLERANCE_PS) \
+	    $(PORT_CLOCKS_RUN) > $(PORT_CLOCKS)/$$corner.log 2>&1 || { grep -E "FAIL|Error" $(PORT_CLOCKS)/$$corner.log; exit 1; }; \
+	done
 	cat $(PORT_CLOCKS)/ss.txt $(PORT_CLOCKS)/ff.txt
 
 # HOLD DELAY CELLS AND CLOCK ARRIVAL

@@ -8,7 +8,7 @@ logs=$ci_dir/logs
 results=$ci_dir/results
 rm -rf "$logs" "$results"
 mkdir -p "$logs" "$results"
-steps=(model-test unit bench place check-floorplan equiv early four-state)
+steps=(model-test unit bench eco-unit eco-bench place check-floorplan equiv early four-state)
 start_all=$SECONDS
 
 run_step() {
@@ -40,6 +40,8 @@ simulation_lane() {
   run_step unit
   run_step four-state
   run_step bench
+  run_step eco-unit
+  run_step eco-bench
 }
 
 layout_lane() {
@@ -66,7 +68,7 @@ for step in "${steps[@]}"; do
   read -r result seconds reason < "$results/$step"
   echo "==== $step: $result, $seconds s ${reason:-}"
   case $step in
-    bench|early)
+    bench|eco-bench|early)
       grep -vE '^\s*$' "$logs/$step.log" | tail -n 40
       ;;
     equiv)

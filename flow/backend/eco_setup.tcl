@@ -32,6 +32,9 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
         continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[info exists ::eco_setup_scope] && ![dict exists $::eco_setup_scope [$inst getName]]} {
+        continue
+      }
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
         continue
