@@ -11,6 +11,11 @@ the run that made them; the runs are in *Runs*.
 Views
 -----
 
+Release 1.3 adds the BLOCKS register as an ECO on the layout of release 1.1 (see `Release 1.3`_).
+``make eco-views`` writes its views to ``build/eco1/views/``, with the same names and contents as
+below, from the ECO's final database. The views of release 1.3 are those of run R15, built from a
+clean clone of its release commit (tag ``v1.3``).
+
 ``make views`` writes every view to ``build/flow/views/`` from the final database. The views of
 release 1.2 are those of run R14, built from a clean clone of its release commit (tag ``v1.2``),
 whose layout equals that of run R12 and release 1.1. Release 1.2 adds the timing models of the
@@ -50,6 +55,27 @@ and the power.
 
 ``make handoff-checks`` reads each of them back against the layout (record H1). ``make signoff`` runs
 those checks after the sign-off command.
+
+Release 1.3
+-----------
+
+Release 1.3 adds one register, BLOCKS, at address 5 (*fec_slice interface*, section Registers). The
+change is an ECO on the routed database of release 1.1: only the new logic is added, in free sites
+beside the register file, and no cell of release 1.1 moves. What changes for the top:
+
+- the register map: BLOCKS at address 5, read and write clears; addresses 6 to 15 read 0. The
+  register port's protocol and timing are as before.
+- the views to take: those of ``build/eco1/views/`` (run R15). The netlist, SPEF, GDS, hand-off SDC,
+  scan description and the four timing models are rebuilt from the ECO's database.
+- the scan chains: the 32 new flops join the ``clk_dec`` chains, so chains 0 to 14 hold 478 or 479
+  flops (see `Scan`_ and ``fec_slice_scan.txt``). Chain 15 is unchanged.
+
+What does not change: the outline, the LEF's size and every pin's shape and layer (``make
+check-lef`` compares the new abstract with release 1.1's pin by pin), the constraints, the supply
+pins and straps, and the mean clock insertion at the line port registers and the ``clk_cfg`` port
+registers, which ``make port-clocks`` holds within 2 ps of release 1.1's at SS and at FF (the largest
+move is 0.3 ps, run R15). The block's boundary timing stays as in release 1.1 within the figures of
+run R15, and the timing models are those of the ECO's layout.
 
 Outline and pins
 ----------------
@@ -248,20 +274,28 @@ SRAM banks are not on a chain.
 
    * - chains
      - clock
-     - flops
-     - inverting, ``scan_in`` to ``scan_out``
+     - flops and inverting, release 1.3
+     - flops and inverting, releases 1.0 to 1.2
    * - 0 to 2
      - ``clk_dec``, rising
-     - 477
-     - yes
-   * - 3 to 14
+     - 478, no
+     - 477, yes
+   * - 3 to 7
      - ``clk_dec``, rising
-     - 476
-     - no
+     - 478, no
+     - 476, no
+   * - 8 to 12
+     - ``clk_dec``, rising
+     - 479, yes
+     - 476, no
+   * - 13 and 14
+     - ``clk_dec``, rising
+     - 478, no
+     - 476, no
    * - 15
      - ``clk_cfg``, rising
-     - 81
-     - yes
+     - 81, yes
+     - 81, yes
 
 Each flop drives the next from its inverting output, so a chain of odd length inverts.
 ``fec_slice_scan.txt`` lists every chain's flops in shift order with the polarity at each, for the
@@ -269,7 +303,8 @@ top's test insertion. Shift runs both clocks at 100 MHz (the ``shift`` mode). Th
 3.0 ns of the 10 ns period on every port, ``scan_en`` included, so ``scan_en`` must settle 3.0 ns
 before the first shift edge. Its minimum input delay is 0 ns, so it may change right after the last
 shift edge. ``make
-scan-shift`` shifts a stream through all 16 chains of the final netlist (run R12).
+scan-shift`` shifts a stream through all 16 chains of the final netlist (run R12, and on the ECO's
+netlist run E6).
 
 Crossings
 ---------

@@ -136,6 +136,8 @@ The output block is the state after the last sweep.
 - CORRECTED_BITS adds the bits flipped by every accepted component in every sweep (0, 1 or 2 each).
 - A block has failed when at least one component failed in its last sweep. FAILED_BLOCKS counts failed
   blocks.
+- From release 1.3, BLOCKS counts every block whose last sweep has ended, in the cycle in which
+  FAILED_BLOCKS counts it if it failed.
 
 Units
 -----
@@ -691,7 +693,7 @@ cleared even when its load enable is low.
   - Everything on ``clk_dec`` returns to its reset state. Both slots are emptied, the flip buffer is
     cleared and the engines are emptied. The block being filled, any full, decoding or done block and
     the block being drained are lost.
-  - ITERATIONS returns to 4, and CORRECTED_BITS, FAILED_BLOCKS and FLIP_PEAK return to 0. STATUS and the
+  - ITERATIONS returns to 4, and CORRECTED_BITS, FAILED_BLOCKS, BLOCKS and FLIP_PEAK return to 0. STATUS and the
     status ports fall, the ports after the ``clk_cfg`` synchronizers.
   - ``line_in_ready`` and ``line_out_valid`` are low from the moment ``rst_dec_n`` falls until the
     internal reset ends. ``line_in_ready`` is high again in the first cycle after that.
@@ -815,6 +817,32 @@ RTL freeze
   The RTL is frozen at commit 0fcbd87, with the outline above. Runs *R4* and *R5* sign it off. Later RTL changes
   need a reason from a report, a review or a failing test, and each comes with its run.
 
+Functional ECO
+  A change after the top has placed the abstract goes in as an ECO on the routed database of the
+  release, and the released RTL, bench and scripts stay as they are, so that ``make`` still builds
+  that database. The RTL, bench and test changes are patches in ``eco/``, applied to a copy under
+  ``build/eco1/src``. ECO 1 (release 1.3, the BLOCKS register) works as follows.
+
+  - The patched RTL is synthesized as the release was. The fan-in cone of the new flops and their
+    clock gate, up to the registers that feed it, is copied into the database with the scan twins of
+    the flops (``scripts/eco_cone.py``, ``flow/eco/blocks.tcl``). Each boundary net joins the release
+    at the same register's output, or at its buffered copy nearest the new logic.
+  - The read arm joins the released read logic in front of each ANS_RDATA flop: an OR of the old
+    data, which is 0 at address 5, and the BLOCKS bit under a decoded read of address 5.
+  - The new gate hangs on the leaf net of the FAILED_BLOCKS gate, with two leaf buffers of that
+    gate's own cell, so that its flops take their clock with the other counters'.
+  - Fill is taken out, the new cells are legalized with every released cell locked, and only new
+    nets are repaired, with every released cell and net held.
+  - The new flops join the 15 ``clk_dec`` chains where each passes nearest, so that the chains stay
+    within one flop of each other. A detour over 20 um begins and ends with a buffer, so that no
+    flop's QN carries the long wire.
+  - Only the nets of new cells are routed again. The setup and hold stages of the release's hold ECO
+    follow, the setup stage held to the ECO's own cells, then fill and the finish.
+
+  ``signoff/fec_slice_eco1.toml`` signs it off with the same limits, a ``[frozen]`` table from the
+  release's DEF (pins, pin order, outline, placement) and the ECO's goals. Runs *E1 to E6* give the
+  figures.
+
 Sizing
 ------
 
@@ -926,7 +954,8 @@ and every register read against the model.
    * - ``+test=regs``
      - every register and unused address, illegal ITERATIONS, counter and FLIP_PEAK clear, protocol order
    * - ``+test=fail``
-     - failing components, FAILED_BLOCKS and ``status_fail``
+     - failing components, FAILED_BLOCKS and ``status_fail``, and from release 1.3 FAILED_BLOCKS never
+       above BLOCKS read after it
    * - ``+test=iters``
      - ITERATIONS 1 to 4, changed mid-stream, taken at the next block start
    * - ``+test=parity``

@@ -282,10 +282,11 @@ signoff:
 # WORST PATHS BY CLASS
 # Each mode at SS for setup and at FF for hold, on the parasitics and libraries of the sign-off
 # run in PATHS_SIGNOFF. Each session checks its worst slack against that run's report.json.
-PATHS := build/paths
+PATHS ?= build/paths
 PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
 PATHS_THREADS ?= 4
-PATHS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) \
+PATHS_THROUGH ?=
+PATHS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) PATHS_THROUGH="$(PATHS_THROUGH)" \
   PATHS_DEF=$(abspath $(FINAL))/$(TOP).def PATHS_SIGNOFF=$(abspath $(PATHS_SIGNOFF)) PATHS_OUT=$(abspath $(PATHS)) \
   $(VIEWER_EXE) -no_init -exit flow/backend/path_classes.tcl
 

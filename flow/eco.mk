@@ -51,11 +51,15 @@ eco-bench: $(ECO_BUILD)/design.json
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
+# The checks of the ECO run with BUILD at its folder, where the release's own synthesis rule names
+# the same netlist; there the rule below stays out.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_SYNTH)/$(TOP).v: SYNTH_DIR := $(ECO_SYNTH)
 $(ECO_SYNTH)/$(TOP).v: RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH)/$(TOP).v: $(ECO_BUILD)/design.json constraints/func.sdc tools/synth.tcl
 	@mkdir -p $(ECO_SYNTH)
 	$(SYNTH_RUN)
+endif
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -135,3 +139,10 @@ eco-signoff: eco-views
 	  fi; \
 	done; \
 	exit $$status
+
+# The worst paths of each class on the ECO's layout, and the worst through its new cells.
+ECO_NEW_CELLS = u_reg_file.eco1_* u_reg_file.blocks* u_reg_file.u_cg_blocks* clkbuf_leaf_*_u_reg_file_blocks_clk scan_eco1_*
+
+.PHONY: eco-paths
+eco-paths:
+	$(ECO_MAKE) paths PATHS=$(ECO_BUILD)/paths PATHS_SIGNOFF=$(ECO_SIGNOFF_OUT) PATHS_THROUGH="$(ECO_NEW_CELLS)"

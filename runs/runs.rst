@@ -300,3 +300,63 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53,560 cells, 52.6%
      - R14: release 1.2
+   * - E1
+     - working tree before f5494ac
+     - ECO 1 routed; sign-off could not read its netlist (a cell and its net of one name)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - E1 to E6: ECO 1
+   * - E2
+     - working tree before f5494ac
+     - ECO 1 with names mended, sign-off of logic, timing and layout
+     - +98.1 (func, SS, sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0
+     - 53,787 cells; 45 released cells resized, 63 SE pins over slew
+     - E1 to E6: ECO 1
+   * - E3
+     - working tree before f5494ac
+     - scan enable buffered, setup swap held to the ECO's cells
+     - +51.9 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - 30 pins over slew; a scan detour on a released QN
+     - E1 to E6: ECO 1
+   * - E4
+     - working tree before f5494ac
+     - new nets repaired, buffers on scan detours
+     - +54.1 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - detour buffers legalized far from their flops
+     - E1 to E6: ECO 1
+   * - E5
+     - working tree before f5494ac
+     - fill taken out before placement
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - frozen and electrical passed
+     - E1 to E6: ECO 1
+   * - E6
+     - f5494ac
+     - make eco-signoff with --record: ECO 1 signed off with every own check
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 53,817 cells, 52.8%; 257 added, none moved
+     - E1 to E6: ECO 1

@@ -23,3 +23,27 @@ fec_slice,setup_slack_ns,0.10041
 fec_slice,synth_cells,48671
 fec_slice,timed_endpoints,38044
 fec_slice,wire_length_um,498037
+fec_slice_eco1,bench_bankburst_cycles_per_block,2420
+fec_slice_eco1,bench_cycles,13424
+fec_slice_eco1,bench_cycles_per_block,1361
+fec_slice_eco1,bench_flip_peak,12
+fec_slice_eco1,bench_onebank_cycles_per_block,2749
+fec_slice_eco1,bench_steady_end_ns,12421
+fec_slice_eco1,bench_steady_start_ns,4739
+fec_slice_eco1,bench_wbstress_cycles_per_block,1883
+fec_slice_eco1,bench_wbstress_half_cycles_per_block,2048
+fec_slice_eco1,bench_workload_half_cycles_per_block,2048
+fec_slice_eco1,bench_workload_half_flip_peak,12
+fec_slice_eco1,cell_area_um2,8204.94
+fec_slice_eco1,core_area_um2,26420.4
+fec_slice_eco1,die_area_um2,27855.5
+fec_slice_eco1,excepted_endpoints,7803
+fec_slice_eco1,exceptions,21
+fec_slice_eco1,hold_slack_ns,0.005442
+fec_slice_eco1,max_delays_ns,17.941
+fec_slice_eco1,period_ns,0.941
+fec_slice_eco1,power_mw,73.9105
+fec_slice_eco1,setup_slack_ns,0.100407
+fec_slice_eco1,synth_cells,49523
+fec_slice_eco1,timed_endpoints,38207
+fec_slice_eco1,wire_length_um,501017

@@ -88,7 +88,7 @@ max = 142.561
 
 # FROZEN
 # The ECO starts from the routed layout of release 1.1, which make builds from the released RTL.
-# The fill cells within the window around the new logic give way to it and are placed again.
+# No exception is needed: no cell of the release moves, goes or changes its cell.
 [frozen]
 start = "build/flow/final/fec_slice.def"
 keep = ["pins", "pin_order", "outline", "placement"]

@@ -351,6 +351,27 @@ foreach class $classes {
 }
 close $table
 
+# THROUGH NAMED CELLS
+# An ECO's paths: the worst one through the output pins of the cells that PATHS_THROUGH names.
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+  set cells [get_cells $::env(PATHS_THROUGH)]
+  if {![llength $cells]} {
+    error "PATHS_THROUGH matches no cell: $::env(PATHS_THROUGH)"
+  }
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  set path_ends [find_timing_paths -through $outputs -path_delay $side -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    error "no $check path through the [llength $cells] cells of PATHS_THROUGH"
+  }
+  set path_end [lindex [lsort -command compare_slack $path_ends] 0]
+  set slack [get_property $path_end slack]
+  lappend lines "" [format "Through %d cells of PATHS_THROUGH: worst %s slack %.1f ps, %s -> %s" [llength $cells] $check $slack \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  sta::redirect_string_begin
+  report_checks -through $outputs -path_delay $side -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1
+  lappend texts "" "==== through PATHS_THROUGH" [sta::redirect_string_end]
+}
+
 set report [open $out/${mode}_${corner}.rpt w]
 puts $report [join [concat $lines $details $texts] \n]
 close $report

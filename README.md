@@ -11,7 +11,9 @@ corrections between them.
 
 `make signoff` from an empty build folder gives **SIGNOFF PASS** (run R12 on commit 7da3ffc, run R13
 with the release bars on the release 1.1 commit 9c3be6e, and run R14 on the release 1.2 commit), with
-the reserved M7 tracks untouched, and the project's own checks pass. The paths through the SRAM banks rest on the kit's typical-only
+the reserved M7 tracks untouched, and the project's own checks pass. From release 1.3 it also applies
+ECO 1, which adds the BLOCKS register to the routed layout, and signs that layout off with its own
+configuration (run E6, and run R15 with the release bars). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -49,6 +51,25 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 | static IR drop | at most 2% per rail | 1.25% | R12 |
 | power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **73.9 mW**, of it 4.09 mW in the clock tree (73.4 and 3.52 in R7); open | R12 |
 | DRC, LVS, routing | clean | no violation; the DRC deck ran on the command's sample of windows, and 28,800 markers in rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R12 |
+
+ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (run R12):
+
+| target | required | measured | run |
+|---|---|---|---|
+| cells of the release | none moved; removed or resized only for the read logic | none moved, removed or resized (`[frozen]` placement, pins, pin order, outline) | E6 |
+| cells added | at most 600, by kind | 257: 189 logic, 32 flops, 1 clock gate, 30 buffers, 5 hold delay cells | E6 |
+| nets routed again | recorded | 342 | E6 |
+| setup `func` SS | at least +74.0 ps | +100.4 ps (release 1.1's worst path, unchanged) | E6 |
+| hold FF | at least +5 ps in both modes | +5.4 ps | E6 |
+| shift setup | met | +2,669.9 ps (+2,700.9 in R12) | E6 |
+| clock skew `clk_dec` | not above release 1.1's 33.0 ps | 33.0 ps (32.96) | E6 |
+| port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.0 ps (`clk_cfg` register inputs at SS), line ports within 0.1 ps | E6 |
+| LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | E6 |
+| block rate, sustained run | unchanged | 1,361 cycles a block | E6 |
+| SLVT share, gating, drop, M7 tracks | as in release 1.1 | 4.8%, no ungated group, 1.25%, none on any reserved track | E6 |
+| equivalence | final netlist against the resynthesized and the patched RTL | both pass; 136 engine syndrome bits by random cycles, as in release 1.1 | E6 |
+| bench on the patched RTL and the ECO's netlist | passes, with mutants and coverage | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | E6 |
+| power, sustained run | recorded against release 1.1's 73.9 mW | 73.9 mW (73.91 against 73.93) | E6 |
 
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
@@ -93,7 +114,8 @@ make ci
 ```
 
 runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
-(`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the flow through
+(`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the unit benches,
+proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
 and took 1,850 s on a clean checkout of commit d268281, on a machine that ran a sign-off run at the
@@ -111,7 +133,10 @@ database, writes the GDS and the hand-off views, runs `signoff run signoff/fec_s
 the project's own checks of what the command does not measure: the scan shift simulation through
 every chain, the cell check (SLVT share, clock gating, utilization), the clock insertion at the line
 port registers, the hand-off checks, the four-state simulation and the block rate at 12, 16 and 24
-entries. It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+entries. It then does the same for ECO 1 (`make eco-signoff`): it builds the ECO on the final
+database in `build/eco1`, writes its views, runs `signoff run signoff/fec_slice_eco1.toml` and the
+own checks on the ECO's layout, where the LEF is also compared with release 1.1's pin by pin and the
+port clock insertion held within 2 ps of release 1.1's. It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
@@ -209,6 +234,31 @@ Release 1.2 is the commit tagged `v1.2`. It keeps the RTL, the layout and the co
 The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
 run R14 (record *R14: release 1.2*). Open: the two targets of release 1.1 and the stated limits
 above, which stand as they were. Release 1.1 stays buildable from its tag.
+
+## Release 1.3
+
+Release 1.3 is the commit tagged `v1.3`. It adds one register, BLOCKS at address 5 (blocks whose last
+sweep has ended, read and write clears), for firmware's estimate of the input error rate. The top
+has placed the abstract of release 1.1, so the change is an ECO on its routed database:
+
+- the released RTL, bench and cases stay as they are (they are locked), and `make` still builds the
+  database of release 1.1 from them, its final DEF equal to R12's; the RTL, bench and test changes
+  are patches in `eco/`, which `make eco-sources` applies to a copy under `build/eco1/src`;
+- `make eco-route` runs the ECO script `flow/eco/blocks.tcl` on that database: the counter as
+  synthesis gives it from the patched RTL, the read arm joined in front of the answer register, the
+  flops stitched into the `clk_dec` chains, only new nets repaired and routed, then the setup and
+  hold stages of the release's own hold ECO; `make eco-views` writes the views to `build/eco1/views`;
+- `signoff/fec_slice_eco1.toml` signs the ECO off with the same limits, a `[frozen]` table from the
+  release's DEF and the ECO's goals, and `make signoff` runs it and every own check on the ECO's
+  layout after the release's.
+
+What changed for the top: the register map, the views (netlist, SPEF, GDS, models, hand-off SDC and
+scan description from the ECO's database), and the scan chains, which now hold 478 or 479 flops on
+`clk_dec` (*fec_slice integration notes*, sections Release 1.3 and Scan). The LEF, the outline, the
+constraints and the clock insertion at the port registers stay as in release 1.1. The ECO's figures
+are in the second targets table above (run E6, record *E1 to E6: ECO 1*); the release run is R15
+(record *R15: release 1.3*). Open: the two targets of release 1.1 and the stated limits above, which
+stand as they were. Release 1.2 stays buildable from its tag.
 
 ## Tools
 
