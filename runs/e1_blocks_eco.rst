@@ -11,6 +11,55 @@ gate, 120 cells of logic), and the read arm takes 69 cells more (a decode, four 
 and two cells for each bit). The ECO script itself takes under two minutes on eight threads, its
 routing of the touched nets a few seconds.
 
+Tests of the patch
+------------------
+
+The tests of BLOCKS were written from *fec_slice interface* alone (``eco/tb.patch``,
+``eco/tests.patch``). On the released RTL with the patched bench every one of the 12 bench runs
+fails (``BLOCKS: register 5 reads 0, expected N``, and in the fail run ``FAILED_BLOCKS 1 above
+BLOCKS 0 read after it``), the unit test fails in all four of its builds and the proof stops at
+elaboration. Six wrong versions of the counter were also run against them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong version
+     - proof
+     - unit test
+     - bench
+   * - wraps instead of saturating
+     - fails
+     - passes
+     - passes
+   * - the increment wins over the clear
+     - fails
+     - fails
+     - passes
+   * - counts failed blocks only
+     - fails
+     - fails
+     - 11 of 12 runs fail
+   * - a FAILED_BLOCKS write clears it too
+     - fails
+     - fails
+     - regs fails
+   * - no reset
+     - not run
+     - not run
+     - rst_dec fails
+   * - writes ignored
+     - not run
+     - not run
+     - regs and fail fail
+
+Saturation and a clear in the cycle of an increment are therefore held by the proof and the unit
+test, as for the other counters; the bench cannot reach 2^32 blocks or see the ``clk_dec`` cycle of a
+write. In the sign-off command's mutant draw (seed 1, and seeds 2 and 3 tried besides) no mutant fell
+in the BLOCKS lines: the five in ``reg_file`` were all caught. Seed 2 left one survivor in the
+released request handshake of ``reg_file``, which a BLOCKS write added as the last access before the
+second block in the regs run now catches. Coverage reached every line and branch of the patched
+``reg_file``.
+
 E1: names
 ---------
 

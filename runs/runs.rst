@@ -360,3 +360,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53,817 cells, 52.8%; 257 added, none moved
      - E1 to E6: ECO 1
+   * - R15
+     - 91f4418, v1.3 (RTL of 0fcbd87 and eco/rtl.patch)
+     - make signoff with the release bars from a clean clone: release 1.1's layout and ECO 1, both signed off
+     - +100.4 (func, SS, sign-off, both layouts)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 53,817 cells, 52.8% (ECO 1)
+     - R15: release 1.3

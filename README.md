@@ -118,8 +118,8 @@ runs the model's tests, the unit benches and proof, the sign-off checks of the R
 proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 1,850 s on a clean checkout of commit d268281, on a machine that ran a sign-off run at the
-same time (474 s alone, on commit eb3f738).
+and took 693 s (10 passed) through `.ci/run` with an empty HOME on a clean checkout of commit
+91f4418, on a machine that ran a release run at the same time.
 
 ## Sign-off and hand-off
 
@@ -232,8 +232,9 @@ Release 1.2 is the commit tagged `v1.2`. It keeps the RTL, the layout and the co
 - `make scan-shift` also shifts every chain with both resets held asserted.
 
 The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
-run R14 (record *R14: release 1.2*). Open: the two targets of release 1.1 and the stated limits
-above, which stand as they were. Release 1.1 stays buildable from its tag.
+run R14 (record *R14: release 1.2*). It closes the missing `shift` models and reset statements of
+releases 1.0 and 1.1. Open: the two targets of release 1.1 and the other stated limits above, which
+stand as they were. Release 1.1 stays buildable from its tag.
 
 ## Release 1.3
 
