@@ -74,7 +74,8 @@ What does not change: the outline, the LEF's size and every pin's shape and laye
 check-lef`` compares the new abstract with release 1.1's pin by pin), the constraints, the supply
 pins and straps, and the mean clock insertion at the line port registers and the ``clk_cfg`` port
 registers, which ``make port-clocks`` holds within 2 ps of release 1.1's at SS and at FF (the largest
-move is 0.3 ps, run R15). The block's boundary timing stays as in release 1.1 within the figures of
+move is +1.0 ps at the ``clk_cfg`` register inputs at SS, the line ports move by 0.05 ps at most,
+runs E6 and R15). The block's boundary timing stays as in release 1.1 within the figures of
 run R15, and the timing models are those of the ECO's layout.
 
 Outline and pins
