@@ -86,7 +86,7 @@ $(ECO_RESULTS)/eco_start.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
 	cp $(RESULTS)/6_final.odb $@
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_BUILD)/cone.txt $(wildcard flow/eco/*.tcl) \
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_start.odb $(ECO_BUILD)/cone.txt $(addprefix flow/eco/,blocks.tcl scan_insert.tcl common.tcl) \
   flow/backend/eco_setup.tcl flow/backend/eco_hold_repair.tcl
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/blocks.tcl RUN_LOG_NAME_STEM=5_eco1 \

@@ -5,100 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/eco1.rpt
 file delete $report
-
-proc note {text} {
-  set file [open $::report a]
-  puts $file $text
-  close $file
-  puts $text
-}
-
-proc master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 971 "No cell $name."
-  }
-  return $master
-}
-
-proc instance {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 972 "No instance $name in the released database."
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 973 "[$inst getName]/$pin is not connected."
-  }
-  return $net
-}
-
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# NEW CELLS AND NETS
-# The database keeps bus indexes in names escaped, as the released flops have them.
-proc db_name {name} {
-  string map {[ \\[ ] \\]} [string map {\\ {}} $name]
-}
-
-set eco_cells {}
-proc add_cell {master_name name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [master $master_name] [db_name $name]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 974 "Could not create $name."
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::eco_cells $inst
-  return $inst
-}
-
-proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] [db_name $name]]
-  if {$net eq "NULL"} {
-    utl::error FLW 975 "Could not create net $name."
-  }
-  return $net
-}
-
-# The buffered copy of a net, through buffers alone, whose driver lies nearest a point: a new load
-# of a net with a wide tree joins it at its nearest leaf.
-proc nearest_copy {net x y} {
-  set best $net
-  set best_distance ""
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [centre [[$iterm getInst] getBBox]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $best
-}
+set eco_name eco1
+source [file join [file dirname [info script]] common.tcl]
 
 set released {}
 foreach inst [$block getInsts] {
@@ -109,30 +17,6 @@ foreach net [$block getNets] {
   dict set released_nets [$net getName] 1
 }
 note "ECO 1: the BLOCKS register at address 5, on the released database ([dict size $released] instances)"
-
-# Only new cells move: the released ones are locked while the legalizer runs.
-proc legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# New cells that a repair step made join the ECO's own.
-proc take_new_cells {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::released [$inst getName]] && [lsearch -exact $::eco_cells $inst] < 0} {
-      lappend ::eco_cells $inst
-    }
-  }
-}
 
 # The router takes the state of the released wires before anything changes.
 global_route -start_incremental
@@ -434,52 +318,8 @@ note [format "Placed %d new cells, the farthest %.1f um from the target" [llengt
 source [file join [file dirname [info script]] scan_insert.tcl]
 legalize
 
-# ROUTING
-# Every net of a new cell loses its old wires and is routed again.
-proc route_touched {cells} {
-  set touched {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
-  set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  if {[file size $drc_report] > 0} {
-    utl::error FLW 980 "The ECO route leaves violations; see $drc_report."
-  }
-  return [dict keys $touched]
-}
 set rerouted [route_touched $eco_cells]
 note "Routed again: [llength $rerouted] nets"
-
-# PARASITICS
-# One set of extraction rules serves both corners, each corner reading the SPEF on its own.
-proc extract_corners {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_slack {title} {
-  note $title
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1 >> $::report
-  }
-  note "Hold violations: [sta::endpoint_violation_count min]\n"
-}
 
 extract_corners $::env(RESULTS_DIR)/eco1_routed.spef
 report_slack "WITH THE NEW LOGIC ROUTED"

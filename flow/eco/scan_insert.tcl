@@ -1,76 +1,3 @@
-# CHAINS AS STITCHED
-# Each chain is traced from its scan_in port to its scan_out port. The net that reaches a flop's SI
-# comes from the previous flop's QN, straight or through buffers and delay cells.
-proc single_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# The scan flops that a net reaches through buffers and delay cells, each with the net at its SI.
-proc next_flops {net depth} {
-  set found {}
-  if {$depth > 16} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list $inst $net]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set output [single_output $inst]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend found {*}[next_flops [$output getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-
-proc trace_chain {block chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while 1 {
-    set next [next_flops $net 0]
-    if {[llength $next] == 0} {
-      break
-    }
-    if {[llength $next] > 1} {
-      utl::error FLW 981 "Chain $chain forks after [llength $flops] flops."
-    }
-    lassign [lindex $next 0] flop link
-    lappend flops [list $flop $link]
-    set net [[$flop findITerm QN] getNet]
-    if {[llength $flops] > 2000} {
-      utl::error FLW 982 "Chain $chain does not end."
-    }
-  }
-  return $flops
-}
-
-# The cell that drives a link's net.
-proc link_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc inst_distance {a b} {
-  lassign [centre [$a getBBox]] ax ay
-  lassign [centre [$b getBBox]] bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
 set scan_buffer_distance [expr {round($::env(ECO_SCAN_BUFFER_UM) * $dbu)}]
 set scan_buffer_master $::env(ECO_SCAN_BUFFER_CELL)
 set scan_buffers {}
@@ -93,10 +20,6 @@ foreach flop $new_flops {
 }
 set centre_x [expr {$sum_x / [llength $new_flops]}]
 set centre_y [expr {$sum_y / [llength $new_flops]}]
-
-proc distance {ax ay bx by} {
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
 
 set links {}
 dict for {chain flops} $chains {
