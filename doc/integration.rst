@@ -14,14 +14,14 @@ Views
 Release 1.3 adds the BLOCKS register as an ECO on the layout of release 1.1 (see `Release 1.3`_).
 ``make eco-views`` writes its views to ``build/eco1/views/``, with the same names and contents as
 below, from the ECO's final database. The views of release 1.3 are those of run R15, built from a
-clean clone of its release commit (tag ``v1.3``).
+clean clone of its release commit 91f4418 (tag ``v1.3``).
 
 ``make views`` writes every view to ``build/flow/views/`` from the final database. The views of
-release 1.2 are those of run R14, built from a clean clone of its release commit (tag ``v1.2``),
+release 1.2 are those of run R14, built from a clean clone of its release commit f9f6f28 (tag ``v1.2``),
 whose layout equals that of run R12 and release 1.1. Release 1.2 adds the timing models of the
 ``shift`` mode and takes the arcs off the reset pins of every model (see `Timing models`_ and
 `Resets`_). It changes no layout, pin, outline or constraint. The views of release 1.1 are those of
-run R13 (tag ``v1.1``), and those of release 1.0 are from run R8 (tag ``v1.0``, commit 548786b),
+run R13 (commit 9c3be6e, tag ``v1.1``), and those of release 1.0 are from run R8 (tag ``v1.0``, commit 548786b),
 whose layout equals that of run R7. Release 1.1 changed no pin, no outline and no constraint: its
 LEF equals release 1.0's in size and in every pin's shape and layer (compared on the views of R12
 and R7). What changed for the top then was the clock insertion (see `Clocks`_), the timing models
@@ -389,7 +389,8 @@ Not checked or estimated
   through the banks is an estimate.
 - The DRC deck ran on 57 of the die's 285 windows, the sign-off command's sample. ASAP7 has no LVS
   deck, so LVS traced the metal to the cells' pins and extracted no device.
-- Of the 22,386 compare points between the final netlist and the RTL, 130 engine syndrome bits rest on
-  20,000 random cycles, not on proof.
+- Of the 22,386 compare points between the final netlist and the RTL, 132 engine syndrome bits rest on
+  20,000 random cycles, not on proof (run R12). On ECO 1's layout it is 134 of 22,482 against the
+  patched RTL, the same 132 and two more syndrome bits of engines 6 and 7 (run E6).
 - The drop analysis feeds the block at its M9 straps and does not include the top's grid.
 - The scan chains were shifted in a zero-delay simulation only.

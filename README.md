@@ -67,7 +67,7 @@ ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (ru
 | LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | E6 |
 | block rate, sustained run | unchanged | 1,361 cycles a block | E6 |
 | SLVT share, gating, drop, M7 tracks | as in release 1.1 | 4.8%, no ungated group, 1.25%, none on any reserved track | E6 |
-| equivalence | final netlist against the resynthesized and the patched RTL | both pass; 136 engine syndrome bits by random cycles, as in release 1.1 | E6 |
+| equivalence | final netlist against the resynthesized and the patched RTL | both pass; against the patched RTL 134 of 22,482 compare points by random cycles only: release 1.1's 132 engine syndrome bits (R12) and two more of engines 6 and 7, which the proof left undecided | E6 |
 | bench on the patched RTL and the ECO's netlist | passes, with mutants and coverage | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | E6 |
 | power, sustained run | recorded against release 1.1's 73.9 mW | 73.9 mW (73.91 against 73.93) | E6 |
 
@@ -156,7 +156,7 @@ the placement estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. What it signs off:
+Release 1.0 is commit 548786b, tagged `v1.0`. What it signs off:
 
 - the frozen RTL of 0fcbd87 in the layout of run R7 (banks clocked from the second level of the
   tree), with `make signoff` passing from an empty build: the sign-off command, its planted faults of
@@ -182,7 +182,7 @@ passed. Stated limits and open items:
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It keeps the frozen RTL of 0fcbd87, the outline, the pins,
+Release 1.1 is commit 9c3be6e, tagged `v1.1`. It keeps the frozen RTL of 0fcbd87, the outline, the pins,
 the placement and the constraints of release 1.0, and changes what follows placement:
 
 - the clock tree's branches (a clock gate with its registers, or a leaf of the free tree) are
@@ -212,11 +212,11 @@ figures of R12 all equal, the final DEF equal to R12's), and every own check pas
   `tb/pending` and under Known limits;
 - the stated limits and open items of release 1.0 above, which stand as they were.
 
-Release 1.0 stays buildable from its tag: its lock check passes against the present lock.
+Release 1.0 stays buildable from its commit: its lock check passes against the present lock.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. It keeps the RTL, the layout and the constraints of release
+Release 1.2 is commit f9f6f28, tagged `v1.2`. It keeps the RTL, the layout and the constraints of release
 1.1, and completes the timing views:
 
 - SS and FF models of the `shift` mode beside those of `func`, each written in a session of its own
@@ -231,14 +231,14 @@ Release 1.2 is the commit tagged `v1.2`. It keeps the RTL, the layout and the co
   among the planted faults;
 - `make scan-shift` also shifts every chain with both resets held asserted.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit, is
-run R14 (record *R14: release 1.2*). It closes the missing `shift` models and reset statements of
+The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit
+f9f6f28, is run R14 (record *R14: release 1.2*). It closes the missing `shift` models and reset statements of
 releases 1.0 and 1.1. Open: the two targets of release 1.1 and the other stated limits above, which
-stand as they were. Release 1.1 stays buildable from its tag.
+stand as they were. Release 1.1 stays buildable from its commit.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`. It adds one register, BLOCKS at address 5 (blocks whose last
+Release 1.3 is commit 91f4418, tagged `v1.3`. It adds one register, BLOCKS at address 5 (blocks whose last
 sweep has ended, read and write clears), for firmware's estimate of the input error rate. The top
 has placed the abstract of release 1.1, so the change is an ECO on its routed database:
 
@@ -257,9 +257,9 @@ What changed for the top: the register map, the views (netlist, SPEF, GDS, model
 scan description from the ECO's database), and the scan chains, which now hold 478 or 479 flops on
 `clk_dec` (*fec_slice integration notes*, sections Release 1.3 and Scan). The LEF, the outline, the
 constraints and the clock insertion at the port registers stay as in release 1.1. The ECO's figures
-are in the second targets table above (run E6, record *E1 to E6: ECO 1*); the release run is R15
-(record *R15: release 1.3*). Open: the two targets of release 1.1 and the stated limits above, which
-stand as they were. Release 1.2 stays buildable from its tag.
+are in the second targets table above (run E6, record *E1 to E6: ECO 1*); the release run, from a
+clean clone of 91f4418, is R15 (record *R15: release 1.3*). Open: the two targets of release 1.1 and the stated limits above, which
+stand as they were. Release 1.2 stays buildable from its commit.
 
 ## Tools
 
