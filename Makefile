@@ -165,6 +165,7 @@ ci:
 # LATER STAGES
 include flow/backend.mk
 include flow/eco.mk
+include flow/spares.mk
 
 clean:
 	rm -rf $(BUILD)

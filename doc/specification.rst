@@ -843,6 +843,105 @@ Functional ECO
   release's DEF (pins, pin order, outline, placement) and the ECO's goals. Runs *E1 to E6* give the
   figures.
 
+Spare cells
+  Release 1.4 places spare cells on the routed layout of ECO 1, whose base layers are the ones made,
+  so that a later change of function can be made in the metal and via layers alone. A stage on ECO 1's
+  final database (``flow/eco/spares.tcl``) puts them in clusters, in free sites only, with no cell of
+  release 1.3 moved, resized or removed. Every cluster holds every kind below.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 12 26 9 9 44
+
+     * - kind
+       - cell
+       - regular
+       - dense
+       - reason
+     * - inverter
+       - INVx1 (RVT), INVx1 (SLVT)
+       - 2 + 1
+       - 4 + 1
+       - polarity of a new term; 47 of ECO 1's 257 cells were inverters. A metal change cannot
+         change a threshold, so one fast cell of each of the two commonest kinds is SLVT
+     * - buffer
+       - BUFx4 (RVT)
+       - 1
+       - 2
+       - a long new net or a scan detour, as ECO 1's 30 buffers
+     * - nand2, nor2
+       - NAND2x1 (RVT, one SLVT), NOR2x1 (RVT)
+       - 3, 2
+       - 5, 4
+       - address decodes and enables; ECO 1's read arm took 38 NOR2
+     * - and2, or2
+       - AND2x2, OR2x2 (RVT)
+       - 1, 1
+       - 2, 2
+       - joining new data into a read multiplexer, as ECO 1's 39 OR2 did
+     * - aoi21, oai21, aoi22
+       - AOI21x1, OAI21x1, AOI22x1 (RVT)
+       - 1 each
+       - 2 each
+       - the AND-OR terms that synthesis gives as AO and OA cells; AOI22 and an inverter make a 2:1
+         multiplexer, the core of a register with an enable or a synchronous clear
+     * - xor2, xnor2
+       - XOR2x1, XNOR2x1 (RVT)
+       - 1, 1
+       - 1, 1
+       - compare, count and parity terms
+     * - flop
+       - SDFHx1 (LVT), the design's scan flop
+       - 2
+       - 4
+       - a new status or control bit. A change the size of ECO 1 (32 flops) is beyond any spare set
+     * - gate
+       - ICGx2 (LVT), the design's clock gate
+       - 1
+       - 1
+       - an enable for new flops
+     * - tie_high, tie_low
+       - TIEHIx1, TIELOx1 (LVT)
+       - 1, 1
+       - 1, 1
+       - the inputs' constants, and both constants for the inputs of a metal change
+
+  - A grid over the core puts a cluster within 20 um of every place (7 by 5 points, each moved onto
+    the nearest placed cell), so that every placed cell lies within 25 um of a cluster's centre once
+    the legalizer has spread the cluster. Dense clusters stand at the centres of the register file,
+    the sweep control and the bank schedule, where changes of function land most often, and one
+    cluster of regular size sits among the ``clk_cfg`` registers, its flops on that clock. A grid
+    point within 10 um of one of these is left out.
+  - Every input is on the cluster's tie cells: NAND2, AND2, AOI21 and AOI22 on the high one, the
+    others on the low one, the gate's clock, enable and test enable included. No spare output has a
+    load.
+  - The spare flops are clocked and stitched, so that they shift and are timed in every mode. Each
+    cluster's flops hang on one register clock net near it, which no other cluster takes: the nearest
+    with at least three registers whose arrival lies 8 ps inside the window of the clock's register
+    arrivals at SS, so that neither the spares nor that net's registers leave the window, which sets
+    the clock skew. A net behind a gate of the design counts 15 um farther than a free-running one.
+    D is on the low tie, SE on the scan enable leaf of the nearest scan flop, and SI and QN in a
+    chain: each ``clk_dec`` flop joins the chain whose link passes nearest, matched at the least sum
+    of squared detours with each chain taking the flops that keep the 15 within one flop of each
+    other; the ``clk_cfg`` flops join chain 15. A link whose net also feeds logic costs 40 um more, so
+    that no functional net is lengthened where a scan-only link will do.
+  - A metal change that uses a spare flop rewires only D and QN, since its clock and scan path are in
+    place. A synchronous clear is an AND in front of D. A flop behind a gate of the design is clocked
+    only while that gate's enable is on, as the spare list says, so the new bit either updates under
+    that enable or takes its clock from a free-running net in metal. Where the new bit needs an enable
+    of its own, the cluster's gate is joined in front of the flop's clock (CLK on the flop's net, GCLK
+    to the flop, ENA to the enable, SE to the scan enable), which makes the flop later by the gate's
+    delay. A gate with its enable tied low in front of the flops, so that they clocked only in shift,
+    was tried (run S3): the timer then holds the gate's output constant whatever its test enable, and
+    the chain links behind the flops were unconstrained in both modes. Flops on free-running leaves
+    only (run S4) took long clock wires to the clusters far from one and moved the skew to 42.9 ps.
+  - Only the new nets and those that gain a pin are routed again, and the release's setup and hold
+    stages follow, held to the stage's cells.
+
+  ``signoff/fec_slice_spares.toml`` signs it off with the same limits, a ``[frozen]`` table from
+  ECO 1's DEF and the stage's goals; ``make check-spares`` holds the layout to the rules above and
+  to the list that the stage wrote. Runs *S1 to S6* give the figures.
+
 Sizing
 ------
 

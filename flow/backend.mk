@@ -275,6 +275,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status

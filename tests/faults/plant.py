@@ -13,6 +13,7 @@ BUILD = Path("build/flow")
 FINAL = BUILD / "final"
 RESULTS = BUILD / "results/asap7/fec_slice/base"
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
+SPARES = Path("build/spares")
 
 
 def replace(path, text):
@@ -139,9 +140,43 @@ def model_fault():
     print("model fault: setup of scan_in[15] against clk_cfg 10 ps later in the shift model at SS")
 
 
+# SPARE CELLS
+def spare_fault():
+    """Input A of the first nand2 of the spare list leaves its tie net in the final DEF and netlist.
+    The routed wire stays in the DEF, since only the connection is judged."""
+    listing = SPARES / "results/asap7/fec_slice/base/spares.txt"
+    cells = [line.split() for line in listing.read_text().splitlines() if line.startswith("cell")]
+    names = [fields[1] for fields in cells if len(fields) == 5 and fields[3] == "nand2"]
+    if not names:
+        sys.exit("spare fault: no nand2 in the spare list")
+    plain = names[0].replace("\\", "")
+
+    # The list may give the name with or without the DEF's escapes.
+    path = SPARES / "final/fec_slice.def"
+    text = path.read_text()
+    nets = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+    escaped = "".join("\\\\?" + re.escape(char) if char in "[]/" else re.escape(char) for char in plain)
+    pins = list(re.compile(r"\(\s*" + escaped + r"\s+A\s*\)\s*").finditer(text, nets.end()))
+    if len(pins) != 1:
+        sys.exit(f"spare fault: {plain} A is on {len(pins)} nets of the DEF")
+    replace(path, text[:pins[0].start()] + text[pins[0].end():])
+
+    path = SPARES / "final/fec_slice.v"
+    text = path.read_text()
+    found = list(re.finditer(r"\s\\?" + re.escape(plain) + r"\s*\(", text))
+    if len(found) != 1:
+        sys.exit(f"spare fault: {len(found)} instances {plain} in the netlist")
+    end = text.index(");", found[0].end())
+    statement, count = re.subn(r"\.A\s*\(\s*(?:\\\S+\s|[^()\s]*)\s*\)", ".A()", text[found[0].end():end])
+    if count != 1:
+        sys.exit(f"spare fault: {count} connections of pin A at {plain} in the netlist")
+    replace(path, text[:found[0].end()] + statement + text[end:])
+    print(f"spare fault: input A of {plain} on no net")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model"])
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model", "spare"])
     parser.add_argument("--chain", type=int, default=5)
     arguments = parser.parse_args()
     if arguments.fault in ("slvt", "gate"):
@@ -154,6 +189,8 @@ def main():
         lef_fault()
     elif arguments.fault == "model":
         model_fault()
+    elif arguments.fault == "spare":
+        spare_fault()
     else:
         floorplan_fault()
     return 0
