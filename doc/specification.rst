@@ -915,32 +915,35 @@ Spare cells
   - Every input is on the cluster's tie cells: NAND2, AND2, AOI21 and AOI22 on the high one, the
     others on the low one, the gate's clock, enable and test enable included. No spare output has a
     load.
-  - The spare flops are clocked and stitched, so that they shift and are timed in every mode. Each
-    cluster's flops hang on one register clock net near it, which no other cluster takes: the nearest
-    with at least three registers whose arrival lies 8 ps inside the window of the clock's register
-    arrivals at SS, so that neither the spares nor that net's registers leave the window, which sets
-    the clock skew. A net behind a gate of the design counts 15 um farther than a free-running one.
+  - The spare flops are clocked and stitched, so that they shift and are timed in every mode, and
+    their clock is free-running. Each cluster's flops take it from a free-running leaf net with at
+    least three registers whose arrival lies 8 ps inside the window of the clock's register arrivals
+    at SS, so that neither the spares nor that leaf's registers leave the window, which sets the
+    clock skew. A leaf within 12 um takes the flops itself, one cluster to a leaf. Otherwise the
+    flops get a leaf buffer of their own: a copy of the nearest leaf's driver on the same parent net,
+    placed beside it, so that the long wire to the cluster loads neither the leaf nor its parent.
     D is on the low tie, SE on the scan enable leaf of the nearest scan flop, and SI and QN in a
     chain: each ``clk_dec`` flop joins the chain whose link passes nearest, matched at the least sum
     of squared detours with each chain taking the flops that keep the 15 within one flop of each
     other; the ``clk_cfg`` flops join chain 15. A link whose net also feeds logic costs 40 um more, so
     that no functional net is lengthened where a scan-only link will do.
   - A metal change that uses a spare flop rewires only D and QN, since its clock and scan path are in
-    place. A synchronous clear is an AND in front of D. A flop behind a gate of the design is clocked
-    only while that gate's enable is on, as the spare list says, so the new bit either updates under
-    that enable or takes its clock from a free-running net in metal. Where the new bit needs an enable
-    of its own, the cluster's gate is joined in front of the flop's clock (CLK on the flop's net, GCLK
-    to the flop, ENA to the enable, SE to the scan enable), which makes the flop later by the gate's
-    delay. A gate with its enable tied low in front of the flops, so that they clocked only in shift,
-    was tried (run S3): the timer then holds the gate's output constant whatever its test enable, and
-    the chain links behind the flops were unconstrained in both modes. Flops on free-running leaves
-    only (run S4) took long clock wires to the clusters far from one and moved the skew to 42.9 ps.
+    place. A synchronous clear is an AND in front of D. Where the new bit needs an enable, the
+    cluster's gate is joined in front of the flop's clock (CLK on the flop's clock net, GCLK to the
+    flop, ENA to the enable, SE to the scan enable), which makes the flop later by the gate's delay.
+    Three other schemes were tried. A gate with its enable tied low in front of the flops, so that
+    they clocked only in shift (run C3), left the chain links behind them unconstrained in both modes,
+    since the timer holds the gate's output constant whatever its test enable. Flops straight on
+    free-running leaves however far (run C4) loaded the leaves with long wires and moved the skew to
+    42.9 ps. Flops on the nearest register net, behind a gate of the design where that was nearer
+    (runs C5 and C6), were registers with an enable to the equivalence check, which no register of
+    the RTL matches, so 24 of them were undecided.
   - Only the new nets and those that gain a pin are routed again, and the release's setup and hold
     stages follow, held to the stage's cells.
 
   ``signoff/fec_slice_spares.toml`` signs it off with the same limits, a ``[frozen]`` table from
   ECO 1's DEF and the stage's goals; ``make check-spares`` holds the layout to the rules above and
-  to the list that the stage wrote. Runs *S1 to S6* give the figures.
+  to the list that the stage wrote. Runs *C1 to C8* give the figures.
 
 Sizing
 ------

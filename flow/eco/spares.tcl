@@ -331,8 +331,9 @@ note [format "Clusters: %d, every placed cell within %.1f um of one" [dict size 
 # gate, all of whose inputs are tied, is joined in front of a flop's clock where the new logic
 # needs an enable. A gate with its enable tied low in front of the flops would leave them without
 # a clock in the timer in every mode, scan shift included, and the links behind them unconstrained
-# (run S3).
+# (run C3).
 set spare_cells {}
+set clock_buffers {}
 set spare_flops {}
 set cluster_of {}
 
@@ -356,19 +357,21 @@ proc input_terms {inst} {
   return $terms
 }
 
-# The spare flops go on the nearest register clock net with at least SPARE_CLOCK_SINKS registers
-# that arrive at least SPARE_CLOCK_MARGIN_PS, or a quarter of its width, inside the domain's window,
-# so that neither they nor the net's registers leave it. Each net takes one cluster. A net behind a gate of the design costs
-# SPARE_GATED_PENALTY_UM more, since a metal change then takes that gate's enable with the clock.
+# The spare flops hang on a free-running leaf net with at least SPARE_CLOCK_SINKS registers that
+# arrive at least SPARE_CLOCK_MARGIN_PS, or a quarter of its width, inside the domain's window, so
+# that neither they nor the leaf's registers leave it. Within SPARE_CLOCK_DIRECT_UM the flops join
+# the leaf itself, one cluster to a leaf. Farther away they take a leaf buffer of their own, a copy
+# of the nearest leaf's driver on the same parent net and placed beside it, so that the long wire
+# loads neither the leaf nor its parent. Flops behind a gate of the design would be registers with
+# an enable to the equivalence check, which no register of the RTL matches (run C6).
 set taken_nets {}
 proc cluster_clock_net {port x y} {
   lassign [dict get $::windows $port] early late
   set margin [expr {min($::env(SPARE_CLOCK_MARGIN_PS), ($late - $early) / 4.0)}]
-  set penalty [expr {$::env(SPARE_GATED_PENALTY_UM) * $::dbu}]
-  set best ""
+  set candidates {}
   foreach entry [dict get $::clock_nets $port] {
     lassign $entry net sinks arrival gate
-    if {[llength $sinks] < $::env(SPARE_CLOCK_SINKS) || [dict exists $::taken_nets [$net getName]]
+    if {$gate ne "" || [llength $sinks] < $::env(SPARE_CLOCK_SINKS)
         || $arrival < $early + $margin || $arrival > $late - $margin} {
       continue
     }
@@ -379,16 +382,40 @@ proc cluster_clock_net {port x y} {
         set d $sink_distance
       }
     }
-    set cost [expr {$d + ($gate eq "" ? 0 : $penalty)}]
-    if {$best eq "" || $cost < [lindex $best 3]} {
-      set best [list $net $d $arrival $cost $gate]
+    lappend candidates [list $net $d $arrival]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 997 "No $port leaf net inside the arrival window."
+  }
+  set candidates [lsort -integer -index 1 $candidates]
+  foreach candidate $candidates {
+    if {[lindex $candidate 1] > $::env(SPARE_CLOCK_DIRECT_UM) * $::dbu} {
+      break
+    }
+    if {![dict exists $::taken_nets [[lindex $candidate 0] getName]]} {
+      dict set ::taken_nets [[lindex $candidate 0] getName] 1
+      return [concat $candidate direct]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 997 "No free $port register clock net inside the arrival window."
+  concat [lindex $candidates 0] copy
+}
+
+# A copy of a leaf net's driver on the same parent net, beside it, driving a new net.
+proc leaf_copy {leaf id} {
+  set driver [[net_driver $leaf] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUF|CKINV|INV)} $master]} {
+    utl::error FLW 998 "Leaf [$leaf getName] is driven by $master."
   }
-  dict set ::taken_nets [[lindex $best 0] getName] 1
-  return $best
+  set parent [pin_net $driver A]
+  lassign [centre [$driver getBBox]] x y
+  set copy [add_cell $master clock_spares_c$id $x $y]
+  set net [add_net clock_spares_c${id}_leaf]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  lappend ::clock_buffers $copy
+  return $net
 }
 
 # The scan enable leaf of the nearest scan flop of the same clock.
@@ -444,17 +471,22 @@ dict for {id cluster} $clusters {
 
   # Clock and scan enable of the cluster's flops.
   set scan_enable [nearest_scan_enable [dict get $cluster clock] $x $y]
-  lassign [cluster_clock_net [dict get $cluster clock] $x $y] clock_net clock_distance arrival cost gate
+  lassign [cluster_clock_net [dict get $cluster clock] $x $y] leaf clock_distance arrival how
+  set clock_net $leaf
+  if {$how eq "copy"} {
+    set clock_net [leaf_copy $leaf $id]
+  }
   dict set clusters $id clock_net [$clock_net getName]
-  dict set clusters $id gate [expr {$gate eq "" ? "-" : [string map {\\ {}} $gate]}]
+  dict set clusters $id gate -
   foreach flop $flops {
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
     lappend spare_flops [list $flop [dict get $cluster clock] $id]
   }
-  note [format "Cluster %s %s %s at %.1f %.1f um: flops on %s, %.1f um away, %.1f ps, behind %s, scan enable %s" \
-    $id [dict get $cluster role] [dict get $cluster clock] [expr {$x / $dbu}] [expr {$y / $dbu}] [$clock_net getName] \
-    [expr {$clock_distance / $dbu}] $arrival [expr {$gate eq "" ? "no gate" : $gate}] [$scan_enable getName]]
+  note [format "Cluster %s %s %s at %.1f %.1f um: leaf %s, %.1f um away, %.1f ps, %s, scan enable %s" \
+    $id [dict get $cluster role] [dict get $cluster clock] [expr {$x / $dbu}] [expr {$y / $dbu}] [$leaf getName] \
+    [expr {$clock_distance / $dbu}] $arrival [expr {$how eq "copy" ? "flops on [$clock_net getName]" : "flops on the leaf"}] \
+    [$scan_enable getName]]
 }
 note "Spare cells: [llength $spare_cells], flops [llength $spare_flops]"
 
@@ -693,7 +725,7 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 }
 
 # ROUTING
-set eco_cells [concat [lmap entry $spare_cells {lindex $entry 0}] $scan_buffers]
+set eco_cells [concat [lmap entry $spare_cells {lindex $entry 0}] $clock_buffers $scan_buffers]
 set rerouted [route_touched $eco_cells]
 note "Routed again: [llength $rerouted] nets"
 extract_corners $::env(RESULTS_DIR)/spares_routed.spef
@@ -746,8 +778,8 @@ note "Spares by kind and flavour:"
 foreach key [lsort [dict keys $kinds]] {
   note "  $key [dict get $kinds $key]"
 }
-note "Added: [llength $spare_cells] spares (ties included), [llength $scan_buffers] scan buffers,\
- [llength $hold_cells] hold cells"
+note "Added: [llength $spare_cells] spares (ties included), [llength $clock_buffers] leaf buffers,\
+ [llength $scan_buffers] scan buffers, [llength $hold_cells] hold cells"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/spares_start.sdc $::env(RESULTS_DIR)/5_route.sdc

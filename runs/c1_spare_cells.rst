@@ -1,0 +1,153 @@
+C1 to C6: spare cells of release 1.4
+====================================
+
+Release 1.4 puts spare cells into the routed layout of ECO 1, so that the next change of function
+can keep the base layers. Each run took ECO 1's final database (run E6's layout, rebuilt by ``make``
+and byte-equal to E6's) and ran ``make spares-route`` (the script ``flow/eco/spares.tcl``) and
+``make spares-finish`` in ``build/spares``, then sign-off checks of ``signoff/fec_slice_spares.toml``.
+The spare set was the same in every run: 35 clusters (31 regular, 3 dense, 1 on ``clk_cfg``) of 21
+or 35 cells, 777 cells in all, placed in free sites with every cell of release 1.3 locked. What
+changed from run to run was how the spare flops take their clock and scan enable, and how they join
+the chains. The stage takes under two minutes on eight threads.
+
+Runs
+----
+
+C1
+  Each cluster's gate (enable tied low, test enable on ``scan_en``, a leaf buffer behind it) on the
+  free-running net of the gates whose arrival lay within 5 ps of the median, and the scan enable
+  from the buffered copy of ``scan_en`` nearest the cluster. Few nets passed the band, so gates hung
+  up to 92 um from their cluster on the balance nets, and the flops' enables on the trunk of the
+  scan enable tree. The chains took their flops by a greedy match, which left the last flops to
+  chains far away (detour up to 218 um, 42 buffers). The flow's own timing after routing:
+
+  ::
+
+    g_engine[2].u_bch_engine.post_slot$_DFFE_PP_/D   hold  -55.8 (VIOLATED)
+    spare_c35_gate_0/SE                              setup -142.2 (VIOLATED)   scan_en bound
+    g_merge[2].u_tile_merge.u_cg_m.u_icg/SE          setup  -47.2 (VIOLATED)
+
+  The long clock wires moved released registers, and the loaded trunk of the scan enable slowed the
+  design's own gates. Stopped there.
+
+C2
+  Gates on the nearest net that feeds a gate of the design, the scan enable from the leaf of the
+  nearest scan flop, and the chains matched at the least sum of squared detours (up to 30 um, 15
+  buffers). The scan enable was clean, but the flow's setup fell from +90.2 ps (ECO 1's layout) to
+  +67.2 ps: ``clock_balance_buffer_98``, a BUFx2 that drove one gate, took two spare gates at 20 um
+  and its branch launched 25 ps later (51.0 ps through the buffer, against about 25 before). Shift
+  links into the spare flops missed hold by up to 53 ps, and hold repair put in 162 delay cells.
+
+C3
+  Gates on nets with at least four clock pins, chosen so that the flops' arrival (gate and leaf
+  buffer, 64.2 ps after the gate's clock pin by the design's own gates) met the registers' around
+  the cluster, and a chain link whose net also feeds logic counted 40 um more. Setup came back to
+  +90.1 ps in the flow and +100.4 ps in sign-off, and the skew to 32.90 ps. But ``constrained``
+  failed in both modes:
+
+  ::
+
+    endpoints/func   46 endpoints are unconstrained: g_engine[0].u_bch_engine.root_flags[23]$_DFF_P_/SI, ...
+    endpoints/shift  46 endpoints are unconstrained: ...
+
+  The command's timer holds the output of a gate whose enable is tied low as a constant, whatever
+  its test enable, so the spare flops had no clock in either mode (``register`` rows with the clock
+  pin tied), and the chain links behind them had no start. In ``func`` that is true, since the
+  flops never clock there; in ``shift`` the gate does pass the clock. So the scheme of a gate tied
+  off in front of the flops cannot be signed off, and the flops must take a clock in every mode.
+
+C4
+  Flops straight on a free-running leaf (three registers or more) whose arrival met the registers'
+  around the cluster, the gate tied off like the logic. ``constrained`` passed, but free-running
+  leaves are far from the engines' clusters, so eight clusters hung on leaves 34 to 52 um away, and
+  one leaf (``clknet_leaf_102_clk_dec``) took five clusters. Sign-off's skew is the spread of the
+  clock's register arrivals at SS (255.2 to 288.1 ps in C3), and that leaf's registers and spares
+  reached 298.1 ps:
+
+  ::
+
+    clock_skew_ns  0.042898   (0.032963 in E6)
+    spare_c03_flop_0/CLK 0.298066, spare_c10_flop_0/CLK 0.297600
+
+C5
+  Flops on the nearest register clock net, free-running or behind a gate of the design (which counts
+  15 um farther), whose registers arrive at least 8 ps inside the clock's window (a quarter of the
+  width for ``clk_cfg``, whose window is 7.9 ps wide), one cluster to a net. Every cluster found a
+  net within 15 um, 17 free-running and 18 behind a gate of the design. 33 delay cells mended the
+  shift links, 29 of them at SI pins. Sign-off's timing checks (``--only timing,frozen,structure``)
+  all passed: skew 32.90 ps, setup +100.4 ps, hold +5.4 ps.
+
+C6
+  The whole sign-off of C5's layout (``make spares-signoff``). ``equiv`` failed:
+
+  ::
+
+    ERROR equiv  5 of 6 items passed
+      error registers: 24 of 7306 registers' next states are undecided: spare_c00_flop_0,
+      spare_c01_flop_1, spare_c02_flop_1, spare_c03_flop_1, spare_c04_flop_0 and 19 more
+
+  All 24 sit behind a gate of the design. The check takes a clock gate as an enable, so such a flop
+  is a register that holds its value while the gate is off and loads 0 when it is on; no register of
+  the RTL matches it, and proving it stays 0 needs its start state. The free-running spare flops,
+  which load 0 on every edge, were decided, and pairs of equal spare flops were merged. So every
+  spare flop must be free-running, and the run was not finished.
+
+C7
+  Flops on a free-running leaf within 12 um (one cluster to a leaf), else on a leaf buffer of their
+  own: a copy of the nearest free-running leaf's driver on the same parent net, placed beside it, so
+  that the long wire to the cluster (up to 52 um) loads neither the leaf nor its parent. 12 clusters
+  hang on a leaf, 23 on a copy (five copies share the parent of ``clknet_leaf_102_clk_dec``).
+
+C8
+  The whole sign-off of C7's layout (``make spares-signoff SIGNOFF_ARGS=--record``), with every own
+  check on it. Its figures are below.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1 (E6)
+     - spares (C6)
+   * - placed standard cells
+     - 53,817
+     - 54,647
+   * - cells added, by kind
+     - 
+     - 830: 777 spares (35 ties high, 35 low), 20 scan buffers, 33 hold delay cells
+   * - cells moved, removed, resized
+     - 
+     - 0, 0, 0
+   * - nets routed again
+     - 
+     - 407
+   * - setup ``func`` SS
+     - +100.4 ps
+     - +100.4 ps
+   * - hold FF, both modes
+     - +5.4 ps
+     - +5.4 ps
+   * - setup ``shift`` SS
+     - +2,669.9 ps
+     - +2,670.1 ps
+   * - ``clk_dec`` skew
+     - 32.96 ps
+     - 32.90 ps
+   * - port register skew
+     - 17.1 ps
+     - 17.0 ps
+   * - scan chains
+     - 478/479 and 81
+     - 483/484 and 83
+
+Not checked
+-----------
+
+- A metal change on these spares is not tried here; that is ECO 2's job. The spare set's sizes rest
+  on ECO 1's cells by kind, not on a study of changes.
+- The spare flops behind a gate of the design clock only while that gate is enabled; whether a
+  change can live with that is decided when it is made.
+- The flow's timer, like the command's, would not time flops behind a gate whose enable is tied
+  high, so that scheme was not tried.
