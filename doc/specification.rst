@@ -916,34 +916,46 @@ Spare cells
     others on the low one, the gate's clock, enable and test enable included. No spare output has a
     load.
   - The spare flops are clocked and stitched, so that they shift and are timed in every mode, and
-    their clock is free-running. Each cluster's flops take it from a free-running leaf net with at
-    least three registers whose arrival lies 8 ps inside the window of the clock's register arrivals
-    at SS, so that neither the spares nor that leaf's registers leave the window, which sets the
-    clock skew. A leaf within 12 um takes the flops itself, one cluster to a leaf. Otherwise the
-    flops get a leaf buffer of their own: a copy of the nearest leaf's driver on the same parent net,
-    placed beside it, so that the long wire to the cluster loads neither the leaf nor its parent.
+    their clock is free-running and reaches them inside the window of the clock's register arrivals
+    at SS, since the clock skew is that window's width. A free-running leaf net within 12 um with
+    three registers or more, arriving 8 ps inside the window, takes a cluster's flops itself, one
+    cluster to a leaf. Elsewhere, in the engines above all, free-running leaves are far, and the
+    flops get a gate of their own (``clock_spares_cNN_gate``) beside a gate of the design within
+    35 um, on the same clock net, with its enable tied high and a leaf buffer (BUFx4, LVT) at the
+    cluster. The gate is chosen so that the flops' estimated arrival, the gate's clock pin plus the
+    design's own delay through a gate and one leaf buffer (60.4 ps at SS) plus 0.3 ps for each um to
+    the cluster, falls nearest the middle of the window; up to three more leaf buffers (40.5 ps each)
+    follow the gate where it would be early. On the routed wires, the leaf buffers of a cluster that
+    arrives within 4 ps of the window's edge move to the slower or faster flavour of the same
+    footprint, which moves no wire.
     D is on the low tie, SE on the scan enable leaf of the nearest scan flop, and SI and QN in a
     chain: each ``clk_dec`` flop joins the chain whose link passes nearest, matched at the least sum
     of squared detours with each chain taking the flops that keep the 15 within one flop of each
     other; the ``clk_cfg`` flops join chain 15. A link whose net also feeds logic costs 40 um more, so
     that no functional net is lengthened where a scan-only link will do.
   - A metal change that uses a spare flop rewires only D and QN, since its clock and scan path are in
-    place. A synchronous clear is an AND in front of D. Where the new bit needs an enable, the
-    cluster's gate is joined in front of the flop's clock (CLK on the flop's clock net, GCLK to the
-    flop, ENA to the enable, SE to the scan enable), which makes the flop later by the gate's delay.
-    Three other schemes were tried. A gate with its enable tied low in front of the flops, so that
-    they clocked only in shift (run C3), left the chain links behind them unconstrained in both modes,
-    since the timer holds the gate's output constant whatever its test enable. Flops straight on
-    free-running leaves however far (run C4) loaded the leaves with long wires and moved the skew to
-    42.9 ps. Flops on the nearest register net, behind a gate of the design where that was nearer
-    (runs C5 and C6), were registers with an enable to the equivalence check, which no register of
-    the RTL matches, so 24 of them were undecided.
+    place. A synchronous clear is an AND in front of D. Where the new bit needs an enable, the flops
+    behind a gate of their own take it at that gate's enable, in metal; for the flops on a leaf, the
+    cluster's gate is joined in front of the flop's clock (CLK on the leaf, GCLK to the flop, ENA to
+    the enable, SE to the scan enable), which makes the flop later by the gate's delay. Four other
+    schemes were tried. A gate with its enable tied low in front of the flops, so that they clocked
+    only in shift (run C3), left the chain links behind them unconstrained in both modes, since the
+    timer holds the gate's output constant whatever its test enable. Flops on free-running leaves
+    however far (run C4) loaded the leaves with long wires and moved the skew to 42.9 ps. Flops
+    behind a gate of the design (runs C5 and C6) were registers with an enable to the equivalence
+    check, which no register of the RTL matches, so 24 of them were undecided. Copies of a far leaf's
+    driver (run C7) brought the flops up to 12 ps late and the skew to 38.0 ps. Gates of their own
+    beside the nearest suitable gate of the design, up to 65 um away, missed by up to 24 ps beyond
+    36 um and moved the skew to 45.1 ps (run C9).
+  - The flow's timer passes no clock through a gate whose enable is held high, so the enables of the
+    flops' gates stay open through the stage's timing and repair and are tied high at its end. The
+    sign-off command times such gates.
   - Only the new nets and those that gain a pin are routed again, and the release's setup and hold
     stages follow, held to the stage's cells.
 
   ``signoff/fec_slice_spares.toml`` signs it off with the same limits, a ``[frozen]`` table from
   ECO 1's DEF and the stage's goals; ``make check-spares`` holds the layout to the rules above and
-  to the list that the stage wrote. Runs *C1 to C8* give the figures.
+  to the list that the stage wrote. Runs *C1 to C11* give the figures.
 
 Sizing
 ------

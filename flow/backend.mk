@@ -317,9 +317,11 @@ scan-shift:
 # synthesized netlist, before scan.
 CELL_FAULTS ?= $(BUILD)/cell_faults
 
+CELLS_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
+
 check-cells:
 	python3 scripts/check_cells.py --def $(FINAL)/$(TOP).def --netlist $(FINAL)/$(TOP).v \
-	  --synth $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
+	  --synth $(CELLS_SYNTH) --platform $(PLATFORM_DIR)
 
 # Each planted fault must fail the check.
 check-cells-faults:

@@ -95,12 +95,42 @@ C6
 C7
   Flops on a free-running leaf within 12 um (one cluster to a leaf), else on a leaf buffer of their
   own: a copy of the nearest free-running leaf's driver on the same parent net, placed beside it, so
-  that the long wire to the cluster (up to 52 um) loads neither the leaf nor its parent. 12 clusters
-  hang on a leaf, 23 on a copy (five copies share the parent of ``clknet_leaf_102_clk_dec``).
+  that the long wire to the cluster (up to 52 um) loaded neither the leaf nor its parent. 12 clusters
+  hung on a leaf and 23 on a copy. ``equiv`` passed (7306 of 7306 registers proved), but the skew
+  rose to 38.0 ps: the copies' flops came 3 to 12 ps after their leaf's registers, 0.3 ps for each um
+  from 25 um on, and five copies on the net of one balance buffer (the parent of
+  ``clknet_leaf_102_clk_dec``) slowed it too:
+
+  ::
+
+    spare_c03_flop_0/CLK 0.293164   spare_c10_flop_0/CLK 0.291943   (window 255.2 to 288.1 ps)
 
 C8
-  The whole sign-off of C7's layout (``make spares-signoff SIGNOFF_ARGS=--record``), with every own
-  check on it. Its figures are below.
+  Free-running leaves are rare in the engines, so the far clusters took a gate of their own
+  (enable tied high at the end of the stage, since the flow's timer passes no clock through a gate
+  held open) beside the nearest gate of the design whose first register arrived inside the window,
+  with a leaf buffer at the cluster. ``equiv`` passed, but the skew was 101.4 ps (spares from 209.6
+  to 311.0 ps): a design gate's first register sits one to three buffer levels below it, while the
+  spares' sits one level below, so the design's arrival was the wrong estimate.
+
+C9
+  The estimate became the gate's clock pin plus the delay through a gate and one leaf buffer on the
+  design's own gates of that shape (60.4 ps, median of 29) plus 0.3 ps for each um to the cluster.
+  The skew was 45.1 ps: within 36 um the estimate held to -9 and +6 ps, beyond it (gates up to 65 um
+  away) it was up to 24 ps short.
+
+C10
+  Gates within 35 um only, the one whose estimate falls nearest the middle of the window; up to
+  three more leaf buffers (40.5 ps each, median of the tree's) where the nearest gates would be
+  early; and on the routed wires a cluster within 4 ps of the window's edge moves its leaf buffers
+  to the slower or faster flavour of the same footprint (three buffers moved). The stage's own
+  timing put every spare flop between 283.7 and 305.6 ps against registers at 279.5 to 311.0 ps.
+  12 clusters hang on a leaf and 23 behind a gate of their own (five with two leaf buffers, the
+  others with one). 92 delay cells mended the shift links.
+
+C11
+  The whole sign-off of C10's layout (``make spares-signoff SIGNOFF_ARGS=--record``), with every
+  own check on it. Its figures are below.
 
 Before and after
 ----------------

@@ -560,6 +560,11 @@ def check_clocks(failures, clusters, cells, layout):
             if master.startswith("ICG") and pin == "GCLK" and source not in cells:
                 gates.append(source)
                 inputs = ["CLK"]
+                if source == cluster["gate"]:
+                    enable = layout.net_of.get((source, "ENA"))
+                    drivers = layout.driver(enable) if enable else []
+                    if len(drivers) != 1 or not (layout.master(drivers[0][0]) or "").startswith("TIEHI"):
+                        failures.add(f"flop {name} clock: the enable of gate {source} is not tied high")
             if not (master.startswith(CLOCK_CELLS) or master.startswith("ICG")) or len(inputs) != 1:
                 failures.add(f"flop {name} clock: traced to {source} ({master}), not a clock buffer, inverter, gate of the design or port")
                 break

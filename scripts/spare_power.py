@@ -72,12 +72,19 @@ def main():
     total = sum(values[3] for _, values in table.values())
     groups = defaultdict(lambda: [0, [0.0] * 4])
     for name in sorted(added):
-        group = spares.get(name) or ("scan buffer" if name.startswith("scan_spares_") else "hold and other")
+        if name in spares:
+            group = spares[name]
+        elif name.startswith("clock_spares_"):
+            group = "clock"
+        elif name.startswith("scan_spares_"):
+            group = "scan buffer"
+        else:
+            group = "hold and other"
         groups[group][0] += 1
         groups[group][1] = [a + b for a, b in zip(groups[group][1], table[name][1])]
     print(f"{'cells':<16}{'count':>6}{'internal':>11}{'switching':>11}{'leakage':>11}{'total':>11}  (uW)")
     sums = [0, [0.0] * 4]
-    for group in sorted(groups, key=lambda name: (name in ("scan buffer", "hold and other"), name)):
+    for group in sorted(groups, key=lambda name: (name in ("clock", "scan buffer", "hold and other"), name)):
         count, values = groups[group]
         sums[0] += count
         sums[1] = [a + b for a, b in zip(sums[1], values)]

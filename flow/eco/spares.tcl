@@ -215,6 +215,105 @@ foreach port {clk_dec clk_cfg} {
     [llength [dict get $clock_nets $port]] $free {*}[dict get $windows $port]]
 }
 
+# Gates of the design on free-running nets, each with the arrival of the first register behind it.
+proc first_flop {net depth} {
+  if {$depth > 8} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $inst
+    }
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set flop [first_flop [[single_output $inst] getNet] [expr {$depth + 1}]]
+      if {$flop ne "NULL"} {
+        return $flop
+      }
+    }
+  }
+  return NULL
+}
+
+proc free_gates {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        set output [single_output $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"
+                && [dict exists $::released [$inst getName]]} {
+        set flop [first_flop [[$inst findITerm GCLK] getNet] 0]
+        if {$flop ne "NULL"} {
+          lappend found [list $inst $net [pin_arrival $inst CLK] [pin_arrival $flop CLK]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The delay from a gate's clock pin to its flops where one leaf buffer stands between them, as for
+# the spares: the median over the design's gates.
+set offsets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![dict exists $released [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set flop [first_flop [[[lindex $loads 0] findITerm Y] getNet] 8]
+  if {$flop ne "NULL"} {
+    lappend offsets [expr {[pin_arrival $flop CLK] - [pin_arrival $inst CLK]}]
+  }
+}
+if {[llength $offsets] == 0} {
+  utl::error FLW 996 "No gate of the design drives its flops through one leaf buffer."
+}
+set offsets [lsort -real $offsets]
+set gate_offset [lindex $offsets [expr {[llength $offsets] / 2}]]
+note [format "Flops behind a gate and one leaf buffer: %.1f ps after the gate's clock pin (median of %d gates)" \
+  $gate_offset [llength $offsets]]
+
+# The delay of one more buffer of the spares' leaf cell in the clock tree, the median over the
+# tree's buffers of that cell.
+set stages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SPARE_CLOCK_BUFFER) && [string match clkbuf_* [$inst getName]]} {
+    lappend stages [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]
+  }
+}
+if {[llength $stages] == 0} {
+  utl::error FLW 989 "No clock buffer of the cell $::env(SPARE_CLOCK_BUFFER) in the tree."
+}
+set stages [lsort -real $stages]
+set stage_delay [lindex $stages [expr {[llength $stages] / 2}]]
+note [format "One more %s in a branch: %.1f ps (median of %d)" $::env(SPARE_CLOCK_BUFFER) $stage_delay [llength $stages]]
+
+set design_gates {}
+foreach port {clk_dec clk_cfg} {
+  dict set design_gates $port [free_gates $port]
+  note "$port: [llength [dict get $design_gates $port]] gates of the design on free-running nets"
+}
+
 # CLUSTERS
 # A grid over the core whose points lie within SPARE_PLAN_UM of every place, each point moved to the
 # nearest placed cell, with dense clusters at the register file and the control units and one on
@@ -334,6 +433,10 @@ note [format "Clusters: %d, every placed cell within %.1f um of one" [dict size 
 # (run C3).
 set spare_cells {}
 set clock_buffers {}
+set open_enables {}
+set cluster_clock {}
+set spare_arrivals {}
+set cluster_arrival {}
 set spare_flops {}
 set cluster_of {}
 
@@ -357,22 +460,32 @@ proc input_terms {inst} {
   return $terms
 }
 
-# The spare flops hang on a free-running leaf net with at least SPARE_CLOCK_SINKS registers that
-# arrive at least SPARE_CLOCK_MARGIN_PS, or a quarter of its width, inside the domain's window, so
-# that neither they nor the leaf's registers leave it. Within SPARE_CLOCK_DIRECT_UM the flops join
-# the leaf itself, one cluster to a leaf. Farther away they take a leaf buffer of their own, a copy
-# of the nearest leaf's driver on the same parent net and placed beside it, so that the long wire
-# loads neither the leaf nor its parent. Flops behind a gate of the design would be registers with
-# an enable to the equivalence check, which no register of the RTL matches (run C6).
+# The spare flops take a free-running clock that reaches them inside the window of the domain's
+# register arrivals, by at least SPARE_CLOCK_MARGIN_PS or a quarter of its width; the skew is that
+# window's width. A free-running leaf net within SPARE_CLOCK_DIRECT_UM with SPARE_CLOCK_SINKS
+# registers or more takes the flops itself, one cluster to a leaf. Otherwise the flops get a gate of
+# their own beside a gate of the design within SPARE_CLOCK_REACH_UM, on the same clock net, with its
+# enable tied high and a leaf buffer at the cluster. They arrive the gate's delay and a leaf buffer's
+# after the gate's clock pin, as measured on the design's own gates with one leaf buffer, and about
+# SPARE_CLOCK_WIRE_PS_PER_UM later for each um from that gate to the cluster (run C7), and the gate
+# whose estimate falls nearest the middle of the window is taken. Beyond 36 um the estimate was up to
+# 24 ps short (run C9). The new gate's clock pin makes the design gate's registers later too, by
+# 4.9 ps for g_merge[4]'s (run C10), so a gate whose registers arrive within SPARE_CLOCK_MARGIN_PS of
+# the window's late edge is not taken. Where no gate within reach brings the flops near the middle, up to
+# SPARE_CLOCK_STAGES more buffers of the leaf cell follow the gate. Free-running leaves are rare in the engines, and a copy of one far away
+# arrived up to 12 ps late (run C7). The flops may not sit behind a gate of the design: they would be
+# registers with an enable to the equivalence check, which no register of the RTL matches (run C6).
 set taken_nets {}
+set taken_gates {}
 proc cluster_clock_net {port x y} {
   lassign [dict get $::windows $port] early late
   set margin [expr {min($::env(SPARE_CLOCK_MARGIN_PS), ($late - $early) / 4.0)}]
+  set low [expr {$early + $margin}]
+  set high [expr {$late - $margin}]
   set candidates {}
   foreach entry [dict get $::clock_nets $port] {
     lassign $entry net sinks arrival gate
-    if {$gate ne "" || [llength $sinks] < $::env(SPARE_CLOCK_SINKS)
-        || $arrival < $early + $margin || $arrival > $late - $margin} {
+    if {$gate ne "" || [llength $sinks] < $::env(SPARE_CLOCK_SINKS)} {
       continue
     }
     set d ""
@@ -385,36 +498,72 @@ proc cluster_clock_net {port x y} {
     lappend candidates [list $net $d $arrival]
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 997 "No $port leaf net inside the arrival window."
+    utl::error FLW 997 "No free-running $port leaf net."
   }
   set candidates [lsort -integer -index 1 $candidates]
   foreach candidate $candidates {
-    if {[lindex $candidate 1] > $::env(SPARE_CLOCK_DIRECT_UM) * $::dbu} {
+    lassign $candidate net d arrival
+    if {$d > $::env(SPARE_CLOCK_DIRECT_UM) * $::dbu} {
       break
     }
-    if {![dict exists $::taken_nets [[lindex $candidate 0] getName]]} {
-      dict set ::taken_nets [[lindex $candidate 0] getName] 1
-      return [concat $candidate direct]
+    if {![dict exists $::taken_nets [$net getName]] && $arrival >= $low && $arrival <= $high} {
+      dict set ::taken_nets [$net getName] 1
+      return [list $net $d $arrival direct]
     }
   }
-  concat [lindex $candidates 0] copy
+  set best ""
+  set middle [expr {($low + $high) / 2.0}]
+  set reach [expr {$::env(SPARE_CLOCK_REACH_UM) * $::dbu}]
+  foreach entry [dict get $::design_gates $port] {
+    lassign $entry gate net arrival registers
+    if {[dict exists $::taken_gates [$gate getName]] || $registers > $high} {
+      continue
+    }
+    lassign [centre [$gate getBBox]] gx gy
+    set d [expr {abs($gx - $x) + abs($gy - $y)}]
+    set expected [expr {$arrival + $::gate_offset + $::env(SPARE_CLOCK_WIRE_PS_PER_UM) * $d / $::dbu}]
+    set extra [expr {max(0, min($::env(SPARE_CLOCK_STAGES), round(($middle - $expected) / $::stage_delay)))}]
+    set expected [expr {$expected + $extra * $::stage_delay}]
+    set cost [expr {$d <= $reach ? abs($expected - $middle) + $extra : 1e6 + $d}]
+    if {$best eq "" || $cost < [lindex $best 5]} {
+      set best [list $gate $d $expected gate $extra $cost]
+    }
+  }
+  set best [lrange $best 0 4]
+  if {$best eq ""} {
+    utl::error FLW 999 "No free gate of the design on $port whose registers arrive inside the window."
+  }
+  dict set ::taken_gates [[lindex $best 0] getName] 1
+  return $best
 }
 
-# A copy of a leaf net's driver on the same parent net, beside it, driving a new net.
-proc leaf_copy {leaf id} {
-  set driver [[net_driver $leaf] getInst]
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(BUF|CKINV|INV)} $master]} {
-    utl::error FLW 998 "Leaf [$leaf getName] is driven by $master."
+# A gate of the flops' own beside a gate of the design, on the same clock net, and a leaf buffer
+# at the cluster. The gate's enable stays open until the stage's timing is done, since the timer
+# passes no clock through a gate whose enable is held high, and is then tied high.
+proc gate_copy {gate id x y extra} {
+  lassign [centre [$gate getBBox]] gx gy
+  set copy [add_cell ICGx2_ASAP7_75t_L clock_spares_c${id}_gate $gx $gy]
+  set tie [add_cell TIEHIx1_ASAP7_75t_L clock_spares_c${id}_tie $gx $gy]
+  [$copy findITerm CLK] connect [pin_net $gate CLK]
+  [$copy findITerm SE] connect [nearest_scan_enable [dict get $::cluster_clock $id] $gx $gy]
+  set gated [add_net clock_spares_c${id}_gated]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  set enable [add_net clock_spares_c${id}_enable]
+  [$tie findITerm H] connect $enable
+  lappend ::open_enables [list $copy $enable $tie]
+  lappend ::clock_buffers $copy $tie
+  set net $gated
+  for {set stage 0} {$stage <= $extra} {incr stage} {
+    set name [expr {$stage == $extra ? "clock_spares_c$id" : "clock_spares_c${id}_delay_$stage"}]
+    set buffer [add_cell $::env(SPARE_CLOCK_BUFFER) $name $x $y]
+    set next [add_net ${name}_[expr {$stage == $extra ? "leaf" : "net"}]]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    lappend ::clock_buffers $buffer
+    set net $next
   }
-  set parent [pin_net $driver A]
-  lassign [centre [$driver getBBox]] x y
-  set copy [add_cell $master clock_spares_c$id $x $y]
-  set net [add_net clock_spares_c${id}_leaf]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $net
-  lappend ::clock_buffers $copy
   return $net
 }
 
@@ -471,13 +620,15 @@ dict for {id cluster} $clusters {
 
   # Clock and scan enable of the cluster's flops.
   set scan_enable [nearest_scan_enable [dict get $cluster clock] $x $y]
-  lassign [cluster_clock_net [dict get $cluster clock] $x $y] leaf clock_distance arrival how
+  lassign [cluster_clock_net [dict get $cluster clock] $x $y] leaf clock_distance arrival how extra
   set clock_net $leaf
-  if {$how eq "copy"} {
-    set clock_net [leaf_copy $leaf $id]
+  dict set clusters $id gate -
+  if {$how eq "gate"} {
+    dict set cluster_clock $id [dict get $cluster clock]
+    set clock_net [gate_copy $leaf $id $x $y $extra]
+    dict set clusters $id gate clock_spares_c${id}_gate
   }
   dict set clusters $id clock_net [$clock_net getName]
-  dict set clusters $id gate -
   foreach flop $flops {
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
@@ -485,7 +636,7 @@ dict for {id cluster} $clusters {
   }
   note [format "Cluster %s %s %s at %.1f %.1f um: leaf %s, %.1f um away, %.1f ps, %s, scan enable %s" \
     $id [dict get $cluster role] [dict get $cluster clock] [expr {$x / $dbu}] [expr {$y / $dbu}] [$leaf getName] \
-    [expr {$clock_distance / $dbu}] $arrival [expr {$how eq "copy" ? "flops on [$clock_net getName]" : "flops on the leaf"}] \
+    [expr {$clock_distance / $dbu}] $arrival [expr {$how eq "gate" ? "flops behind a gate beside it and [expr {$extra + 1}] buffers" : "flops on the leaf"}] \
     [$scan_enable getName]]
 }
 note "Spare cells: [llength $spare_cells], flops [llength $spare_flops]"
@@ -731,6 +882,63 @@ note "Routed again: [llength $rerouted] nets"
 extract_corners $::env(RESULTS_DIR)/spares_routed.spef
 report_slack "WITH THE SPARES ROUTED"
 
+# The spare flops' clock arrival at the slow corner against the window, on the routed wires.
+foreach entry $spare_flops {
+  lassign $entry flop port id
+  dict set cluster_arrival $id [pin_arrival $flop CLK]
+}
+
+# TRIM BY THRESHOLD VOLTAGE
+# A cluster whose flops arrive within SPARE_CLOCK_TRIM_PS of the window's edge has the leaf buffers
+# behind its gate moved to the slower or faster flavour of the same footprint, one at a time, which
+# moves no wire. The flavours run from SLVT to LVT to RVT.
+proc flops_arrival {id} {
+  pin_arrival [[ord::get_db_block] findInst spare_c${id}_flop_0] CLK
+}
+set trimmed 0
+dict for {id arrival} $cluster_arrival {
+  set port [dict get $clusters $id clock]
+  lassign [dict get $windows $port] early late
+  set buffers {}
+  foreach inst $clock_buffers {
+    if {[string match "clock_spares_c${id}*" [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    set arrival [flops_arrival $id]
+    if {$arrival < $early + $::env(SPARE_CLOCK_TRIM_PS)} {
+      set flavours {SL L R}
+    } elseif {$arrival > $late - $::env(SPARE_CLOCK_TRIM_PS)} {
+      set flavours {R L SL}
+    } else {
+      break
+    }
+    regexp {^(.*_)(SL|L|R)$} [[$buffer getMaster] getName] -> stem flavour
+    set index [lsearch -exact $flavours $flavour]
+    if {$index < 0 || $index == 2} {
+      continue
+    }
+    replace_cell [string map {\\ {}} [$buffer getName]] $stem[lindex $flavours $index+1]
+    incr trimmed
+  }
+  dict set cluster_arrival $id [flops_arrival $id]
+}
+note "Leaf buffers moved to another flavour: $trimmed"
+set spare_arrivals {}
+foreach entry $spare_flops {
+  lassign $entry flop port id
+  dict lappend spare_arrivals $port [list [pin_arrival $flop CLK] [$flop getName]]
+}
+dict for {port entries} $spare_arrivals {
+  set entries [lsort -real -index 0 $entries]
+  note [format "%s spare flops arrive %.1f (%s) to %.1f ps (%s), registers %.1f to %.1f ps" $port \
+    {*}[lindex $entries 0] {*}[lindex $entries end] {*}[dict get $windows $port]]
+}
+dict for {id arrival} $cluster_arrival {
+  note [format "Cluster %s flops at %.1f ps" $id $arrival]
+}
+
 # SETUP AND HOLD
 # The release's stages, the setup stage held to this stage's cells.
 set ::eco_setup_scope {}
@@ -740,6 +948,15 @@ foreach inst $eco_cells {
 source [file join [file dirname [info script]] .. backend eco_setup.tcl]
 source [file join [file dirname [info script]] .. backend eco_hold_repair.tcl]
 set hold_cells $added
+
+# The enables of the flops' gates go high, and their tie nets are routed.
+global_route -start_incremental
+foreach entry $open_enables {
+  lassign $entry gate enable
+  [$gate findITerm ENA] connect $enable
+}
+set rerouted [concat $rerouted [route_touched [lmap entry $open_enables {lindex $entry 2}]]]
+note "Gate enables tied high: [llength $open_enables]"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -778,8 +995,8 @@ note "Spares by kind and flavour:"
 foreach key [lsort [dict keys $kinds]] {
   note "  $key [dict get $kinds $key]"
 }
-note "Added: [llength $spare_cells] spares (ties included), [llength $clock_buffers] leaf buffers,\
- [llength $scan_buffers] scan buffers, [llength $hold_cells] hold cells"
+note "Added: [llength $spare_cells] spares (ties included), [llength $clock_buffers] for the flops' clock\
+ (a gate, a tie and a leaf buffer each), [llength $scan_buffers] scan buffers, [llength $hold_cells] hold cells"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/spares_start.sdc $::env(RESULTS_DIR)/5_route.sdc
