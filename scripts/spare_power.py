@@ -92,7 +92,8 @@ def main():
     print(f"{'all added':<16}{sums[0]:>6}" + "".join(f"{1e6 * value:>11.2f}" for value in sums[1]))
     spare_total = sum(values[3] for group, (_, values) in groups.items() if group in spares.values())
     print(f"spares: {1e3 * spare_total:.3f} mW, all added cells: {1e3 * sums[1][3]:.3f} mW, "
-          f"of {1e3 * total:.2f} mW in the sustained run ({100 * sums[1][3] / total:.2f}%)")
+          f"{100 * sums[1][3] / total:.2f}% of the table's {1e3 * total:.2f} mW, which leaves out the power "
+          f"that the sign-off adds for the banks")
 
 
 if __name__ == "__main__":

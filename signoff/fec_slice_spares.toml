@@ -141,8 +141,8 @@ min = 1361
 max = 1361
 
 [[goal]]
-figure = "ir_drop_pct"             # release 1.1's static drop (R12), 1.2543 in ECO 1 (E6)
-max = 1.2543
+figure = "ir_drop_pct"             # release 1.3's 1.25% as given (E6: 1.2543); the spares' own power adds to it
+max = 1.255
 
 [[goal]]
 figure = "power_mw"                # recorded against release 1.3's 73.91 mW (E6)

@@ -69,6 +69,13 @@ set lines [list \
   "Clock insertion at the port registers, corner $corner, with the extracted parasitics of the final layout" \
   [format "%-22s %-8s %9s %8s %8s %8s %8s" group clock registers "min ps" "max ps" "mean ps" "skew ps"]]
 set means {}
+# The timer passes no clock through a gate whose enable is held high, as the spare flops' gates
+# are, so those registers have no arrival here; they are counted and left out of the whole-clock
+# rows only. A port register without an arrival fails.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e30}
+}
+set unclocked {}
 foreach {name entry} $members {
   lassign $entry clock_name cells
   set times {}
@@ -76,7 +83,11 @@ foreach {name entry} $members {
     set pin [dict get $registers $clock_name $cell]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    if {![finite $early] || ![finite $late]} {
+      if {[string match "all *" $name]} {
+        dict incr unclocked $clock_name
+        continue
+      }
       error "$cell has no clock arrival"
     }
     lappend times [expr {($early + $late) / 2}]
@@ -86,6 +97,9 @@ foreach {name entry} $members {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set means $name $mean
   lappend lines [format "%-22s %-8s %9d %8.1f %8.1f %8.1f %8.1f" $name $clock_name [llength $times] $low $high $mean [expr {$high - $low}]]
+}
+dict for {clock_name count} $unclocked {
+  lappend lines "$count $clock_name registers behind a gate whose enable is held high have no arrival in this timer"
 }
 
 # AGAINST A REFERENCE

@@ -13,7 +13,9 @@ corrections between them.
 with the release bars on the release 1.1 commit 9c3be6e, and run R14 on the release 1.2 commit), with
 the reserved M7 tracks untouched, and the project's own checks pass. From release 1.3 it also applies
 ECO 1, which adds the BLOCKS register to the routed layout, and signs that layout off with its own
-configuration (run E6, and run R15 with the release bars). The paths through the SRAM banks rest on the kit's typical-only
+configuration (run E6, and run R15 with the release bars). From release 1.4 it also places 777
+spare cells on ECO 1's layout, so that the next change of function can be made in metal, and signs
+that layout off with a third configuration (run C11). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -70,6 +72,27 @@ ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (ru
 | equivalence | final netlist against the resynthesized and the patched RTL | both pass; against the patched RTL 134 of 22,482 compare points by random cycles only: release 1.1's 132 engine syndrome bits (R12) and two more of engines 6 and 7, which the proof left undecided | E6 |
 | bench on the patched RTL and the ECO's netlist | passes, with mutants and coverage | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | E6 |
 | power, sustained run | recorded against release 1.1's 73.9 mW | 73.9 mW (73.91 against 73.93) | E6 |
+
+The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
+
+| target | required | measured | run |
+|---|---|---|---|
+| spare set | 500 to 1,000 cells, every kind in each cluster, every placed cell within 25 um of a cluster | 777 in 35 clusters (3 dense, 1 on `clk_cfg`), the farthest placed cell 19.5 um from a cluster centre; `make check-spares` passes | C11 |
+| spares safe | inputs on tie cells, no load on an output | as required; the flops clocked and in the chains | C11 |
+| cells of release 1.3 | none moved, removed or resized | none (`[frozen]` placement, pins, pin order, outline) | C11 |
+| cells added | recorded by kind | 830: 777 spares (70 of them tie cells), 20 scan buffers, 33 hold delay cells | C11 |
+| nets routed again | recorded | 407 | C11 |
+| setup `func` SS | at least +74.0 ps | +100.4 ps | C11 |
+| hold FF | at least +5 ps in both modes | +5.4 ps | C11 |
+| shift setup | met | +2,670.1 ps | C11 |
+| clock skew `clk_dec` | not above 33.0 ps | 32.9 ps (32.90) | C11 |
+| scan | 16 chains, 15 on `clk_dec` within one flop | 483 or 484 flops, 83 on `clk_cfg`; shift simulation passes | C11 |
+| port insertion | mean within 2 ps of release 1.1's at SS and FF | PLACEHOLDER | C11 |
+| LEF | equal to release 1.1's in size and every pin | PLACEHOLDER | C11 |
+| block rate, sustained run | unchanged | PLACEHOLDER | C11 |
+| SLVT share, gating, drop, M7 tracks | as in release 1.3 | PLACEHOLDER | C11 |
+| equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | PLACEHOLDER | C11 |
+| power, sustained run | recorded against release 1.3's 73.91 mW, with the spares' share | PLACEHOLDER | C11 |
 
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
@@ -136,12 +159,15 @@ port registers, the hand-off checks, the four-state simulation and the block rat
 entries. It then does the same for ECO 1 (`make eco-signoff`): it builds the ECO on the final
 database in `build/eco1`, writes its views, runs `signoff run signoff/fec_slice_eco1.toml` and the
 own checks on the ECO's layout, where the LEF is also compared with release 1.1's pin by pin and the
-port clock insertion held within 2 ps of release 1.1's. It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+port clock insertion held within 2 ps of release 1.1's. Last it builds the spare cells of release
+1.4 on ECO 1's database in `build/spares` (`make spares-signoff`), runs `signoff run
+signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides. It
+fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
 reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain, a
-`shift` model arc moved by 10 ps).
+`shift` model arc moved by 10 ps; and in the spares' configuration a spare input left floating).
 
 `make views` alone writes to `build/flow/views/` the GDS, the LEF with the reserved tracks open,
 the scan-inserted netlist, SS and FF Liberty of the `func` and `shift` modes (each mode and corner in
@@ -261,6 +287,35 @@ are in the second targets table above (run E6, record *E1 to E6: ECO 1*); the re
 clean clone of 91f4418, is R15 (record *R15: release 1.3*). Open: the two targets of release 1.1 and the stated limits above, which
 stand as they were. Release 1.2 stays buildable from its commit.
 
+## Release 1.4
+
+Release 1.4 adds spare cells to the layout of release 1.3, whose base layers are the ones made, so
+that the next change of function can keep them and change only metal and via layers. Its layout is
+signed off by run C11; the release run from a clean clone of the release commit and the tag `v1.4`
+are still to come, so release 1.3 stays the released layout until then. It changes no function:
+
+- the released RTL, bench and cases and ECO 1's patches stay as they are (all locked), and `make`
+  still builds release 1.1's database and ECO 1 on it, each equal to its runs R12 and E6;
+- `make spares-route` runs the stage `flow/eco/spares.tcl` on ECO 1's final database: 35 clusters
+  of 21 or 35 tied-off cells of every kind in free sites, with the fill taken out and put back, no
+  cell of release 1.3 moved, the spare flops on a free-running clock (a leaf of the tree near the
+  cluster, or a gate of their own with its enable tied high beside a gate of the design) and
+  stitched into the chains, only the new nets and those that gain a pin routed again, then the
+  setup and hold stages of the release's hold ECO; `make spares-views` writes the views and the
+  spare list to `build/spares/views`;
+- `signoff/fec_slice_spares.toml` signs the layout off with the same limits, a `[frozen]` table
+  from ECO 1's DEF and the stage's goals, and `make check-spares` holds the layout to the rules of
+  the spares and to the list that the stage wrote (a floating spare input is among the planted
+  faults); `make signoff` runs both after ECO 1's.
+
+The spare set, how a metal change uses a spare flop, and why the flops are clocked rather than
+behind a gate tied off are in *fec_slice specification* (section Physical design) and *fec_slice
+integration notes* (sections Release 1.4 and Spare cells). What changed for the top: the views and
+the scan chains (483 or 484 flops on `clk_dec`, 83 on `clk_cfg`). The figures are in the third
+targets table above (run C11, record *C1 to C11: spare cells*). Open: the release run and the tag,
+the two targets of release 1.1 and the stated limits above, which stand as they were. Release 1.3
+stays buildable from its commit 91f4418.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
@@ -277,10 +332,11 @@ packages.
 | `tb/` | the self-checking bench, the simulation models of the SRAM and clock-gate cells, and the pending list (`tb/pending`) |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, model tests, unit benches, formal proof, faults for the own checks |
+| `eco/` | the patches of ECO 1 to the RTL, bench and tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the hand-off timing sessions and the reports |
+| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the ECO and spare-cell stages (`flow/eco/`), the hand-off timing sessions and the reports |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations (release, ECO 1, spare cells) and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and the layout picture |
