@@ -256,11 +256,16 @@ handoff-checks:
 OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-sizes
 
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL_JOBS ?= 5
 
-.PHONY: signoff-release
+.PHONY: signoff-release signoff-release-run
 signoff-release: views
+	@$(MAKE) --no-print-directory signoff-release-run
+
+signoff-release-run:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    echo "PASS $$check"; \
@@ -271,11 +276,17 @@ signoff-release: views
 	done; \
 	exit $$status
 
+# The three layouts are built one after the other, each on the one before, and then signed off side
+# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory spares-signoff || status=1; \
+	for views in views eco-views spares-views; do \
+	  [ $$status -eq 0 ] && { $(MAKE) --no-print-directory $$views || status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+	    signoff-release-run eco-signoff-run spares-signoff-run || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; \
 	exit $$status

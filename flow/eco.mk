@@ -117,7 +117,7 @@ ECO_VARS = BUILD=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff CI_DIR=$(ECO_BUILD)/c
   LEF_REFERENCE=$(VIEWS)/$(TOP).lef PORT_CLOCKS_REFERENCE=$(PORT_CLOCKS)
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 
-.PHONY: eco-views eco-signoff
+.PHONY: eco-views eco-signoff eco-signoff-run
 
 eco-views: eco-finish
 	$(ECO_MAKE) timing-models
@@ -128,8 +128,11 @@ eco-views: eco-finish
 ECO_SIGNOFF_OUT ?= build/signoff/eco1
 
 eco-signoff: eco-views
+	@$(MAKE) --no-print-directory eco-signoff-run
+
+eco-signoff-run:
 	@status=0; \
-	signoff run signoff/fec_slice_eco1.toml --out $(ECO_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/fec_slice_eco1.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(ECO_MAKE) $$check; then \
 	    echo "PASS $$check (ECO 1)"; \

@@ -38,7 +38,7 @@ $(SPARES_RESULTS)/5_route.odb: $(SPARES_RESULTS)/spares_start.odb $(addprefix fl
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	test -f $@
 
-.PHONY: spares-route spares-finish spares-views spares-signoff check-spares spares-paths spares-power
+.PHONY: spares-route spares-finish spares-views spares-signoff spares-signoff-run check-spares spares-paths spares-power
 spares-route: $(SPARES_RESULTS)/5_route.odb
 
 spares-finish: $(SPARES_FINAL)/$(TOP).def
@@ -83,8 +83,11 @@ spares-views: spares-finish
 SPARES_SIGNOFF_OUT ?= build/signoff/spares
 
 spares-signoff: spares-views
+	@$(MAKE) --no-print-directory spares-signoff-run
+
+spares-signoff-run:
 	@status=0; \
-	signoff run signoff/fec_slice_spares.toml --out $(SPARES_SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/fec_slice_spares.toml --out $(SPARES_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) check-spares; do \
 	  if $(SPARES_MAKE) $$check; then \
 	    echo "PASS $$check (spares)"; \

@@ -370,3 +370,113 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53,817 cells, 52.8% (ECO 1)
      - R15: release 1.3
+   * - C1
+     - working tree on 3e734a3
+     - spare stage, flow timing only
+     - -47.2 (flow, a released gate's scan enable)
+     - n/a
+     - -55.8 (flow)
+     - 0
+     - 0
+     - stopped after the stage
+     - C1 to C11: spare cells
+   * - C2
+     - working tree on 3e734a3
+     - spare stage, flow timing only
+     - +67.2 (flow)
+     - 0
+     - -53.1 (flow, before repair)
+     - 0
+     - 0
+     - 162 hold cells; stopped
+     - C1 to C11: spare cells
+   * - C3
+     - working tree on 3e734a3
+     - sign-off timing: constrained fails (46 unconstrained links behind gates tied low)
+     - +100.4 (sign-off)
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - skew 32.90 ps
+     - C1 to C11: spare cells
+   * - C4
+     - working tree on 3e734a3
+     - sign-off timing: skew 42.9 ps (flops on far free-running leaves)
+     - +100.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 35 hold cells
+     - C1 to C11: spare cells
+   * - C5
+     - 12fb9e8
+     - sign-off timing passes (flops behind gates of the design)
+     - +100.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - skew 32.90 ps
+     - C1 to C11: spare cells
+   * - C6
+     - 12fb9e8
+     - whole sign-off of C5: equiv fails (24 undecided spare flops), drop goal 1.2549
+     - +100.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 54,647 cells, 74.02 mW
+     - C1 to C11: spare cells
+   * - C7
+     - a339ad0
+     - sign-off timing and equiv: skew 38.0 ps (copies of far leaves)
+     - +100.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - equiv passes
+     - C1 to C11: spare cells
+   * - C8
+     - working tree on a339ad0
+     - sign-off timing and equiv: skew 101.4 ps (own gates, wrong estimate)
+     - +95.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - equiv passes
+     - C1 to C11: spare cells
+   * - C9
+     - working tree on a339ad0
+     - sign-off timing and equiv: skew 45.1 ps (own gates up to 65 um away)
+     - +98.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - equiv passes
+     - C1 to C11: spare cells
+   * - C10
+     - working tree on a339ad0
+     - sign-off timing and equiv: skew 37.8 ps (a design gate's branch loaded)
+     - +100.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - equiv passes
+     - C1 to C11: spare cells
+   * - C11
+     - 6184816
+     - make spares-signoff: SIGNOFF PASS (30 passed, fault caught), own checks pass (port-clocks after its fix)
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,775 cells, 52.8%; 958 added, none moved; skew 32.89 ps
+     - C1 to C11: spare cells

@@ -78,21 +78,21 @@ The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
 | target | required | measured | run |
 |---|---|---|---|
 | spare set | 500 to 1,000 cells, every kind in each cluster, every placed cell within 25 um of a cluster | 777 in 35 clusters (3 dense, 1 on `clk_cfg`), the farthest placed cell 19.5 um from a cluster centre; `make check-spares` passes | C11 |
-| spares safe | inputs on tie cells, no load on an output | as required; the flops clocked and in the chains | C11 |
+| spares safe | inputs on tie cells, no load on an output | as required; the flops on a free-running clock and in the chains | C11 |
 | cells of release 1.3 | none moved, removed or resized | none (`[frozen]` placement, pins, pin order, outline) | C11 |
-| cells added | recorded by kind | 830: 777 spares (70 of them tie cells), 20 scan buffers, 33 hold delay cells | C11 |
-| nets routed again | recorded | 407 | C11 |
+| cells added | recorded by kind | 958: 777 spares (70 of them tie cells), 74 for the spare flops' clock (23 gates, 23 ties, 28 leaf buffers), 20 scan buffers, 87 hold delay cells | C11 |
+| nets routed again | recorded | 599 | C11 |
 | setup `func` SS | at least +74.0 ps | +100.4 ps | C11 |
 | hold FF | at least +5 ps in both modes | +5.4 ps | C11 |
-| shift setup | met | +2,670.1 ps | C11 |
-| clock skew `clk_dec` | not above 33.0 ps | 32.9 ps (32.90) | C11 |
+| shift setup | met | +2,669.5 ps | C11 |
+| clock skew `clk_dec` | not above 33.0 ps | 32.9 ps (32.89) | C11 |
 | scan | 16 chains, 15 on `clk_dec` within one flop | 483 or 484 flops, 83 on `clk_cfg`; shift simulation passes | C11 |
-| port insertion | mean within 2 ps of release 1.1's at SS and FF | PLACEHOLDER | C11 |
-| LEF | equal to release 1.1's in size and every pin | PLACEHOLDER | C11 |
-| block rate, sustained run | unchanged | PLACEHOLDER | C11 |
-| SLVT share, gating, drop, M7 tracks | as in release 1.3 | PLACEHOLDER | C11 |
-| equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | PLACEHOLDER | C11 |
-| power, sustained run | recorded against release 1.3's 73.91 mW, with the spares' share | PLACEHOLDER | C11 |
+| port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.35 ps (`clk_cfg` register inputs at SS), line ports within 0.31 ps | C11 |
+| LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | C11 |
+| block rate, sustained run | unchanged | 1,361 cycles a block | C11 |
+| SLVT share, gating, drop, M7 tracks | as in release 1.3 | 4.9%, no ungated group, 1.2550% (1.2543% in E6: the spares' 0.31 mW add 0.005 mV), none on any reserved track | C11 |
+| equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | both pass; the RTL's 7,260 registers, 102 outputs and 600 bank inputs as in E6, all proved; the 76 spare flops add 46 register next states (equal flops merged), each proved 0; against the patched RTL 132 of 22,528 compare points by random cycles (134 of 22,482 in E6) | C11 |
+| power, sustained run | recorded against release 1.3's 73.91 mW, with the spares' share | 74.22 mW (+0.31): the stage's cells take 0.261 mW, of it 0.100 mW in the spares (99 uW at the spare flops' clock pins, 1 uW of leakage in all) and 0.158 mW in the flops' gates and leaf buffers | C11 |
 
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
@@ -161,8 +161,9 @@ database in `build/eco1`, writes its views, runs `signoff run signoff/fec_slice_
 own checks on the ECO's layout, where the LEF is also compared with release 1.1's pin by pin and the
 port clock insertion held within 2 ps of release 1.1's. Last it builds the spare cells of release
 1.4 on ECO 1's database in `build/spares` (`make spares-signoff`), runs `signoff run
-signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides. It
-fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides. The
+three layouts are built one after the other, and their sign-off runs and own checks then run side
+by side, each sign-off run on 5 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
