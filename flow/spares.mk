@@ -38,7 +38,7 @@ $(SPARES_RESULTS)/5_route.odb: $(SPARES_RESULTS)/spares_start.odb $(addprefix fl
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	test -f $@
 
-.PHONY: spares-route spares-finish spares-views spares-signoff spares-signoff-run check-spares spares-paths spares-power
+.PHONY: spares-route spares-finish spares-views spares-signoff spares-signoff-run check-spares spares-paths spares-power spares-picture
 spares-route: $(SPARES_RESULTS)/5_route.odb
 
 spares-finish: $(SPARES_FINAL)/$(TOP).def
@@ -109,3 +109,10 @@ spares-paths:
 spares-power:
 	python3 scripts/spare_power.py --instances $(SPARES_SIGNOFF_OUT)/power/instances.tsv --list $(SPARES_RESULTS)/spares.txt \
 	  --start $(ECO_FINAL)/$(TOP).def --final $(SPARES_FINAL)/$(TOP).def
+
+# A picture of the clusters: the outline, the banks and the stage's cells alone.
+spares-picture: $(SPARES_FINAL)/$(TOP).def
+	python3 scripts/spares_def.py --def $< --out $(SPARES_BUILD)/spares_only.def
+	PICTURE_DEF=$(abspath $(SPARES_BUILD))/spares_only.def PICTURE_PNG=$(abspath $(SPARES_BUILD))/spares.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/eco/spares_picture.tcl \
+	  > $(SPARES_BUILD)/spares_picture.log 2>&1

@@ -309,8 +309,11 @@ are still to come, so release 1.3 stays the released layout until then. It chang
   the spares and to the list that the stage wrote (a floating spare input is among the planted
   faults); `make signoff` runs both after ECO 1's.
 
-The spare set, how a metal change uses a spare flop, and why the flops are clocked rather than
-behind a gate tied off are in *fec_slice specification* (section Physical design) and *fec_slice
+![Spare cells in their clusters among the banks, run C11](runs/fec_slice_spares.png)
+
+The picture (`make spares-picture`) shows the 35 clusters and, apart from them, the gates of the
+spare flops beside gates of the design. The spare set, how a metal change uses a spare flop, and
+why the flops are clocked rather than behind a gate tied off are in *fec_slice specification* (section Physical design) and *fec_slice
 integration notes* (sections Release 1.4 and Spare cells). What changed for the top: the views and
 the scan chains (483 or 484 flops on `clk_dec`, 83 on `clk_cfg`). The figures are in the third
 targets table above (run C11, record *C1 to C11: spare cells*). Open: the release run and the tag,
