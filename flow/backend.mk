@@ -277,10 +277,11 @@ signoff-release-run:
 	exit $$status
 
 # The three layouts are built one after the other, each on the one before, and then signed off side
-# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads.
+# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads. The release's clock insertion at the
+# port registers, which the ECOs' own checks compare with, is measured before they start.
 signoff:
 	@status=0; \
-	for views in views eco-views spares-views; do \
+	for views in views port-clocks eco-views spares-views; do \
 	  [ $$status -eq 0 ] && { $(MAKE) --no-print-directory $$views || status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then \

@@ -131,12 +131,14 @@ if {[info exists ::env(PORT_CLOCKS_REFERENCE)] && $::env(PORT_CLOCKS_REFERENCE) 
   }
 }
 
-set report [open $::env(PORT_CLOCKS_REPORT) w]
+# The report takes its place in one step, since an ECO's run may be reading it as its reference.
+set report [open $::env(PORT_CLOCKS_REPORT).part w]
 foreach line $lines {
   puts $line
   puts $report $line
 }
 close $report
+file rename -force $::env(PORT_CLOCKS_REPORT).part $::env(PORT_CLOCKS_REPORT)
 if {$failed} {
   error "FAIL port clocks: $failed groups moved by more than $::env(PORT_CLOCKS_TOLERANCE_PS) ps"
 }
