@@ -480,3 +480,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 54,775 cells, 52.8%; 958 added, none moved; skew 32.89 ps
      - C1 to C11: spare cells
+   * - R16
+     - 3f307fd
+     - make signoff with the release bars from a clean clone: three configurations SIGNOFF PASS, own checks pass but port-clocks of ECO 1 and the spares (reference not yet written)
+     - +100.4 (func, SS, sign-off, all three layouts)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,775 cells (spares); DEFs equal to R12, E6, C11
+     - R16: release run of release 1.4
