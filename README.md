@@ -141,8 +141,8 @@ runs the model's tests, the unit benches and proof, the sign-off checks of the R
 proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 693 s (10 passed) through `.ci/run` with an empty HOME on a clean checkout of commit
-91f4418, on a machine that ran a release run at the same time.
+and took 662 s (10 passed) with an empty HOME on a clean checkout of commit bb43f26 (693 s through
+`.ci/run` on 91f4418, on a machine that ran a release run at the same time).
 
 ## Sign-off and hand-off
 
