@@ -166,6 +166,7 @@ ci:
 include flow/backend.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/eco2.mk
 
 clean:
 	rm -rf $(BUILD)

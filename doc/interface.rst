@@ -259,7 +259,9 @@ Registers are 32 bits wide. Bits that are not listed read as 0 and ignore writes
      - STATUS
      - read only
      - 0
-     - [0] busy, a block is decoding. [1] fail, FAILED_BLOCKS is not zero. Writes are ignored
+     - [0] busy, a block is decoding. [1] fail, FAILED_BLOCKS is not zero. [2] last_fail, from release
+       1.5: the last block whose last sweep has ended had at least one failed component in that sweep.
+       Writes are ignored
    * - 2
      - CORRECTED_BITS
      - read, write clears
@@ -292,6 +294,13 @@ in FAILED_BLOCKS if it failed, so every block counts either in both or in BLOCKS
 decoding from the cycle in which it starts its first sweep until its last sweep ends.
 
 BLOCKS is present from release 1.3. In earlier releases address 5 reads as 0 and ignores writes.
+
+STATUS [2], ``last_fail``, is present from release 1.5; in earlier releases it reads as 0. It is 1 when
+the last block whose last sweep has ended had at least one failed component in that sweep (the block
+that FAILED_BLOCKS counts, or would count if it were not saturated), and 0 when it had none. It is 0
+after the ``clk_dec`` reset and changes in the cycle in which BLOCKS counts the block, whatever the
+master writes to FAILED_BLOCKS or BLOCKS. It has no status port: ``status_busy`` and ``status_fail``
+follow bits [0] and [1] as before.
 
 Register port protocol
 ----------------------
@@ -385,6 +394,11 @@ Where requests meet
        clears. If both are cleared with no block ending between the two writes, FAILED_BLOCKS is never
        above BLOCKS until the next clear of BLOCKS. Each read is an access of its own, so a master
        that compares them reads FAILED_BLOCKS first and BLOCKS after it.
+   * - STATUS read at a block end
+     - The read performed in the ``clk_dec`` cycle in which a block ends returns ``last_fail`` of the
+       block before it, as BLOCKS and FAILED_BLOCKS read in that cycle return their counts before it.
+       A read in a later cycle returns the new level. Firmware that reads STATUS once BLOCKS has
+       grown by one reads the level of that block, as long as no further block has ended.
    * - STATUS written, addresses 6 to 15 read or written
      - Writes are ignored, reads return 0 for unused addresses. Every access is acknowledged.
    * - STATUS read against the status ports

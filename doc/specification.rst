@@ -138,6 +138,9 @@ The output block is the state after the last sweep.
   blocks.
 - From release 1.3, BLOCKS counts every block whose last sweep has ended, in the cycle in which
   FAILED_BLOCKS counts it if it failed.
+- From release 1.5, STATUS [2] (``last_fail``) holds whether the last block whose last sweep has
+  ended failed, taken in the cycle in which BLOCKS counts that block; it is 0 after the ``clk_dec``
+  reset.
 
 Units
 -----

@@ -3,7 +3,9 @@
 # apply to a copy under $(ECO_BUILD)/src, and the layout change is a script on the routed database.
 ECO_BUILD := build/eco1
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO 1's own patches, in the order they apply; a later ECO's patches apply on top of them in a
+# build folder of its own.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/tests.patch
 ECO_COPIED := rtl tb tests model
 
 .PHONY: eco-sources

@@ -1,0 +1,148 @@
+include = "signoff/fec_slice.limits.toml"
+design = "build/eco2/design.json"
+patience = 3
+
+# The function is ECO 2's: make eco2-sources writes the sources patched by ECO 1 and ECO 2 and their
+# design description, and the resynthesized patched RTL is the reference of the equivalence check.
+[vars]
+eco = "build/eco2"
+
+[files]
+synth = "$eco/synth/fec_slice.v"
+def = "$eco/final/fec_slice.def"
+gds = "$eco/final/fec_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# POWER
+[power]
+workload = "+test=workload"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_dec_n", "rst_cfg_n"]
+reason = "each reset pin is synchronized by its own reset synchronizer, which asserts at once and releases after two edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req", "u_reg_file.ans", "u_reg_file.busy_level", "u_reg_file.fail_level", "u_reg_file.ready_reg"]
+gated_by = ["u_reset_dec.rst"]
+reason = "handshake levels of the register port and the status levels, each through a two-flop synchronizer; the ready level is cleared at once by the decoder reset so that no request is forwarded while that domain is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_dec.rst"]
+reason = "the decoder domain's synchronized reset clears the ready level ahead of its synchronizer into the register clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.req_write", "u_reg_bridge.req_addr", "u_reg_bridge.req_wdata"]
+to = ["u_reg_file.command_write", "u_reg_file.command_addr", "u_reg_file.command_wdata"]
+reason = "request fields are held stable while the request level is high and are taken under a clock gate enabled by the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ans_rdata"]
+to = ["u_reg_bridge.cfg_rdata"]
+reason = "read data is held stable while the answer level is high and is taken under a clock gate enabled by the synchronized answer level"
+
+# OUTLINE
+# Fixed at RTL freeze: die 0 0 189.648 146.88 um, core 2.16 2.16 187.488 144.72 um.
+[[goal]]
+figure = "die_width_um"
+min = 189.647
+max = 189.649
+
+[[goal]]
+figure = "die_height_um"
+min = 146.879
+max = 146.881
+
+[[goal]]
+figure = "core_width_um"
+min = 185.327
+max = 185.329
+
+[[goal]]
+figure = "core_height_um"
+min = 142.559
+max = 142.561
+
+# FROZEN
+# ECO 2 is made in the metal and via layers of release 1.4's routed layout, from its spare cells: its
+# base layers are the ones made, so every cell, fill included, stays where it is with its cell.
+[frozen]
+start = "build/spares/final/fec_slice.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change of function on release 1.4, whose base layers are made: only connections and wires change"
+
+# TARGETS OF THE ECO
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"  # release 1.0's figure; release 1.4 gave 0.1004 (C11)
+min = 0.074
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_skew_ns"           # clk_dec skew of release 1.4, 32.891 ps (C11)
+max = 0.032891
+
+[[goal]]
+figure = "bench_cycles_per_block"  # the sustained rate of release 1.1 (R12)
+min = 1361
+max = 1361
+
+[[goal]]
+figure = "ir_drop_pct"             # as in release 1.4 (C11: 1.2550)
+max = 1.255
+
+[[goal]]
+figure = "power_mw"                # recorded against release 1.4's 74.22 mW (C11)
