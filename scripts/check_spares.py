@@ -17,6 +17,7 @@ MASTERS = {
 CLOCKS = ("clk_dec", "clk_cfg")
 ROLES = ("regular", "dense", "clk_cfg")
 PREFIX = "spare_"
+USED = r"eco\d+"  # a spare that a later ECO took is listed with that ECO's name
 REACH_UM = 25.0
 CLOCK_CELLS = ("BUF", "CKINV", "INV")
 SCAN_LOADS = ("BUF", "HB")
@@ -116,8 +117,11 @@ def read_list(path, failures):
                 failures.add(f"list line {number}: cluster {name} role {role} is not one of {', '.join(ROLES)}")
             clusters[name] = {"clock": clock, "role": role, "declared": (x, y), "cells": [], "clock_net": clock_net,
                               "gate": None if gate == "-" else gate}
-        elif fields[0] == "cell" and len(fields) == 5:
+        elif fields[0] == "cell" and len(fields) in (5, 6):
             name, master, kind, cluster = unescape(fields[1]), fields[2], fields[3], fields[4]
+            use = fields[5] if len(fields) == 6 else "spare"
+            if use != "spare" and not re.fullmatch(USED, use):
+                failures.add(f"list line {number}: cell {name} use {use} is neither spare nor the name of an ECO")
             if name in cells:
                 failures.add(f"list line {number}: cell {name} listed twice")
                 continue
@@ -127,7 +131,7 @@ def read_list(path, failures):
                 failures.add(f"list line {number}: cell {name} kind {kind} unknown")
             elif not re.match(MASTERS[kind], master):
                 failures.add(f"list line {number}: cell {name} master {master} is not a {kind}")
-            cells[name] = {"master": master, "kind": kind, "cluster": cluster, "line": number}
+            cells[name] = {"master": master, "kind": kind, "cluster": cluster, "line": number, "use": use}
         else:
             failures.add(f"list line {number} not understood: {line.strip()[:100]}")
     for name, cell in cells.items():
@@ -384,7 +388,7 @@ def check_inputs(failures, cells, layout):
             tie_kind[name] = cell["kind"]
 
     for name, cell in cells.items():
-        if not usable(name, cells, layout):
+        if not usable(name, cells, layout) or cell["use"] != "spare":
             continue
         kind, cluster = cell["kind"], cell["cluster"]
         pins = layout.lef[cell["master"]]["pins"]
@@ -428,7 +432,7 @@ def check_inputs(failures, cells, layout):
 
 def check_outputs(failures, cells, layout):
     for name, cell in cells.items():
-        if not usable(name, cells, layout):
+        if not usable(name, cells, layout) or cell["use"] != "spare":
             continue
         kind, cluster = cell["kind"], cell["cluster"]
         pins = layout.lef[cell["master"]]["pins"]
@@ -602,6 +606,15 @@ def report_lines(clusters, cells, centres, traced, farthest, covered, beyond, re
 
     lines.append(f"{len(cells)} spare cells in {len(clusters)} clusters, "
                  f"{sum(1 for cluster in clusters.values() if cluster['clock'] == 'clk_cfg')} on clk_cfg")
+    used = defaultdict(list)
+    for name, cell in cells.items():
+        if cell["use"] != "spare":
+            used[cell["use"]].append(f"{name} ({cell['kind']})")
+    for use, names in sorted(used.items()):
+        lines.append(f"taken by {use}, so not held to the tie and load rules: {len(names)}, {', '.join(sorted(names))}")
+    left = Counter(cell["kind"] for cell in cells.values() if cell["use"] == "spare")
+    if used:
+        lines.append("left by kind: " + ", ".join(f"{kind} {left[kind]}" for kind in KINDS))
     if traced:
         lines.append("flop clocks traced to " + ", ".join(f"{port} ({count})" for port, count in sorted(Counter(traced.values()).items())))
     if farthest:
