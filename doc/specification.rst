@@ -960,6 +960,52 @@ Spare cells
   ECO 1's DEF and the stage's goals; ``make check-spares`` holds the layout to the rules above and
   to the list that the stage wrote. Runs *C1 to C11* give the figures.
 
+Metal-only ECO
+  From release 1.4 on, the base layers are taken as made, and a change of function keeps every cell
+  where it is, fill included, and changes only metal and via layers. ECO 2 (release 1.5, STATUS [2])
+  is the first. Its RTL, bench and test patches (``eco/eco2_*.patch``) apply on top of ECO 1's to a
+  copy under ``build/eco2/src``, and ``flow/eco/last_fail.tcl`` makes the change on release 1.4's
+  final database.
+
+  - The new register and its read arm are mapped by hand onto ten spares of the dense cluster beside
+    the register file (cluster 31), since the change is small and a synthesized cone would ask for
+    cells that the spare set does not hold. With the flop's QN as ``~last_fail`` and the release's
+    registers giving their complements at QN:
+
+    .. list-table::
+       :header-rows: 1
+       :widths: 22 78
+
+       * - spare
+         - function
+       * - inverter
+         - ``block_done`` from the QN of its register
+       * - aoi22
+         - ``~(block_done & block_failed | ~block_done & last_fail)``, the hold multiplexer
+       * - and2
+         - that and ``~rst``, into the flop's D
+       * - flop
+         - ``last_fail``, on the cluster's free-running leaf and in its chain as release 1.4 placed it
+       * - nor2, 2 nand2, nor2
+         - the read of address 1 with ``command_write`` low, and ``last_fail``
+       * - aoi21, inverter
+         - that ORed into the released read data of bit 2, which is 0 at address 1, in front of the
+           ANS_RDATA [2] flop
+  - Each source is the QN net of its register, or its buffered copy nearest the cluster. Only the
+    pins of the ten spares and the D pin of ANS_RDATA [2] change their nets; the spares' inputs leave
+    the cluster's tie nets, which the report lists pin by pin.
+  - Only the nets that gain or lose a pin are routed again, from what is left of their wires. The
+    new nets keep to M2 and M3, and a released net keeps to M3 or to the highest layer that its wires
+    reach already, since a lower range would take those wires off and change more masks.
+  - The chains are traced again and must equal release 1.4's. No cell is added, so setup and hold
+    would be mended with the cluster's remaining spares and with routing alone.
+
+  ``signoff/fec_slice_eco2.toml`` signs it off with the same limits, a ``[frozen]`` table from
+  release 1.4's DEF that keeps the base layers, pins, pin order and outline, and the ECO's goals.
+  ``make check-masks`` compares its GDS with release 1.4's layer by layer, and ``make
+  check-eco2-spares`` holds the spares left to the rules of release 1.4. Runs *L1 to L7* give the
+  figures.
+
 Sizing
 ------
 

@@ -257,7 +257,7 @@ OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-s
 
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_PARALLEL_JOBS ?= 5
+SIGNOFF_PARALLEL_JOBS ?= 4
 
 .PHONY: signoff-release signoff-release-run
 signoff-release: views
@@ -276,17 +276,17 @@ signoff-release-run:
 	done; \
 	exit $$status
 
-# The three layouts are built one after the other, each on the one before, and then signed off side
+# The four layouts are built one after the other, each on the one before, and then signed off side
 # by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads. The release's clock insertion at the
 # port registers, which the ECOs' own checks compare with, is measured before they start.
 signoff:
 	@status=0; \
-	for views in views port-clocks eco-views spares-views; do \
+	for views in views port-clocks eco-views spares-views eco2-views; do \
 	  [ $$status -eq 0 ] && { $(MAKE) --no-print-directory $$views || status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
-	    signoff-release-run eco-signoff-run spares-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+	    signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; \

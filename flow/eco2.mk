@@ -76,6 +76,7 @@ $(ECO2_RESULTS)/eco2_start.odb: $(SPARES_FINAL)/$(TOP).def
 	cp $(SPARES_RESULTS)/6_final.odb $@
 	cp $(SPARES_RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco2_start.sdc
 	cp $(SPARES_RESULTS)/spares.txt $(ECO2_RESULTS)/spares_start.txt
+	cp $(SPARES_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains_start.txt
 
 $(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco2_start.odb $(addprefix flow/eco/,last_fail.tcl common.tcl)
 	rm -f $(ECO2_RESULTS)/6_*

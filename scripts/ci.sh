@@ -8,7 +8,7 @@ logs=$ci_dir/logs
 results=$ci_dir/results
 rm -rf "$logs" "$results"
 mkdir -p "$logs" "$results"
-steps=(model-test unit bench eco-unit eco-bench place check-floorplan equiv early four-state)
+steps=(model-test unit bench eco-unit eco-bench eco2-unit eco2-bench place check-floorplan equiv early four-state)
 start_all=$SECONDS
 
 run_step() {
@@ -42,6 +42,8 @@ simulation_lane() {
   run_step bench
   run_step eco-unit
   run_step eco-bench
+  run_step eco2-unit
+  run_step eco2-bench
 }
 
 layout_lane() {

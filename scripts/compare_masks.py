@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares two GDS files of the block layer by layer and lists the masks that differ."""
 import argparse
+import multiprocessing
 import sys
 from pathlib import Path
 
@@ -13,7 +14,8 @@ METAL_STACK = {
 }
 BASE_NAMES = {
     1: "well", 2: "fin", 7: "gate", 8: "dummy", 10: "gate cut", 11: "active", 12: "n select",
-    13: "p select", 16: "LIG", 17: "LISD", 18: "V0",
+    13: "p select", 16: "LIG", 17: "LISD", 18: "V0", 3: "substrate", 88: "SDT", 97: "SLVT", 98: "LVT",
+    100: "boundary", 235: "die area",
 }
 
 
@@ -25,14 +27,60 @@ def layer_name(layer, datatype):
 def top_cell(layout, path):
     tops = layout.top_cells()
     if len(tops) != 1:
-        raise SystemExit(f"FAIL {path} has {len(tops)} top cells")
+        raise ValueError(f"{path} has {len(tops)} top cells")
     return tops[0]
 
 
-def shapes(layout, cell, index, store):
-    region = kdb.Region(cell.begin_shapes_rec(index), store)
-    texts = {str(text) for text in kdb.Texts(cell.begin_shapes_rec(index)).each()}
-    return region, texts
+# WORKERS
+# Each worker process reads both files once and compares the layers that it is given.
+LOADED = {}
+
+
+def load(before, after):
+    # An error is kept for the first task, since a failing initializer would have the pool start
+    # workers without end
+    try:
+        for key, path in (("before", before), ("after", after)):
+            layout = kdb.Layout()
+            layout.read(path)
+            LOADED[key] = (layout, top_cell(layout, path))
+    except Exception as error:
+        LOADED["error"] = error
+
+
+def loaded(key):
+    if "error" in LOADED:
+        raise LOADED["error"]
+    return LOADED[key]
+
+
+def layer_keys():
+    before, after = loaded("before")[0], loaded("after")[0]
+    if abs(before.dbu - after.dbu) > 1e-12:
+        raise ValueError(f"database units differ: {before.dbu} and {after.dbu}")
+    return sorted({(info.layer, info.datatype) for layout in (before, after) for info in layout.layer_infos()})
+
+
+def compare_layer(key):
+    store = kdb.DeepShapeStore()
+    counts, regions, texts = [], [], []
+    for name in ("before", "after"):
+        layout, cell = loaded(name)
+        index = layout.find_layer(*key)
+        if index is None:
+            regions.append(kdb.Region())
+            texts.append(set())
+            counts.append(0)
+            continue
+        regions.append(kdb.Region(cell.begin_shapes_rec(index), store))
+        text = {str(item) for item in kdb.Texts(cell.begin_shapes_rec(index)).each()}
+        texts.append(text)
+        counts.append(regions[-1].count() + len(text))
+    dbu = loaded("before")[0].dbu
+    difference = regions[0] ^ regions[1]
+    polygons = difference.merged().count()
+    box = str(difference.bbox().to_dtype(dbu)) if polygons else ""
+    return counts, polygons, len(texts[0] ^ texts[1]), difference.area() * dbu * dbu, box
 
 
 def main():
@@ -43,53 +91,25 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    layouts = []
     for path in (arguments.before, arguments.after):
         if not Path(path).is_file():
             print(f"FAIL no GDS {path}")
             return 1
-        layout = kdb.Layout()
-        layout.read(path)
-        layouts.append(layout)
-    before, after = layouts
-    if abs(before.dbu - after.dbu) > 1e-12:
-        print(f"FAIL database units differ: {before.dbu} and {after.dbu}")
-        return 1
-    cells = (top_cell(before, arguments.before), top_cell(after, arguments.after))
+    with multiprocessing.Pool(arguments.threads, initializer=load, initargs=(arguments.before, arguments.after)) as pool:
+        keys = pool.apply(layer_keys)
+        results = pool.map(compare_layer, keys, chunksize=1)
 
-    keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
-    store = kdb.DeepShapeStore()
-    store.threads = arguments.threads
     rows = []
     base_faults = []
     changed_masks = []
-    for layer, datatype in keys:
-        counts = []
-        regions = []
-        texts = []
-        for layout, cell in zip(layouts, cells):
-            index = layout.find_layer(layer, datatype)
-            if index is None:
-                regions.append(kdb.Region())
-                texts.append(set())
-                counts.append(0)
-                continue
-            region, text = shapes(layout, cell, index, store)
-            regions.append(region)
-            texts.append(text)
-            counts.append(region.count() + len(text))
-        difference = regions[0] ^ regions[1]
-        text_difference = len(texts[0] ^ texts[1])
-        area = difference.area() * before.dbu * before.dbu
-        polygons = difference.merged().count()
+    for (layer, datatype), (counts, polygons, text_difference, area, box) in zip(keys, results):
         differs = polygons > 0 or text_difference > 0
         base = layer not in METAL_STACK
         rows.append((layer_name(layer, datatype), "base" if base else "metal", counts[0], counts[1],
                      polygons, text_difference, area, differs))
         if differs and base:
-            box = difference.bbox()
             base_faults.append(f"{layer_name(layer, datatype)}: {polygons} polygons, {text_difference} texts differ,"
-                               f" {area:.4f} um2, first within {box.to_dtype(before.dbu)}")
+                               f" {area:.4f} um2, first within {box}")
         if differs and not base:
             mask = METAL_STACK[layer]
             if mask not in changed_masks:

@@ -146,3 +146,11 @@ max = 1.255
 
 [[goal]]
 figure = "power_mw"                # recorded against release 1.4's 74.22 mW (C11)
+
+# FAULTS
+[[fault]]
+name = "mask_base_layer_shape"
+build = "python3 tests/faults/plant.py mask"
+command = "make --no-print-directory check-masks"
+says = "FAIL base layer differs: gate 7/0"
+needs = ["build/eco2/final/fec_slice.gds", "build/eco2/final/fec_slice.def", "build/eco2/results/asap7/fec_slice/base/spares.txt", "build/spares/final/fec_slice.gds"]

@@ -235,6 +235,28 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# CHAINS
+# Traced again from the ports: the change takes a spare flop's QN as data but leaves every link.
+set in [open $::env(RESULTS_DIR)/scan_chains_start.txt]
+set out [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach line [split [string trimright [read $in] "\n"] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "chain"} {
+    puts $out $line
+    continue
+  }
+  lassign $fields chain clock count first last
+  set flops [trace_chain $block $chain]
+  set traced [list $chain $clock [llength $flops] [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
+  if {$traced ne $fields} {
+    utl::error FLW 994 "Chain $chain changed: $fields before, $traced now."
+  }
+  puts $out [join $traced "\t"]
+}
+close $in
+close $out
+note "Scan chains as in release 1.4"
+
 # The spares keep their cells and connections through later steps.
 foreach name [dict keys $spare_list "spare_c${cluster}_*"] {
   [instance $name] setDoNotTouch 1

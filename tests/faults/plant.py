@@ -14,6 +14,7 @@ FINAL = BUILD / "final"
 RESULTS = BUILD / "results/asap7/fec_slice/base"
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 SPARES = Path("build/spares")
+ECO2 = Path("build/eco2")
 
 
 def replace(path, text):
@@ -174,9 +175,34 @@ def spare_fault():
     print(f"spare fault: input A of {plain} on no net")
 
 
+# MASKS
+def mask_fault():
+    """A gate shape of 0.1 x 0.5 um lands in the top cell of the ECO's GDS, over the first spare that it took."""
+    import klayout.db as kdb
+
+    listing = ECO2 / "results/asap7/fec_slice/base/spares.txt"
+    taken = [line.split()[1] for line in listing.read_text().splitlines() if line.startswith("cell") and line.split()[-1] == "eco2"]
+    if not taken:
+        sys.exit("mask fault: the ECO's spare list names no spare taken")
+    text = (ECO2 / "final/fec_slice.def").read_text()
+    place = re.search(r"^\s*-\s+" + re.escape(taken[0]) + r"\s+\S+.*?PLACED\s+\(\s*(\d+)\s+(\d+)\s*\)", text, re.M)
+    if not place:
+        sys.exit(f"mask fault: {taken[0]} not placed in the ECO's DEF")
+    path = ECO2 / "final/fec_slice.gds"
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cells()[0]
+    dbu_def = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+    x, y = int(place[1]) / dbu_def, int(place[2]) / dbu_def
+    top.shapes(layout.layer(7, 0)).insert(kdb.DBox(x + 0.2, y + 0.1, x + 0.3, y + 0.6))
+    path.unlink()
+    layout.write(str(path))
+    print(f"mask fault: a gate shape at ({x + 0.2:.3f}, {y + 0.1:.3f}) um over {taken[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model", "spare"])
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model", "spare", "mask"])
     parser.add_argument("--chain", type=int, default=5)
     arguments = parser.parse_args()
     if arguments.fault in ("slvt", "gate"):
@@ -191,6 +217,8 @@ def main():
         model_fault()
     elif arguments.fault == "spare":
         spare_fault()
+    elif arguments.fault == "mask":
+        mask_fault()
     else:
         floorplan_fault()
     return 0
