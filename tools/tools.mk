@@ -32,3 +32,8 @@ SCAN_SHIFT_SIM := tools/scan_sim.sh
 # The place-and-route tool's own repair options: placed cells stay where they are, and only ends
 # that miss the margin get delay cells (without the second, ends that meet it were padded too).
 ECO_REPAIR_OPTIONS := -skip_cell_moves -hold_missed_only
+
+# LAYER RANGE OF A NET
+# The place-and-route tool's own command that holds a net to a range of layers, for the metal-only
+# ECO's touched nets.
+NET_LAYERS_HOOK := $(CURDIR)/tools/net_layers.tcl
