@@ -78,10 +78,10 @@ $(ECO2_RESULTS)/eco2_start.odb: $(SPARES_FINAL)/$(TOP).def
 	cp $(SPARES_RESULTS)/spares.txt $(ECO2_RESULTS)/spares_start.txt
 	cp $(SPARES_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains_start.txt
 
-$(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco2_start.odb $(addprefix flow/eco/,last_fail.tcl common.tcl)
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco2_start.odb $(addprefix flow/eco/,last_fail.tcl common.tcl) $(NET_LAYERS_HOOK)
 	rm -f $(ECO2_RESULTS)/6_*
 	$(ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/last_fail.tcl RUN_LOG_NAME_STEM=5_eco2 \
-	  SPARE_LIST=$(abspath $(ECO2_RESULTS))/spares_start.txt ECO2_CLUSTER=$(ECO2_CLUSTER) ECO2_DESTROY_WIRES=$(ECO2_DESTROY_WIRES) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER)
+	  SPARE_LIST=$(abspath $(ECO2_RESULTS))/spares_start.txt ECO2_CLUSTER=$(ECO2_CLUSTER) ECO2_DESTROY_WIRES=$(ECO2_DESTROY_WIRES) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK)
 	test -f $@
 
 .PHONY: eco2-route eco2-finish

@@ -192,7 +192,8 @@ if {$::env(ECO2_DESTROY_WIRES)} {
 }
 # The touched nets keep to the lower layers, so that few masks change: new nets to ECO2_TOP_LAYER,
 # released ones to that or to the highest layer that their wires reach already, since a layer range
-# below it would take those wires off.
+# below it would take those wires off. The router's command for a net's own range is in the hook
+# that NET_LAYERS_HOOK names.
 set tech [[ord::get_db] getTech]
 proc highest_level {net} {
   set level [[$::tech findLayer $::env(ECO2_TOP_LAYER)] getRoutingLevel]
@@ -200,21 +201,21 @@ proc highest_level {net} {
   if {$wire eq "NULL"} {
     return $level
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {![$shape isVia]} {
-      set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                   $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set level [expr {max($level, [[$decoder getLayer] getRoutingLevel])}]
     }
   }
   return $level
 }
+set net_layers {}
 dict for {name net} $touched_nets {
-  set top [[$tech findRoutingLayer [highest_level $net]] getName]
-  set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$top [get_nets $name]
-  dict set net_layers $name $top
+  dict set net_layers $name "$::env(MIN_ROUTING_LAYER)-[[$tech findRoutingLayer [highest_level $net]] getName]"
 }
+source $::env(NET_LAYERS_HOOK)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
 set drc_report $::env(REPORTS_DIR)/eco2_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
@@ -223,7 +224,7 @@ if {[file size $drc_report] > 0} {
 }
 note "\nRouted again: [dict size $touched_nets] nets"
 foreach name [lsort [dict keys $touched_nets]] {
-  note "  $name (up to [dict get $net_layers $name])"
+  note "  $name ([dict get $net_layers $name])"
 }
 
 # TIMING OF THE CHANGE
