@@ -490,3 +490,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 54,775 cells (spares); DEFs equal to R12, E6, C11
      - R16: release run of release 1.4
+   * - R17
+     - 9faa7eb
+     - make signoff with the release bars from a clean clone: three configurations SIGNOFF PASS, every own check passes
+     - +100.4 (func, SS, sign-off, all three layouts)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,775 cells (spares); DEFs equal to R12, E6, C11
+     - R17: release run of release 1.4

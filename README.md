@@ -15,7 +15,7 @@ the reserved M7 tracks untouched, and the project's own checks pass. From releas
 ECO 1, which adds the BLOCKS register to the routed layout, and signs that layout off with its own
 configuration (run E6, and run R15 with the release bars). From release 1.4 it also places 777
 spare cells on ECO 1's layout, so that the next change of function can be made in metal, and signs
-that layout off with a third configuration (run C11). The paths through the SRAM banks rest on the kit's typical-only
+that layout off with a third configuration (run C11, and run R17 with the release bars). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -290,13 +290,13 @@ stand as they were. Release 1.2 stays buildable from its commit.
 
 ## Release 1.4
 
-Release 1.4 adds spare cells to the layout of release 1.3, whose base layers are the ones made, so
-that the next change of function can keep them and change only metal and via layers. Its layout is
-signed off by run C11. The first release run (R16, on commit 3f307fd) gave SIGNOFF PASS with the
-release bars for all three configurations, but two own checks failed on a race between the
-side-by-side sign-offs, fixed in commit bb43f26; the release run of the fixed commit and the tag
-`v1.4` are still to come, so release 1.3 stays the released layout until then. It changes no
-function:
+Release 1.4 is commit 9faa7eb, tagged `v1.4`. It adds spare cells to the layout of release 1.3,
+whose base layers are the ones made, so that the next change of function can keep them and change
+only metal and via layers. Its layout is signed off by run C11, and run R17, from a clean clone of
+9faa7eb, gave SIGNOFF PASS with the release bars for all three configurations with every own check
+passing, its layouts byte-equal to those of R12, E6 and C11. The first release run (R16, on commit
+3f307fd) had failed two own checks on a race between the side-by-side sign-offs, fixed in commit
+bb43f26. It changes no function:
 
 - the released RTL, bench and cases and ECO 1's patches stay as they are (all locked), and `make`
   still builds release 1.1's database and ECO 1 on it, each equal to its runs R12 and E6;
@@ -319,10 +319,9 @@ spare flops beside gates of the design. The spare set, how a metal change uses a
 why the flops are clocked rather than behind a gate tied off are in *fec_slice specification* (section Physical design) and *fec_slice
 integration notes* (sections Release 1.4 and Spare cells). What changed for the top: the views and
 the scan chains (483 or 484 flops on `clk_dec`, 83 on `clk_cfg`). The figures are in the third
-targets table above (run C11, record *C1 to C11: spare cells*; record *R16: release run of release
-1.4*). Open: the release run and the tag,
-the two targets of release 1.1 and the stated limits above, which stand as they were. Release 1.3
-stays buildable from its commit 91f4418.
+targets table above (run C11, record *C1 to C11: spare cells*; records *R16* and *R17: release run
+of release 1.4*). Open: the two targets of release 1.1 and the stated limits above, which stand as
+they were. Release 1.3 stays buildable from its commit 91f4418.
 
 ## Tools
 
