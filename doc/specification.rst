@@ -998,7 +998,8 @@ Metal-only ECO
     new nets keep to M2 and M3, and a released net keeps to M3 or to the highest layer that its wires
     reach already, since a lower range would take those wires off and change more masks.
   - The chains are traced again and must equal release 1.4's. No cell is added, so setup and hold
-    would be mended with the cluster's remaining spares and with routing alone.
+    are mended, where needed, with the cluster's remaining spares and with routing alone; the
+    layout of run L6 needed neither (setup +100.4 ps, hold +5.4 ps at sign-off, as in release 1.4).
 
   ``signoff/fec_slice_eco2.toml`` signs it off with the same limits, a ``[frozen]`` table from
   release 1.4's DEF that keeps the base layers, pins, pin order and outline, and the ECO's goals.

@@ -500,3 +500,73 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 54,775 cells (spares); DEFs equal to R12, E6, C11
      - R17: release run of release 1.4
+   * - L1
+     - 75d9873, routing varied
+     - every touched net routed anew: 12 masks differ (V1 to V6, M2 to M7)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0 cells added; 21 nets
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L2
+     - 75d9873, routing varied
+     - wires kept, no layer range: 21 nets changed on M1 to M5
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0 cells added; 21 nets
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L3
+     - 75d9873, routing varied
+     - design's signal layers held to M2-M3: stopped with 2,334 router violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,334
+     - stopped
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L4
+     - 75d9873, routing varied
+     - design's signal layers held to M2-M4: over 200 released nets routed anew, up to M7
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0 cells added
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L5
+     - 75d9873, routing varied
+     - touched nets held to M2-M3: sources lose their upper wires, 9 neighbours move, up to M7
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0 cells added
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L6
+     - 75d9873 and aa93907 (same DEF)
+     - touched nets held to M3 or their own highest layer; make eco2-signoff-run: 29 checks pass, goals fail on clock_skew_ns rounding (0.032891 against 0.032891), every own check passes; 8 masks (V1 to M5)
+     - +100.4 (func, SS, sign-off)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,775 cells, none added, moved or resized; 25 nets routed; skew 32.891 ps
+     - L1 to L7: ECO 2, STATUS [2] in metal
+   * - L7
+     - 75d9873, routing varied
+     - as L6 with new nets up to M4: 10 masks (V1 to V5, M2 to M6)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 0 cells added
+     - L1 to L7: ECO 2, STATUS [2] in metal

@@ -47,6 +47,30 @@ fec_slice_eco1,setup_slack_ns,0.100407
 fec_slice_eco1,synth_cells,49523
 fec_slice_eco1,timed_endpoints,38207
 fec_slice_eco1,wire_length_um,501017
+fec_slice_eco2,bench_bankburst_cycles_per_block,2420
+fec_slice_eco2,bench_cycles,13424
+fec_slice_eco2,bench_cycles_per_block,1361
+fec_slice_eco2,bench_flip_peak,12
+fec_slice_eco2,bench_onebank_cycles_per_block,2749
+fec_slice_eco2,bench_steady_end_ns,12421
+fec_slice_eco2,bench_steady_start_ns,4739
+fec_slice_eco2,bench_wbstress_cycles_per_block,1883
+fec_slice_eco2,bench_wbstress_half_cycles_per_block,2048
+fec_slice_eco2,bench_workload_half_cycles_per_block,2048
+fec_slice_eco2,bench_workload_half_flip_peak,12
+fec_slice_eco2,cell_area_um2,8321.45
+fec_slice_eco2,core_area_um2,26420.4
+fec_slice_eco2,die_area_um2,27855.5
+fec_slice_eco2,excepted_endpoints,7902
+fec_slice_eco2,exceptions,21
+fec_slice_eco2,hold_slack_ns,0.005409
+fec_slice_eco2,max_delays_ns,17.941
+fec_slice_eco2,period_ns,0.941
+fec_slice_eco2,power_mw,74.2176
+fec_slice_eco2,setup_slack_ns,0.100411
+fec_slice_eco2,synth_cells,48871
+fec_slice_eco2,timed_endpoints,38460
+fec_slice_eco2,wire_length_um,503352
 fec_slice_spares,bench_bankburst_cycles_per_block,2420
 fec_slice_spares,bench_cycles,13424
 fec_slice_spares,bench_cycles_per_block,1361

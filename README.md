@@ -94,6 +94,28 @@ The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
 | equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | both pass; the RTL's 7,260 registers, 102 outputs and 600 bank inputs as in E6, all proved; the 76 spare flops add 46 register next states (equal flops merged), each proved 0; against the patched RTL 132 of 22,528 compare points by random cycles (134 of 22,482 in E6) | C11 |
 | power, sustained run | recorded against release 1.3's 73.91 mW, with the spares' share | 74.22 mW (+0.31): the stage's cells take 0.261 mW, of it 0.100 mW in the spares (99 uW at the spare flops' clock pins, 1 uW of leakage in all) and 0.158 mW in the flops' gates and leaf buffers | C11 |
 
+
+ECO 2 of release 1.5, STATUS [2] in the metal and via layers of release 1.4, against release 1.4
+(run C11):
+
+| target | required | measured | run |
+|---|---|---|---|
+| the change | STATUS [2] `last_fail`, tests that fail on release 1.4's RTL | patches `eco/eco2_*.patch`; bench (regs, fail, iters, rst_dec, rst_cfg), unit test and proof fail on release 1.4's RTL and pass; two of eight wrong versions (one cycle late, the new level read in the block-end cycle) pass the bench and fail the unit test and the proof | L6 |
+| cells | none added, removed, moved or resized; fill unchanged | none (`[frozen]` base layers, pins, pin order, outline) | L6 |
+| spares taken | named, with the ties cut | 10 of cluster 31 (flop, 2 inverters, AOI22, AND2, 2 NOR2, 2 NAND2, AOI21); 20 tie connections cut; 767 spares left | L6 |
+| nets routed again | recorded | 25 (21 touched, 4 neighbours) | L6 |
+| masks | base layers equal; the metal and via layers that differ listed, few | every layer below M1 equal; V1, M2, V2, M3, V3, M4, V4, M5 differ (12 when every touched net was routed anew, L1) | L6 |
+| setup `func` SS | at least +74.0 ps | +100.4 ps | L6 |
+| hold FF | at least +5 ps in both modes | +5.4 ps | L6 |
+| shift setup | met | +2,653.7 ps | L6 |
+| clock skew `clk_dec` | not above release 1.4's 32.891 ps | 32.891 ps, release 1.4's (in L6 the goal, written as that decimal, failed on binary rounding; now 0.0328915 ns, the figure to the report's 1 fs) | L6 |
+| port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.36 ps (`clk_cfg` register inputs at SS) | L6 |
+| LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | L6 |
+| block rate, SLVT, gating, drop, M7 tracks | as in release 1.4 | 1,361 cycles a block, 4.9%, no ungated group, 1.2550%, none on any reserved track | L6 |
+| equivalence | final netlist against the resynthesized and the patched RTL | both pass; against the patched RTL 133 of 22,531 compare points by random cycles (132 of 22,528 in C11) | L6 |
+| bench, mutants, coverage | as for the other registers | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6%, no line or branch of `reg_file` uncovered | L6 |
+| power, sustained run | recorded against release 1.4's 74.22 mW | 74.22 mW (74.2176 against 74.2175) | L6 |
+
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
 block at 12 entries against 1,358 at 16 and 1,356 at 24, and none of that difference comes from
@@ -161,14 +183,16 @@ database in `build/eco1`, writes its views, runs `signoff run signoff/fec_slice_
 own checks on the ECO's layout, where the LEF is also compared with release 1.1's pin by pin and the
 port clock insertion held within 2 ps of release 1.1's. Last it builds the spare cells of release
 1.4 on ECO 1's database in `build/spares` (`make spares-signoff`), runs `signoff run
-signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides. The
-three layouts are built one after the other, and their sign-off runs and own checks then run side
-by side, each sign-off run on 5 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides, and
+ECO 2 of release 1.5 on the spares' database in `build/eco2` (`make eco2-signoff`), with `signoff
+run signoff/fec_slice_eco2.toml`, the same own checks, `make check-eco2-spares` and `make
+check-masks`. The four layouts are built one after the other, and their sign-off runs and own checks then run side
+by side, each sign-off run on 4 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
 reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain, a
-`shift` model arc moved by 10 ps; and in the spares' configuration a spare input left floating).
+`shift` model arc moved by 10 ps; in the spares' configuration a spare input left floating; and in ECO 2's a gate shape planted in its GDS).
 
 `make views` alone writes to `build/flow/views/` the GDS, the LEF with the reserved tracks open,
 the scan-inserted netlist, SS and FF Liberty of the `func` and `shift` modes (each mode and corner in
@@ -322,6 +346,33 @@ the scan chains (483 or 484 flops on `clk_dec`, 83 on `clk_cfg`). The figures ar
 targets table above (run C11, record *C1 to C11: spare cells*; records *R16* and *R17: release run
 of release 1.4*). Open: the two targets of release 1.1 and the stated limits above, which stand as
 they were. Release 1.3 stays buildable from its commit 91f4418.
+
+## Release 1.5
+
+Release 1.5 adds STATUS [2], `last_fail`, which tells firmware whether the block that has just ended
+failed, without reading FAILED_BLOCKS before and after each block (*fec_slice interface*, section
+Registers). It is the first change made in the metal and via layers alone: release 1.4's base layers
+are taken as made, and the change is built from its spare cells. Its layout is run L6 (record *L1 to
+L7: ECO 2, STATUS [2] in metal*); the release run of the release commit is still to come, so release
+1.4 stays the released layout until then.
+
+- ECO 2's RTL, bench and test changes are patches `eco/eco2_rtl.patch`, `eco/eco2_tb.patch` and
+  `eco/eco2_tests.patch`, which `make eco2-sources` applies on top of ECO 1's to a copy under
+  `build/eco2/src`; `make eco2-unit eco2-bench` runs the unit tests, the proof and the bench there.
+- `make eco2-route` runs `flow/eco/last_fail.tcl` on release 1.4's final database: ten spares of
+  the cluster inside the register file take the register and its read arm, only their pins and the
+  D pin of one answer flop change nets, and only the touched nets are routed again, from what is
+  left of their wires and each within its layer range. No cell is added, removed, moved or resized,
+  and the fill stays. `make eco2-views` writes the views and the spare list with the spares used.
+- `signoff/fec_slice_eco2.toml` signs it off with the same limits, a `[frozen]` table that keeps
+  the base layers, pins, pin order and outline of release 1.4, and the ECO's goals. `make
+  check-masks` compares the GDS with release 1.4's layer by layer: every layer below M1 is equal,
+  and V1, M2, V2, M3, V3, M4, V4 and M5 differ, the masks that the change makes (the record gives the
+  reason for each).
+
+What changed for the top: the register map (STATUS [2]), the views and the masks. The figures are in
+the fourth targets table above (run L6). Open: the release run and the tag, the two targets of
+release 1.1 and the stated limits above. Release 1.4 stays buildable from its commit 9faa7eb.
 
 ## Tools
 
