@@ -160,11 +160,13 @@ make ci
 
 runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
 (`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the unit benches,
-proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`), the flow through
+proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`) and of ECO 2 (`make
+eco2-unit eco2-bench`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 662 s (10 passed) with an empty HOME on a clean checkout of commit bb43f26 (693 s through
-`.ci/run` on 91f4418, on a machine that ran a release run at the same time).
+and took 662 s (10 passed) with an empty HOME on a clean checkout of commit bb43f26, before ECO 2's
+two steps were added (693 s through `.ci/run` on 91f4418, on a machine that ran a release run at the
+same time).
 
 ## Sign-off and hand-off
 
