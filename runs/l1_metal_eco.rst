@@ -144,6 +144,26 @@ the new register's. The shift setup fell by 15.8 ps because the spare flop's QN 
 gates, on a link that was short; it is met by 2.65 ns. No setup or hold repair was needed, so no
 spare was spent on timing.
 
+Worst paths
+-----------
+
+``make eco2-paths`` times the final layout with the sign-off's parasitics, by class and through the
+ten spares that the change took:
+
+::
+
+  func SS   Through 10 cells of PATHS_THROUGH: worst setup slack 405.5 ps,
+            u_reg_file.command_addr[2]$_DFF_P_/QN -> u_reg_file.ans_rdata[2]$_DFF_P_/D
+  func FF   Through 10 cells of PATHS_THROUGH: worst hold slack 27.8 ps,
+            spare_c31_flop_0/QN -> u_reg_file.command_wdata[27]$_DFF_P_/SI
+  shift SS  worst setup slack 9192.8 ps, the same path as func SS
+  shift FF  worst hold slack 27.8 ps, the same chain link
+
+The worst hold through the spares is the spare flop's own chain link, as in release 1.4. The new data
+paths hold by more: 46.0 ps into the flop's D (from ``block_failed``) and 44.8 ps into ANS_RDATA
+[2]'s D (from ``command_write``) at FF in the script's own timing. The worst paths of every class are
+release 1.4's (setup +100.4 ps in the engine stages, hold +5.4 ps on a scan link).
+
 What was not checked: the masks' count was not weighed against a layer's cost, no other cluster
 was tried for the change, and the mask comparison covers the GDS that the flow writes, not a
 foundry's mask data.

@@ -149,11 +149,17 @@ set untimed {
 
 # START POINTS
 # Register and SRAM clock pins, and the data inputs; the clock ports start no data path.
+# Spare flops belong to no unit; those on clk_cfg count with its registers.
+set cfg_registers [lsort [lmap cell [all_registers -clock clk_cfg -cells] { get_full_name $cell }]]
 set starts {}
 set clock_pin_of {}
 foreach pin [all_registers -clock_pins] {
   set instance [get_full_name [$pin instance]]
-  dict lappend starts [unit_kind $instance] $pin
+  set kind [unit_kind $instance]
+  if {[string match spare_* $instance] && $instance in $cfg_registers} {
+    set kind register_clock
+  }
+  dict lappend starts $kind $pin
   dict set clock_pin_of $instance $pin
 }
 set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
@@ -163,7 +169,6 @@ foreach port [all_inputs] {
   }
 }
 
-set cfg_registers [lsort [lmap cell [all_registers -clock clk_cfg -cells] { get_full_name $cell }]]
 set cfg_named [lsort [lmap pin [dict get $starts register_clock] { get_full_name [$pin instance] }]]
 if {$cfg_registers ne $cfg_named} {
   error "the registers named as the clk_cfg side are not the registers on clk_cfg"
