@@ -9,6 +9,46 @@ release 1.4's final database (run C11's layout, rebuilt by ``make`` and byte-equ
 the same in every run. What changed was how the touched nets were routed. The script takes about 20
 seconds on four threads.
 
+Tests of the patch
+------------------
+
+The tests of STATUS [2] were written from *fec_slice interface* alone (``eco/eco2_tb.patch``,
+``eco/eco2_tests.patch``), before the RTL patch was read. Every run of the bench that reads STATUS
+now expects bit 2: at rest the level of the last block out since the last ``clk_dec`` reset, and in
+the fail run (ITERATIONS 4 and 1) and the iters run a STATUS read after every block, between two
+BLOCKS reads, after failed blocks followed by good ones and the other way round. The regs run reads
+STATUS around the end of a lone failed block and after writes to STATUS, FAILED_BLOCKS and BLOCKS,
+the rst_dec run after a reset in mid-traffic, and the rst_cfg run after a ``clk_cfg`` reset that
+cuts a STATUS read while a block decodes. The unit test's model and the proof gain ``last_fail``,
+and the unit test places block ends in the cycle of a STATUS read and of counter writes.
+
+On release 1.4's RTL with the patched bench, the regs, fail, iters, rst_dec and rst_cfg runs fail
+(``fail K=1: STATUS reads 2 with BLOCKS 1 before and after, expected last_fail 1 fail 1``), the unit
+test fails in all its builds and the proof stops at elaboration. Eight wrong versions of the change
+were run against them:
+
+========================================== ============ ============ ===============================
+wrong version                              proof        unit test    bench
+========================================== ============ ============ ===============================
+not reset                                  fails        fails        rst_dec fails
+set by a failed block, never cleared       fails        fails        fail, iters, regs, rst_cfg, parity
+updated one cycle late                     fails        fails        passes
+cleared by a FAILED_BLOCKS write           fails        fails        regs fails
+cleared by a BLOCKS write                  fails        fails        regs fails
+cleared by a STATUS write                  fails        fails        regs fails
+read at bit 3                              fails        fails        five runs fail
+the new level read in the block-end cycle  fails        fails        passes
+========================================== ============ ============ ===============================
+
+Weaknesses: the bench cannot place a read in a given ``clk_dec`` cycle, so the rule for a read in
+the cycle of a block's end rests on the unit test and the proof. A saturated FAILED_BLOCKS needs 2^32
+blocks; only the proof, whose assertions do not depend on the counter, covers ``last_fail`` there,
+and no cover reaches it. The sustained run's blocks all decode, so in that run bit 2 is checked at
+rest only, as 0; the mixed streams are the fail and iters runs. In the sign-off's mutant draw of run
+L6 the five mutants in the logic of ``reg_file`` were all caught, but none fell in the new lines, so
+the eight wrong versions above stand for mutants of the change; the three survivors are in
+``write_back``, as in release 1.3 (R15).
+
 The change
 ----------
 
