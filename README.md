@@ -148,6 +148,10 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   the 216 balance buffers toggle at the clock rate and add 0.57 mW to the clock, while the 1,596 hold
   delay cells that went took 0.14 mW in all (records *T1 to T7: clock balance trials*, *R9: balanced
   clock branches* and *R12: release 1.1 layout*).
+- STATUS [2] of release 1.5: the bench cannot place a register read in a given `clk_dec` cycle, so
+  the rule for a read in the cycle of a block's end rests on the unit test and the proof, and two
+  wrong versions that differ only there pass the bench. The sustained run has no failed block, so it
+  checks the bit at rest only; the fail and iters runs mix failed and good blocks (record *L1 to L7*).
 - The flip-buffer figures (posting latency, full cycles, refusals) come from a monitor bound into the
   design in the project's own bench builds (`make rate-sizes`, `make four-state`). The sign-off
   command's bench may not reach inside the design and does not print them.
