@@ -128,7 +128,8 @@ ECO2_MAKE = $(MAKE) --no-print-directory $(ECO2_VARS)
 
 .PHONY: eco2-views eco2-signoff eco2-signoff-run eco2-paths
 
-eco2-views: eco2-finish
+# The layout takes nothing from the patched sources or their synthesis, but the sign-off judges them.
+eco2-views: eco2-finish $(ECO2_BUILD)/design.json $(ECO2_SYNTH)/$(TOP).v
 	$(ECO2_MAKE) timing-models
 	cp $(ECO2_FINAL)/$(TOP).gds $(ECO2_FINAL)/$(TOP).v $(ECO2_BUILD)/views/
 	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_BUILD)/views/$(TOP).spef
