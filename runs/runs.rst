@@ -570,3 +570,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 0 cells added
      - L1 to L7: ECO 2, STATUS [2] in metal
+   * - R18
+     - 0a8430b
+     - make signoff with the release bars from a clean clone: four layouts built, DEFs equal to R12, E6, C11 and L6; ECO 2's sign-off failed every check on its missing patched sources; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - DEFs equal to R12, E6, C11, L6
+     - R18: first release run of release 1.5

@@ -169,8 +169,8 @@ eco2-unit eco2-bench`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
 and took 662 s (10 passed) with an empty HOME on a clean checkout of commit bb43f26, before ECO 2's
-two steps were added (693 s through `.ci/run` on 91f4418, on a machine that ran a release run at the
-same time).
+two steps were added. With them it passed (12 passed) on a clean checkout of bcddefd in 2,339 s, run
+at low priority beside a release run that held the machine.
 
 ## Sign-off and hand-off
 
