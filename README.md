@@ -15,7 +15,9 @@ the reserved M7 tracks untouched, and the project's own checks pass. From releas
 ECO 1, which adds the BLOCKS register to the routed layout, and signs that layout off with its own
 configuration (run E6, and run R15 with the release bars). From release 1.4 it also places 777
 spare cells on ECO 1's layout, so that the next change of function can be made in metal, and signs
-that layout off with a third configuration (run C11, and run R17 with the release bars). The paths through the SRAM banks rest on the kit's typical-only
+that layout off with a third configuration (run C11, and run R17 with the release bars). From
+release 1.5 it also makes ECO 2, the STATUS [2] bit, in the metal and via layers of that layout from
+its spare cells, and signs it off with a fourth configuration (run L6). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
