@@ -580,3 +580,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - DEFs equal to R12, E6, C11, L6
      - R18: first release run of release 1.5
+   * - R19
+     - 6a638a8
+     - make signoff with the release bars from a clean clone: four configurations SIGNOFF PASS, every own check passes
+     - +100.4 (func, SS, sign-off, all four layouts)
+     - 0
+     - +5.4 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 54,775 cells (ECO 2); DEFs equal to R12, E6, C11, L6
+     - R19: release run of release 1.5

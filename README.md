@@ -17,7 +17,8 @@ configuration (run E6, and run R15 with the release bars). From release 1.4 it a
 spare cells on ECO 1's layout, so that the next change of function can be made in metal, and signs
 that layout off with a third configuration (run C11, and run R17 with the release bars). From
 release 1.5 it also makes ECO 2, the STATUS [2] bit, in the metal and via layers of that layout from
-its spare cells, and signs it off with a fourth configuration (run L6). The paths through the SRAM banks rest on the kit's typical-only
+its spare cells, and signs it off with a fourth configuration (run L6, and run R19 with the release
+bars). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -360,9 +361,12 @@ they were. Release 1.3 stays buildable from its commit 91f4418.
 Release 1.5 adds STATUS [2], `last_fail`, which tells firmware whether the block that has just ended
 failed, without reading FAILED_BLOCKS before and after each block (*fec_slice interface*, section
 Registers). It is the first change made in the metal and via layers alone: release 1.4's base layers
-are taken as made, and the change is built from its spare cells. Its layout is run L6 (record *L1 to
-L7: ECO 2, STATUS [2] in metal*); the release run of the release commit is still to come, so release
-1.4 stays the released layout until then.
+are taken as made, and the change is built from its spare cells. Release 1.5 is commit 6a638a8,
+tagged `v1.5`. Its layout is run L6 (record *L1 to L7: ECO 2, STATUS [2] in metal*), and run R19,
+from a clean clone of 6a638a8, gave SIGNOFF PASS with the release bars for all four configurations
+with every own check passing, its layouts byte-equal to those of R12, E6, C11 and L6 (123
+minutes). The first release run (R18) had failed ECO 2's sign-off on its patched sources, which no
+step of the layout wrote.
 
 - ECO 2's RTL, bench and test changes are patches `eco/eco2_rtl.patch`, `eco/eco2_tb.patch` and
   `eco/eco2_tests.patch`, which `make eco2-sources` applies on top of ECO 1's to a copy under
@@ -379,8 +383,9 @@ L7: ECO 2, STATUS [2] in metal*); the release run of the release commit is still
   reason for each).
 
 What changed for the top: the register map (STATUS [2]), the views and the masks. The figures are in
-the fourth targets table above (run L6). Open: the release run and the tag, the two targets of
-release 1.1 and the stated limits above. Release 1.4 stays buildable from its commit 9faa7eb.
+the fourth targets table above (run L6; records *R18* and *R19: release runs of release 1.5*). Open:
+the two targets of release 1.1 and the stated limits above. Release 1.4 stays buildable from its
+commit 9faa7eb.
 
 ## Tools
 
