@@ -41,9 +41,14 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # MARGIN
-# The decoder clock gets 110 ps of setup uncertainty here, 82 ps more than the constraints: the
-# estimate of the layout came out that much short of the placed timing in the engines.
-set_clock_uncertainty -setup 110 [get_clocks clk_dec]
+# The decoder clock gets 82 ps more setup uncertainty here than the constraints give (110 ps at
+# the base part's 941 ps): the estimate of the layout came out that much short of the placed timing
+# in the engines. A speed grade gives its own figure in SYNTH_DEC_SETUP_PS.
+set dec_setup 110
+if {[info exists ::env(SYNTH_DEC_SETUP_PS)] && $::env(SYNTH_DEC_SETUP_PS) ne ""} {
+  set dec_setup $::env(SYNTH_DEC_SETUP_PS)
+}
+set_clock_uncertainty -setup $dec_setup [get_clocks clk_dec]
 
 # The port budgets count from the mean clock arrival at the registers, not from the clock pin.
 # Without a latency the estimate would take the budgets from the pin and cut the whole tree's

@@ -1,6 +1,6 @@
 # SYNTHESIS
 SYNTH_THREADS ?= 4
-SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath constraints/func.sdc) \
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(SDC_DIR)/func.sdc) SYNTH_DEC_SETUP_PS=$(SYNTH_DEC_SETUP_PS) \
   SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
