@@ -1,4 +1,9 @@
-source $::env(PROJECT_DIR)/constraints/func.sdc
+# The part's functional constraints: the base part's, or a speed grade's folder in SDC_DIR.
+if {[info exists ::env(SDC_DIR)]} {
+  source $::env(PROJECT_DIR)/$::env(SDC_DIR)/func.sdc
+} else {
+  source $::env(PROJECT_DIR)/constraints/func.sdc
+}
 
 # SCAN ENABLE
 # The layout steps see the functional mode with scan_en free, so that placement and repair also

@@ -39,7 +39,7 @@ proc read_parasitics {spef} {
 read_parasitics $spef
 set ::clock_tree_built 1
 cd $::env(PROJECT_DIR)
-source constraints/$mode.sdc
+source [expr {[info exists ::env(PATHS_SDC_DIR)] ? $::env(PATHS_SDC_DIR) : "constraints"}]/$mode.sdc
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
