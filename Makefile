@@ -9,6 +9,9 @@ NUM_CORES ?= 4
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 CI_DIR := build/ci
+# The constraints of the part (a speed grade has its own folder) and the flow's configuration.
+SDC_DIR ?= constraints
+FLOW_CONFIG ?= flow/config.mk
 
 # The verification recipes time their steps with bash's SECONDS.
 SHELL := /bin/bash
@@ -20,8 +23,8 @@ include tools/tools.mk
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) \
-  PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) VERILOG_FILES=$(abspath $(SYNTH_DIR))/$(TOP).v \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+  PROJECT_DIR=$(CURDIR) SDC_DIR=$(SDC_DIR) NUM_CORES=$(NUM_CORES) VERILOG_FILES=$(abspath $(SYNTH_DIR))/$(TOP).v \
   DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
@@ -31,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # SYNTHESIS
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN)
 
@@ -41,7 +44,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc constraints/func.sdc
+$(RESULTS)/1_2_yosys.sdc: flow/flow.sdc $(SDC_DIR)/func.sdc
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $< $@
@@ -51,7 +54,7 @@ synth: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 # LAYOUT
 # The flow does not follow its hooks, so a changed layout script clears the layout results.
-$(RESULTS)/layout_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk
+$(RESULTS)/layout_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	touch $@
@@ -167,6 +170,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/grade.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND FINISH
 # The stages after placement run the stock flow on a configuration of their own, which takes in
 # flow/config.mk, so that a change to them leaves the placement as it is.
-BACKEND_CONFIG := $(CURDIR)/flow/backend_config.mk
+BACKEND_CONFIG ?= $(CURDIR)/flow/backend_config.mk
 FINAL := $(BUILD)/final
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= build/signoff/full
@@ -23,7 +23,7 @@ STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.
   flow/backend/eco_hold_repair.tcl \
   flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl flow/backend/write_def.tcl,$(wildcard flow/backend/*.tcl))
 
-$(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk
+$(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk $(BACKEND_CONFIG)
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
@@ -53,14 +53,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl fl
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-# The final DEF and GDS, the netlist and the constraints go to $(FINAL) under the block's name.
+# The final DEF and GDS, the netlist and the constraints go to $(FINAL) under the block's name, with
+# the flow's dates, so that a stage on the final layout redoes only when the layout changed.
 finish: eco
 	$(BACKEND_FLOW) finish
 	@mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
-	cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
-	cp $(RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
+	cp -p $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp -p $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+	cp -p $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	cp -p $(RESULTS)/6_final.sdc $(FINAL)/$(TOP).sdc
 	PICTURE_DEF=$(abspath $(FINAL))/$(TOP).def PICTURE_PNG=$(abspath $(FINAL))/$(TOP).png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit flow/backend/routed_picture.tcl > $(FINAL)/picture.log 2>&1
 	$(MAKE) --no-print-directory check-tracks
@@ -96,7 +97,7 @@ timing-models:
 	@mkdir -p $(VIEWS)
 	@set -e; for mode in $(VIEW_MODES); do \
 	  sdc=$(abspath $(VIEWS))/$(TOP)_$${mode}_views.sdc; \
-	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $$sdc; \
+	  grep -v '^set_driving_cell' $(SDC_DIR)/$$mode.sdc > $$sdc; \
 	  for corner in ss ff; do \
 	    if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
 	    lef=; if [ $$mode-$$corner = func-ss ]; then lef=VIEW_LEF=$(abspath $(VIEWS))/$(TOP).lef; fi; \
@@ -126,9 +127,9 @@ handoff-sdc:
 	@mkdir -p $(HANDOFF) $(HANDOFF_SDC_DIR)
 	@set -e; for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF)/pins_$${mode}_ff.log; \
-	  HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_OUT=$(abspath $(HANDOFF))/pins_$${mode}_ff.txt $(HANDOFF_PINS) > $$log 2>&1 \
+	  HANDOFF_SDC=$(CURDIR)/$(SDC_DIR)/$$mode.sdc HANDOFF_OUT=$(abspath $(HANDOFF))/pins_$${mode}_ff.txt $(HANDOFF_PINS) > $$log 2>&1 \
 	    || { tail -5 $$log; echo "FAIL reference pins of $$mode, see $$log"; exit 1; }; \
-	  python3 scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --references $(HANDOFF)/pins_$${mode}_ff.txt --corner fast \
+	  python3 scripts/handoff_sdc.py --sdc $(SDC_DIR)/$$mode.sdc --references $(HANDOFF)/pins_$${mode}_ff.txt --corner fast \
 	    --out $(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc; \
 	done
 
@@ -148,7 +149,7 @@ check-handoff-sdc:
 	  for corner in ss ff; do \
 	    if [ $$corner = ss ]; then libs="$(VIEW_LIBS_ss)"; else libs="$(VIEW_LIBS_ff)"; fi; \
 	    for kind in signed handoff; do \
-	      if [ $$kind = signed ]; then sdc=$(CURDIR)/constraints/$$mode.sdc; else sdc=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_$$mode.sdc; fi; \
+	      if [ $$kind = signed ]; then sdc=$(CURDIR)/$(SDC_DIR)/$$mode.sdc; else sdc=$(abspath $(HANDOFF_SDC_DIR))/$(TOP)_$$mode.sdc; fi; \
 	      stem=$(HANDOFF)/sdc/$${kind}_$${mode}_$$corner; \
 	      SLACK_LIBS="$$libs" SLACK_SPEF=$(abspath $(RESULTS))/6_final.spef SLACK_SDC=$$sdc \
 	        SLACK_REPORT=$(abspath $$stem).txt $(SLACK_RUN) > $$stem.log 2>&1 \
@@ -299,7 +300,7 @@ PATHS ?= build/paths
 PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
 PATHS_THREADS ?= 4
 PATHS_THROUGH ?=
-PATHS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) PATHS_THROUGH="$(PATHS_THROUGH)" \
+PATHS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) PATHS_SDC_DIR=$(SDC_DIR) PATHS_THREADS=$(PATHS_THREADS) PATHS_THROUGH="$(PATHS_THROUGH)" \
   PATHS_DEF=$(abspath $(FINAL))/$(TOP).def PATHS_SIGNOFF=$(abspath $(PATHS_SIGNOFF)) PATHS_OUT=$(abspath $(PATHS)) \
   $(VIEWER_EXE) -no_init -exit flow/backend/path_classes.tcl
 
@@ -343,7 +344,7 @@ check-cells-faults:
 PORT_CLOCKS := $(BUILD)/port_clocks
 PORT_CLOCKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PORT_CLOCKS_THREADS=$(NUM_CORES) PROJECT_DIR=$(CURDIR) \
   PORT_CLOCKS_DEF=$(abspath $(FINAL))/$(TOP).def PORT_CLOCKS_SPEF=$(abspath $(RESULTS))/6_final.spef \
-  PORT_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/port_clocks.tcl
+  PORT_CLOCKS_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/port_clocks.tcl
 
 # PORT_CLOCKS_REFERENCE may name another layout's report folder, whose mean insertion at each port
 # group this layout must keep within PORT_CLOCKS_TOLERANCE_PS.
@@ -363,22 +364,23 @@ port-clocks:
 
 # HOLD DELAY CELLS AND CLOCK ARRIVAL
 # Where the hold delay cells sit, by the pin they delay and by launch and capture branch, and the
-# clock arrival by branch, one corner a session.
+# clock arrival by branch, one corner a session. HOLD_CELLS_LIMIT, where given, bounds their count.
 # hold-cells-cts gives the same report after the tree, on the flow's wire estimates.
 HOLD_CELLS := $(BUILD)/hold_cells
 HOLD_CELLS_DEF ?= $(FINAL)/$(TOP).def
 HOLD_CELLS_SPEF ?= $(RESULTS)/6_final.spef
-HOLD_CELLS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELLS_THREADS=$(NUM_CORES) \
+HOLD_CELLS_LIMIT ?=
+HOLD_CELLS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CELLS_THREADS=$(NUM_CORES) HOLD_CELLS_LIMIT=$(HOLD_CELLS_LIMIT) \
   HOLD_CELLS_DEF=$(abspath $(HOLD_CELLS_DEF)) HOLD_CELLS_SPEF=$(if $(HOLD_CELLS_SPEF),$(abspath $(HOLD_CELLS_SPEF))) \
-  HOLD_CELLS_SDC=$(CURDIR)/constraints/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/hold_cells.tcl
+  HOLD_CELLS_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc $(VIEWER_EXE) -no_init -exit flow/backend/hold_cells.tcl
 
 .PHONY: hold-cells
 hold-cells:
 	@mkdir -p $(HOLD_CELLS)
 	HOLD_CELLS_CORNER=FF HOLD_CELLS_LIBS="$(VIEW_LIBS_ff)" HOLD_CELLS_REPORT=$(abspath $(HOLD_CELLS))/ff.txt \
-	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ff.log 2>&1
+	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ff.log 2>&1 || { cat $(HOLD_CELLS)/ff.txt; exit 1; }
 	HOLD_CELLS_CORNER=SS HOLD_CELLS_LIBS="$(VIEW_LIBS_ss)" HOLD_CELLS_REPORT=$(abspath $(HOLD_CELLS))/ss.txt \
-	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ss.log 2>&1
+	  $(HOLD_CELLS_RUN) > $(HOLD_CELLS)/ss.log 2>&1 || { cat $(HOLD_CELLS)/ss.txt; exit 1; }
 	cat $(HOLD_CELLS)/ff.txt $(HOLD_CELLS)/ss.txt
 
 .PHONY: hold-cells-cts

@@ -287,4 +287,20 @@ dict for {class rows} $classes {
   say [format "  %-34s %6d %6d %9.1f %9.1f" $class [llength $rows] $cells \
     [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] [tcl::mathfunc::max {*}$skews]]
 }
+
+# BOUND
+# HOLD_CELLS_LIMIT, where given, bounds the count of delay cells: over it the session fails.
+set failed 0
+if {[info exists ::env(HOLD_CELLS_LIMIT)] && $::env(HOLD_CELLS_LIMIT) ne ""} {
+  say ""
+  if {$delay_cells > $::env(HOLD_CELLS_LIMIT)} {
+    say "FAIL hold delay cells: $delay_cells, over the limit of $::env(HOLD_CELLS_LIMIT)"
+    set failed 1
+  } else {
+    say "PASS hold delay cells: $delay_cells, within the limit of $::env(HOLD_CELLS_LIMIT)"
+  }
+}
 close $report
+if {$failed} {
+  exit 1
+}
