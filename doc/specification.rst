@@ -1007,6 +1007,97 @@ Metal-only ECO
   check-eco2-spares`` holds the spares left to the rules of release 1.4. Runs *L1 to L7* give the
   figures.
 
+Speed grade 1.25 GHz
+  From release 1.6 the slice also comes as a 1.25 GHz grade, ``clk_dec`` at 800 ps, for line cards
+  that run their line faster. It is a drop-in for the 1.0625 GHz part: the same outline, pins and pin
+  order, so that either grade can stand in any of the twelve sites. Its function, RTL, ECO patches,
+  bench and cases are release 1.5's; the grade is a new set of base layers, a full layout of that
+  function from the synthesis on, not an ECO, and the 1.0625 GHz part and its releases stay as they
+  are.
+
+  Limits. ``clk_dec`` 800 ps, setup uncertainty 3% of the period (24 ps), hold 8 ps. The line ports
+  keep their share of the period: 40% ahead of an input (320 ps) and 45% behind an output (360 ps).
+  The register port (1.8 ns on ``clk_cfg`` at 4 ns), the shift mode (10 ns) and every other line of
+  the constraints are the base part's. ``scripts/grade_sdc.py`` writes the grade's constraints
+  (``constraints/grade_1250``) from the base part's and changes only the period and the two line
+  budgets; ``make check-grade-sdc`` writes them again and compares, and no exception is added.
+
+  Expected slack at 800 ps. From each class's worst setup path at SS in run *R12* at 941 ps: the
+  period takes 141 ps off every register path and the uncertainty gives 4.2 ps back; the line ports
+  get back what their budgets shrink.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 13 13 54
+
+     * - class
+       - R12, 941 ps
+       - at 800 ps
+       - how it is brought in
+     * - engine stages
+       - +100.4
+       - -36
+       - synthesis at 800 ps, the XOR chain (13 cells, RVT, a full adder among them) on LVT and SLVT,
+         the launch gate at the capture gate's buffer depth
+     * - posts
+       - +104.9
+       - -32
+       - synthesis at 800 ps, faster flavours on the 120 um run from a side column into the flip
+         buffer, and repair buffers on it
+     * - lookup and merge
+       - +107.1
+       - -30
+       - synthesis at 800 ps, faster flavours between the flip buffer and the merge registers
+     * - other
+       - +104.2
+       - -33
+       - as lookup and merge (the flip buffer's own control)
+     * - write-back
+       - +121.0
+       - -16
+       - synthesis at 800 ps, faster flavours
+     * - line ports
+       - +123.1
+       - about +45
+       - nothing: their budgets shrink with the period
+     * - bank read
+       - +674.1
+       - above +500
+       - nothing
+
+  How each is brought in.
+
+  - Synthesis runs on the patched sources at 800 ps with the base part's 82 ps over the
+    constraints' setup uncertainty (106 ps), so the engines' and merges' logic is mapped for the
+    shorter period, with every flavour open to it as before (flops in LVT). Its cells are counted
+    against release 1.5's and by flavour.
+  - Threshold flavours by class: LVT without bound; SLVT only on register paths that miss, first by
+    the setup swap of the hold ECO, which gives SLVT cells of the same footprint to the logic of
+    register paths under its target at SS, and the engines, posts and merges get most of it. The
+    planned SLVT share is 15 to 25% of cells against 4.9% now, within the 35% limit, with the share
+    given by class of cell and by unit.
+  - Placement: release 1.1's floorplan as it stands (outline, pins and pin order, bank places, grid,
+    reserved M7 tracks), engines 0 to 3 held to the west column and 4 to 7 to the east one, the merge
+    units free in the centre column. A change of the floorplan is made only where a path report calls
+    for it, and keeps the LEF. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty,
+    is to lie within 5% of the period (40 ps) before the first route.
+  - Buffer depth: the engine paths' launch gates sit one buffer level below their capture gates in
+    release 1.1, which costs the engines about one buffer's delay. The balance after the tree brings
+    every branch within 2 ps of its target, and a launch gate that still lies deeper than its capture
+    gate on an engine path is taken earlier by SLVT buffers.
+  - Hold at FF: faster cells shorten the short paths too, mostly the scan links, so the hold ECO adds
+    delay cells at FF as before (8 ps margin), at most 1,000, counted by the pin that they delay;
+    ``make hold-cells`` fails over the bound.
+  - Clock: the tree and its balance as in release 1.1, and the mean insertion at the line port and
+    ``clk_cfg`` port registers within 10 ps of release 1.1's at SS and FF (``make port-clocks``
+    against release 1.1's figures), so that the top's balance of the twelve sites holds.
+  - Spare cells by release 1.4's rules on the grade's final layout, with the same stage
+    (``flow/eco/spares.tcl``) and ``make check-grade-spares``.
+
+  ``flow/grade.mk`` runs the base part's targets in the grade's folders (``build/g1250`` and
+  ``build/g1250_spares``) with the grade's constraints and the settings in ``flow/grade_1250.mk``;
+  ``signoff/fec_slice_1250.toml`` signs it off with the grade's limits and goals.
+
 Sizing
 ------
 
