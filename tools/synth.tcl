@@ -55,7 +55,14 @@ set_clock_uncertainty -setup $dec_setup [get_clocks clk_dec]
 # delay off every output path.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# EFFORT
+# The base part builds at the default effort; a speed grade may name another (SYNTH_EFFORT).
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+
+synthesize {*}$effort -stages $out/stages
 
 # RESULTS
 write_netlist -flat -paths $out/$top.v
