@@ -277,17 +277,18 @@ signoff-release-run:
 	done; \
 	exit $$status
 
-# The four layouts are built one after the other, each on the one before, and then signed off side
-# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads. The release's clock insertion at the
-# port registers, which the ECOs' own checks compare with, is measured before they start.
+# The four layouts of the 1.0625 GHz part are built one after the other, each on the one before,
+# then the 1.25 GHz grade's, and then all five are signed off, four side by side, each sign-off run
+# on SIGNOFF_PARALLEL_JOBS threads. Release 1.1's clock insertion at the port registers, which the
+# ECOs' and the grade's own checks compare with, is measured before they start.
 signoff:
 	@status=0; \
-	for views in views port-clocks eco-views spares-views eco2-views; do \
+	for views in views port-clocks eco-views spares-views eco2-views grade-views; do \
 	  [ $$status -eq 0 ] && { $(MAKE) --no-print-directory $$views || status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
-	    signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
+	    grade-signoff-run signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; \

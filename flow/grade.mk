@@ -5,17 +5,18 @@
 # on the grade's build folders with the grade's constraints and flow configuration.
 GRADE_PERIOD_PS := 800
 GRADE_SDC_DIR := constraints/grade_1250
-GRADE_BUILD := build/g1250
+GRADE_BUILD ?= build/g1250
 GRADE_RESULTS := $(GRADE_BUILD)/results/asap7/$(TOP)/base
 GRADE_FINAL := $(GRADE_BUILD)/final
 GRADE_SYNTH := $(GRADE_BUILD)/synth
 GRADE_BACKEND_CONFIG := $(CURDIR)/flow/backend_config_1250.mk
 # Synthesis takes the base part's 82 ps over the constraints' setup uncertainty (24 ps at 800 ps).
 GRADE_SYNTH_SETUP_PS ?= 106
+GRADE_SYNTH_EFFORT ?=
 
 GRADE_CONFIG_VARS = SDC_DIR=$(GRADE_SDC_DIR) FLOW_CONFIG=flow/config_1250.mk BACKEND_CONFIG=$(GRADE_BACKEND_CONFIG)
 GRADE_LAYOUT_VARS = BUILD=$(GRADE_BUILD) $(GRADE_CONFIG_VARS) RTL_FILES="$(ECO2_RTL_FILES)" \
-  SYNTH_DEC_SETUP_PS=$(GRADE_SYNTH_SETUP_PS) HANDOFF=$(GRADE_BUILD)/handoff CI_DIR=$(GRADE_BUILD)/ci
+  SYNTH_DEC_SETUP_PS=$(GRADE_SYNTH_SETUP_PS) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) HANDOFF=$(GRADE_BUILD)/handoff CI_DIR=$(GRADE_BUILD)/ci
 GRADE_LAYOUT_MAKE = $(MAKE) --no-print-directory $(GRADE_LAYOUT_VARS)
 
 # CONSTRAINTS

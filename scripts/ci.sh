@@ -8,7 +8,7 @@ logs=$ci_dir/logs
 results=$ci_dir/results
 rm -rf "$logs" "$results"
 mkdir -p "$logs" "$results"
-steps=(model-test unit bench eco-unit eco-bench eco2-unit eco2-bench place check-floorplan equiv early four-state)
+steps=(model-test unit bench eco-unit eco-bench eco2-unit eco2-bench check-grade-sdc place check-floorplan equiv early four-state)
 start_all=$SECONDS
 
 run_step() {
@@ -47,6 +47,7 @@ simulation_lane() {
 }
 
 layout_lane() {
+  run_step check-grade-sdc
   run_step place
   if passed place; then
     run_step check-floorplan

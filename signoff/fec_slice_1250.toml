@@ -133,3 +133,19 @@ max = 2
 figure = "power_mw"                # release 1.5's 74.2 mW with all but the banks' 32 mW scaled by 941/800 (81.7 mW), and 10% for faster cells
 max = 90
 
+
+# FAULTS
+# The grade's own checks on a bad input that tests/faults/plant.py plants in the copy.
+[[fault]]
+name = "grade_sdc_exception"
+build = "python3 tests/faults/plant.py grade_sdc"
+command = "make --no-print-directory check-grade-sdc"
+says = "FAIL constraints/grade_1250/func.sdc differs from what the generator writes"
+needs = ["constraints/grade_1250/func.sdc", "constraints/func.sdc"]
+
+[[fault]]
+name = "hold_cells_over_limit"
+build = "python3 tests/faults/plant.py hold"
+command = "make --no-print-directory grade-hold-cells"
+says = "FAIL hold delay cells: 1001, over the limit of 1000"
+needs = ["build/g1250_spares/final/fec_slice.def", "build/g1250_spares/results/asap7/fec_slice/base/6_final.spef"]

@@ -15,6 +15,8 @@ RESULTS = BUILD / "results/asap7/fec_slice/base"
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 SPARES = Path("build/spares")
 ECO2 = Path("build/eco2")
+GRADE = Path("build/g1250_spares")
+GRADE_SDC = Path("constraints/grade_1250")
 
 
 def replace(path, text):
@@ -200,9 +202,42 @@ def mask_fault():
     print(f"mask fault: a gate shape at ({x + 0.2:.3f}, {y + 0.1:.3f}) um over {taken[0]}")
 
 
+
+# 1.25 GHZ GRADE
+def grade_sdc_fault():
+    """One more exception in the grade's constraints, which the base part's lack."""
+    path = GRADE_SDC / "func.sdc"
+    text = path.read_text()
+    replace(path, text + "\nset_false_path -from [get_ports line_in_valid]\n")
+
+
+def hold_fault(limit=1000):
+    """Buffers of the grade's final DEF take a delay cell's master of the same pins until the delay
+    cells number one more than the limit."""
+    path = GRADE / "final/fec_slice.def"
+    text = path.read_text()
+    components = re.compile(r"^(\s*-\s+\S+\s+)(\S+)(\s)", re.M)
+    delay = sum(1 for match in components.finditer(text) if match[2].startswith("HB"))
+    wanted = limit + 1 - delay
+    changed = 0
+
+    def swap(match):
+        nonlocal changed
+        if changed < wanted and re.fullmatch(r"BUFx2_ASAP7_75t_[RLS]+", match[2]) and "clk" not in match[1]:
+            changed += 1
+            return match[1] + "HB1xp67_ASAP7_75t_" + match[2].rsplit("_", 1)[1] + match[3]
+        return match[0]
+
+    text = components.sub(swap, text)
+    if changed < wanted:
+        raise SystemExit(f"hold fault: only {changed} of {wanted} buffers found")
+    replace(path, text)
+    print(f"hold fault: {changed} buffers made delay cells, {delay + changed} delay cells in all")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model", "spare", "mask"])
+    parser.add_argument("fault", choices=["slvt", "gate", "scan", "track", "floorplan", "lef", "model", "spare", "mask", "grade_sdc", "hold"])
     parser.add_argument("--chain", type=int, default=5)
     arguments = parser.parse_args()
     if arguments.fault in ("slvt", "gate"):
@@ -219,6 +254,10 @@ def main():
         spare_fault()
     elif arguments.fault == "mask":
         mask_fault()
+    elif arguments.fault == "grade_sdc":
+        grade_sdc_fault()
+    elif arguments.fault == "hold":
+        hold_fault()
     else:
         floorplan_fault()
     return 0
