@@ -168,12 +168,13 @@ make ci
 runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
 (`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the unit benches,
 proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`) and of ECO 2 (`make
-eco2-unit eco2-bench`), the flow through
+eco2-unit eco2-bench`), the check that the 1.25 GHz grade's constraints are the base part's with
+only the period and line budgets changed (`make check-grade-sdc`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`
-and took 662 s (10 passed) with an empty HOME on a clean checkout of commit bb43f26, before ECO 2's
-two steps were added. With them it passed (12 passed) on a clean checkout of bcddefd in 2,339 s, run
-at low priority beside a release run that held the machine.
+sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
+On a clean checkout of commit 89bb2ae, with an empty HOME, through `.ci/run` on an otherwise idle
+machine, it passed (12 passed) in 915 s, 911 s of them in `make ci`; `make check-grade-sdc` was
+added after that run and takes under a second.
 
 ## Sign-off and hand-off
 
