@@ -12,6 +12,8 @@ CI_DIR := build/ci
 # The constraints of the part (a speed grade has its own folder) and the flow's configuration.
 SDC_DIR ?= constraints
 FLOW_CONFIG ?= flow/config.mk
+# Settings files that a part's configuration takes in, for the stages to follow.
+FLOW_SETTINGS ?=
 
 # The verification recipes time their steps with bash's SECONDS.
 SHELL := /bin/bash
@@ -54,7 +56,7 @@ synth: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 # LAYOUT
 # The flow does not follow its hooks, so a changed layout script clears the layout results.
-$(RESULTS)/layout_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
+$(RESULTS)/layout_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG) $(FLOW_SETTINGS)
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	touch $@

@@ -23,7 +23,7 @@ STAGE_SCRIPTS = $(filter-out flow/backend/views.tcl flow/backend/routed_picture.
   flow/backend/eco_hold_repair.tcl \
   flow/backend/path_classes.tcl flow/backend/hold_cells.tcl flow/backend/port_clocks.tcl flow/backend/write_def.tcl,$(wildcard flow/backend/*.tcl))
 
-$(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk $(BACKEND_CONFIG)
+$(RESULTS)/backend_scripts.stamp: $(STAGE_SCRIPTS) flow/backend_config.mk flow/config.mk $(BACKEND_CONFIG) $(FLOW_SETTINGS)
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
@@ -44,8 +44,9 @@ route: cts
 # result takes the place of the routed database, so the finish starts from it.
 ECO_HOLD_MARGIN ?= 8
 
+ECO_HOOKS ?=
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl \
-  flow/backend/eco_hold_repair.tcl
+  flow/backend/eco_hold_repair.tcl $(ECO_HOOKS)
 	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	cp $@ $(RESULTS)/5_route.odb

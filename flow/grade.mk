@@ -14,8 +14,13 @@ GRADE_BACKEND_CONFIG := $(CURDIR)/flow/backend_config_1250.mk
 GRADE_SYNTH_SETUP_PS ?= 106
 GRADE_SYNTH_EFFORT ?=
 
-GRADE_CONFIG_VARS = SDC_DIR=$(GRADE_SDC_DIR) FLOW_CONFIG=flow/config_1250.mk BACKEND_CONFIG=$(GRADE_BACKEND_CONFIG)
+GRADE_CONFIG_VARS = SDC_DIR=$(GRADE_SDC_DIR) FLOW_CONFIG=flow/config_1250.mk BACKEND_CONFIG=$(GRADE_BACKEND_CONFIG) \
+  FLOW_SETTINGS="flow/grade_1250.mk flow/grade/place.tcl"
+# The hold ECO holds the insertion at the port registers to release 1.1's, whose report at SS
+# make port-clocks writes on the base part's layout.
+GRADE_INSERTION_REFERENCE := $(PORT_CLOCKS)/ss.txt
 GRADE_LAYOUT_VARS = BUILD=$(GRADE_BUILD) $(GRADE_CONFIG_VARS) RTL_FILES="$(ECO2_RTL_FILES)" \
+  ECO_INSERTION_REFERENCE=$(abspath $(GRADE_INSERTION_REFERENCE)) ECO_HOOKS=flow/grade/insertion.tcl \
   SYNTH_DEC_SETUP_PS=$(GRADE_SYNTH_SETUP_PS) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) HANDOFF=$(GRADE_BUILD)/handoff CI_DIR=$(GRADE_BUILD)/ci
 GRADE_LAYOUT_MAKE = $(MAKE) --no-print-directory $(GRADE_LAYOUT_VARS)
 
@@ -36,6 +41,8 @@ check-grade-sdc:
 GRADE_STAGES := synth place cts global-route route eco finish
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): $(ECO2_BUILD)/design.json
+	@if [ $@ = grade-eco ] || [ $@ = grade-finish ]; then \
+	  test -f $(GRADE_INSERTION_REFERENCE) || $(MAKE) --no-print-directory port-clocks; fi
 	$(GRADE_LAYOUT_MAKE) $(patsubst grade-%,%,$@)
 
 grade-layout-%: $(ECO2_BUILD)/design.json

@@ -1,3 +1,22 @@
 # THE 1.25 GHZ GRADE
 # Settings of the grade with clk_dec at 800 ps, over the base part's (flow/config.mk and
 # flow/backend_config.mk). Outline, pins, banks, grid, reserved tracks and scan are the base part's.
+
+# TIMING REPAIR
+# Repair may swap a cell for a faster threshold voltage of the same footprint, on top of sizing and
+# buffering. Without it (run G1) the repair after the tree left the placement estimates at -71.3 ps
+# and the one after global routing at -48.1 ps (TNS -3,466 ps), with 3.2% SLVT; with it (run G2),
+# -6.9 ps and then +5.4 ps (TNS 0), with 7.4% SLVT after the tree. The setup swap of the hold ECO
+# and the SLVT bound of 35% stay as in the base part.
+export SKIP_VT_SWAP = 0
+
+# PORT BUFFERS
+# The hook after global placement stitches the chains as in the base part and buffers each input
+# port whose net still reaches a cell that is not a buffer (rst_cfg_n in run G2).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade/place.tcl
+export GRADE_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# CLOCK INSERTION
+# The hold ECO trims the trunk of each clock's tree by threshold voltage, so that the mean insertion
+# at the port registers stays near release 1.1's (ECO_INSERTION_REFERENCE, from make).
+export ECO_INSERTION_TCL = $(FLOW_DIR)/grade/insertion.tcl

@@ -51,6 +51,12 @@ set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance_leaves.rpt
 source [file join [file dirname [info script]] clock_balance.tcl]
 report_slack "AFTER THE CLOCK BALANCE"
 
+# A speed grade holds the clock insertion at its port registers to that of the part it replaces.
+if {[info exists ::env(ECO_INSERTION_TCL)] && $::env(ECO_INSERTION_TCL) ne ""} {
+  source $::env(ECO_INSERTION_TCL)
+  report_slack "AFTER THE INSERTION TRIM"
+}
+
 source [file join [file dirname [info script]] eco_setup.tcl]
 report_slack "AFTER THE SETUP SWAP"
 
