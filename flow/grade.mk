@@ -15,12 +15,21 @@ GRADE_SYNTH_SETUP_PS ?= 106
 GRADE_SYNTH_EFFORT ?=
 
 GRADE_CONFIG_VARS = SDC_DIR=$(GRADE_SDC_DIR) FLOW_CONFIG=flow/config_1250.mk BACKEND_CONFIG=$(GRADE_BACKEND_CONFIG) \
-  FLOW_SETTINGS="flow/grade_1250.mk flow/grade/place.tcl"
-# The hold ECO holds the insertion at the port registers to release 1.1's, whose report at SS
-# make port-clocks writes on the base part's layout.
+  FLOW_SETTINGS="flow/grade_1250.mk flow/grade/global_route.tcl"
+# The hold ECO holds the insertion at the port registers to release 1.1's, whose reports at SS and
+# FF make port-clocks writes on the base part's layout. A first trim ahead of the clock balance may
+# widen the register spread by GRADE_INSERTION_SPREAD_FIRST_PS, which the balance evens out where it
+# can, and a second one after it by GRADE_INSERTION_SPREAD_PS. With 10 ps for the first (run G8) the
+# trim took six levels, and the balance could not take the late branches, SLVT already, back in.
 GRADE_INSERTION_REFERENCE := $(PORT_CLOCKS)/ss.txt
+GRADE_INSERTION_SPREAD_FIRST_PS ?= 2
+GRADE_INSERTION_SPREAD_PS ?= 1
+# clk_cfg holds no skew goal: its 83 registers may spread by 10 ps more in either pass.
+GRADE_INSERTION_SPREAD_CFG_PS ?= 10
 GRADE_LAYOUT_VARS = BUILD=$(GRADE_BUILD) $(GRADE_CONFIG_VARS) RTL_FILES="$(ECO2_RTL_FILES)" \
-  ECO_INSERTION_REFERENCE=$(abspath $(GRADE_INSERTION_REFERENCE)) ECO_HOOKS=flow/grade/insertion.tcl \
+  ECO_INSERTION_REFERENCE=$(abspath $(GRADE_INSERTION_REFERENCE)) ECO_INSERTION_SPREAD_FIRST_PS=$(GRADE_INSERTION_SPREAD_FIRST_PS) ECO_INSERTION_SPREAD_PS=$(GRADE_INSERTION_SPREAD_PS) \
+  ECO_INSERTION_SPREAD_CFG_PS=$(GRADE_INSERTION_SPREAD_CFG_PS) \
+  ECO_HOOKS=flow/grade/insertion.tcl \
   SYNTH_DEC_SETUP_PS=$(GRADE_SYNTH_SETUP_PS) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) HANDOFF=$(GRADE_BUILD)/handoff CI_DIR=$(GRADE_BUILD)/ci
 GRADE_LAYOUT_MAKE = $(MAKE) --no-print-directory $(GRADE_LAYOUT_VARS)
 

@@ -11,9 +11,11 @@
 export SKIP_VT_SWAP = 0
 
 # PORT BUFFERS
-# The hook after global placement stitches the chains as in the base part and buffers each input
-# port whose net still reaches a cell that is not a buffer (rst_cfg_n in run G2).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade/place.tcl
+# The hook after global routing checks the overflow as in the base part and buffers each input port
+# whose net reaches a cell that is not a buffer or an inverter (rst_cfg_n in run G2), after the
+# last repair. Keeping the port buffers from placement on instead (run G3) moved the clock tree's
+# insertion up by 30 ps.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grade/global_route.tcl
 export GRADE_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # CLOCK INSERTION

@@ -32,6 +32,11 @@ file delete $report
 extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack "ROUTED"
 
+if {[info exists ::env(ECO_INSERTION_TCL)] && $::env(ECO_INSERTION_TCL) ne ""} {
+  set ::insertion_pass 1
+  source $::env(ECO_INSERTION_TCL)
+}
+
 # CLOCK BRANCH BALANCE
 # The branches balanced on the placement estimates after the tree come out apart on the extracted
 # wires: in run T3 the shallow branches of the engines 260 ps after the port at SS and the
@@ -51,8 +56,11 @@ set ::env(CLOCK_BALANCE_REPORT_NAME) 5_4_clock_balance_leaves.rpt
 source [file join [file dirname [info script]] clock_balance.tcl]
 report_slack "AFTER THE CLOCK BALANCE"
 
-# A speed grade holds the clock insertion at its port registers to that of the part it replaces.
+# A speed grade holds the clock insertion at its port registers to that of the part it replaces:
+# a first trim ahead of the clock balance, which then evens out what it leaves uneven, and a
+# second one after it.
 if {[info exists ::env(ECO_INSERTION_TCL)] && $::env(ECO_INSERTION_TCL) ne ""} {
+  set ::insertion_pass 2
   source $::env(ECO_INSERTION_TCL)
   report_slack "AFTER THE INSERTION TRIM"
 }

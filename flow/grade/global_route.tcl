@@ -1,0 +1,37 @@
+# The 1.25 GHz grade's hook after global routing: the base part's overflow check, then a buffer on
+# every input port, clocks aside, whose net reaches a cell that is not a buffer, a delay cell or an
+# inverter. The
+# placer buffers the ports, but the repairs after it may take a port buffer out: in run G2 the repair
+# after the tree left rst_cfg_n on the set pins of its reset synchronizer, which the sign-off's port
+# buffer rule failed. Kept from the repairs from placement on (run G3), the port buffers moved the
+# placement and the clock tree came out 30 ps later. So the buffer goes in here, after the last
+# repair before detailed routing, placed beside the port's loads and routed incrementally.
+source [file join [file dirname [info script]] .. backend global_route_check.tcl]
+
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set bare {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0 || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $bterm
+      break
+    }
+  }
+}
+if {[llength $bare]} {
+  global_route -start_incremental
+  foreach bterm $bare {
+    set net [$bterm getNet]
+    set buffer [insert_buffer -buffer_cell $::env(GRADE_PORT_BUFFER_CELL) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_[$bterm getName] -net_name port_buffer_net_[$bterm getName]]
+    puts "Port [$bterm getName]: buffer [get_full_name $buffer] ($::env(GRADE_PORT_BUFFER_CELL))"
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+}
+puts "Port buffers added after global routing: [llength $bare]"
