@@ -75,7 +75,8 @@ $(GRADE_SPARES_RESULTS)/spares_start.odb: $(GRADE_FINAL)/$(TOP).def
 $(GRADE_SPARES_RESULTS)/5_route.odb: $(GRADE_SPARES_RESULTS)/spares_start.odb $(addprefix flow/eco/,spares.tcl common.tcl) \
   flow/backend/eco_setup.tcl flow/backend/eco_hold_repair.tcl
 	rm -f $(GRADE_SPARES_RESULTS)/6_*
-	$(GRADE_SPARES_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/spares.tcl RUN_LOG_NAME_STEM=5_spares $(SPARES_STAGE_VARS)
+	$(GRADE_SPARES_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/spares.tcl RUN_LOG_NAME_STEM=5_spares $(SPARES_STAGE_VARS) \
+	  SPARE_BASE_NAME="the 1.25 GHz grade"
 	test -f $@
 
 $(GRADE_SPARES_FINAL)/$(TOP).def: $(GRADE_SPARES_RESULTS)/5_route.odb

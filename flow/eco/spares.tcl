@@ -16,7 +16,8 @@ set released_nets {}
 foreach net [$block getNets] {
   dict set released_nets [$net getName] 1
 }
-note "Spare cells on the layout of ECO 1 ([dict size $released] instances)"
+set base_name [expr {[info exists ::env(SPARE_BASE_NAME)] ? $::env(SPARE_BASE_NAME) : "ECO 1"}]
+note "Spare cells on the layout of $base_name ([dict size $released] instances)"
 
 global_route -start_incremental
 extract_corners $::env(RESULTS_DIR)/spares_start.spef
