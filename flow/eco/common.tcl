@@ -163,7 +163,9 @@ proc report_slack {title} {
 
 # CHAINS AS STITCHED
 # Each chain is traced from its scan_in port to its scan_out port. The net that reaches a flop's SI
-# comes from the previous flop's QN, straight or through buffers and delay cells.
+# comes from the previous flop's QN, straight or through buffers, delay cells and inverters: repair
+# on the 1.25 GHz grade's layout hangs some SI pins behind an inverter of the design on QN and an
+# inverter of its own (run G11), and the parity of the inverters is the scan description's concern.
 proc single_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -187,7 +189,7 @@ proc next_flops {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $inst $net]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set output [single_output $inst]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[next_flops [$output getNet] [expr {$depth + 1}]]

@@ -531,7 +531,44 @@ proc cluster_clock_net {port x y} {
     }
   }
   set best [lrange $best 0 4]
+  # Where neither way lands inside the margins, a free-running leaf within reach that arrives between
+  # the window's early edge and its late margin takes the flops: their load makes it later, into the
+  # window, and never past its late edge. Run G11 of the 1.25 GHz grade needed it on clk_cfg, whose
+  # free-running leaves arrive at the window's early edge and whose gates' registers at its late one.
   if {$best eq ""} {
+    foreach candidate $candidates {
+      lassign $candidate net d arrival
+      if {$d > $::env(SPARE_CLOCK_DIRECT_UM) * $::dbu} {
+        break
+      }
+      if {![dict exists $::taken_nets [$net getName]] && $arrival >= $early && $arrival <= $high} {
+        dict set ::taken_nets [$net getName] 1
+        note [format "%s: no leaf or gate inside the margins; leaf %s at %.1f ps, %.1f ps inside the early edge" \
+          $port [$net getName] $arrival [expr {$arrival - $early}]]
+        return [list $net $d $arrival direct]
+      }
+    }
+  }
+  if {$best eq ""} {
+    note [format "%s window %.1f to %.1f ps, taken between %.1f and %.1f ps" $port $early $late $low $high]
+    foreach entry [dict get $::clock_nets $port] {
+      lassign $entry net sinks arrival gate
+      set d ""
+      foreach sink $sinks {
+        set sink_distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+        if {$d eq "" || $sink_distance < $d} {
+          set d $sink_distance
+        }
+      }
+      note [format "  leaf %s: %d sinks, %.1f ps, %.1f um away, %s" [$net getName] [llength $sinks] $arrival [expr {$d / $::dbu}] \
+        [expr {$gate eq "" ? "free-running" : "behind $gate"}]]
+    }
+    foreach entry [dict get $::design_gates $port] {
+      lassign $entry gate net arrival registers
+      lassign [centre [$gate getBBox]] gx gy
+      note [format "  gate %s: clock pin %.1f ps, registers %.1f ps, %.1f um away%s" [$gate getName] $arrival $registers \
+        [expr {(abs($gx - $x) + abs($gy - $y)) / $::dbu}] [expr {[dict exists $::taken_gates [$gate getName]] ? ", taken" : ""}]]
+    }
     utl::error FLW 999 "No free gate of the design on $port whose registers arrive inside the window."
   }
   dict set ::taken_gates [[lindex $best 0] getName] 1
