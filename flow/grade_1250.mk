@@ -10,9 +10,15 @@
 # and the SLVT bound of 35% stay as in the base part.
 export SKIP_VT_SWAP = 0
 
+# The setup repair after the tree may not take the delay cells as buffers; the hold repair keeps
+# them. In run G11 it had put 289 of them in as buffers of its own (15 in the base part's run R12),
+# 251 of which were left at the end and counted among the 1,081 delay cells over the limit of 1,000.
+export SETUP_REPAIR_DONT_USE = HB*
+
 # PORT BUFFERS
 # The hook after global routing checks the overflow as in the base part and buffers each input port
-# whose net reaches a cell that is not a buffer or an inverter (rst_cfg_n in run G2), after the
+# whose net reaches a cell that is not a buffer or a delay cell (rst_cfg_n in run G2; scan_in[15]
+# and four line inputs on inverters in run G11), after the
 # last repair. Keeping the port buffers from placement on instead (run G3) moved the clock tree's
 # insertion up by 30 ps.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grade/global_route.tcl

@@ -26,7 +26,7 @@ sdc = ["constraints/grade_1250/shift.sdc"]
 
 # POWER
 [power]
-workload = "+test=workload"
+workload = "+test=workload +period_ns=0.8"         # the bench runs clk_dec at the grade's period
 
 # MACROS
 [[macro]]

@@ -135,7 +135,18 @@ report_worst_slack -min
 
 # TIMING REPAIR
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
-repair_timing_helper
+# A part may bar cells from the setup repair alone (SETUP_REPAIR_DONT_USE), which then runs ahead
+# of the hold repair; without it both run in one call, as in the base part.
+if {[info exists ::env(SETUP_REPAIR_DONT_USE)] && $::env(SETUP_REPAIR_DONT_USE) ne ""} {
+  set barred [get_lib_cells $::env(SETUP_REPAIR_DONT_USE)]
+  puts "Setup repair without [llength $barred] cells ($::env(SETUP_REPAIR_DONT_USE))"
+  set_dont_use $barred
+  repair_timing_helper -setup
+  unset_dont_use $barred
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

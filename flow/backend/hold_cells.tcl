@@ -101,7 +101,7 @@ proc branch_of {inst} {
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     return ""
   }
   return [expr {($early + $late) / 2}]
@@ -113,9 +113,17 @@ proc latency {pin} {
 set clock [get_clocks clk_dec]
 set latencies {}
 set registers 0
+# The spare flops behind a spare clock gate, whose enable is tied high, get no clock arrival here:
+# this timer passes no edge through a gate with a constant enable. They are named and left out of
+# the table; the sign-off command times them. Any other register without an arrival stops the run.
+set unclocked_spares {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set time [latency $pin]
+  if {$time eq "" && [string match spare_c*_flop_* [$inst getName]]} {
+    lappend unclocked_spares [$inst getName]
+    continue
+  }
   if {$time eq ""} {
     error "[$inst getName] has no clock arrival"
   }
@@ -123,6 +131,9 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   incr registers
 }
 say "Clock arrival at the clk_dec sinks by branch, corner $corner, $parasitics"
+if {[llength $unclocked_spares]} {
+  say "Left out: [llength $unclocked_spares] spare flops behind spare clock gates with the enable tied high, without an arrival in this timer: [join [lrange [lsort $unclocked_spares] 0 4] {, }][expr {[llength $unclocked_spares] > 5 ? " and [expr {[llength $unclocked_spares] - 5}] more" : ""}]"
+}
 say [format "%-8s %6s %8s %8s %8s %8s  %s" branch sinks "min ps" "max ps" "mean ps" "spread" "earliest / latest"]
 set all {}
 dict for {branch entries} $latencies {

@@ -1,6 +1,9 @@
 # The 1.25 GHz grade's hook after global routing: the base part's overflow check, then a buffer on
-# every input port, clocks aside, whose net reaches a cell that is not a buffer, a delay cell or an
-# inverter. The
+# every input port, clocks aside, whose net reaches a cell that is not a buffer or a delay cell, as
+# every input port of the base part does. In run G11 repair had left scan_in[15] and four line
+# inputs on inverters of its own, which the port buffer rule takes, but the timing model then gave
+# scan_in[15] 4.9 ps less setup and 3.9 ps more hold than the block, against 2 ps allowed: its port
+# net of 10.8 fF drives an INVx2 whose slew follows the net's, where a buffer would isolate it. The
 # placer buffers the ports, but the repairs after it may take a port buffer out: in run G2 the repair
 # after the tree left rst_cfg_n on the set pins of its reset synchronizer, which the sign-off's port
 # buffer rule failed. Kept from the repairs from placement on (run G3), the port buffers moved the
@@ -16,7 +19,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       lappend bare $bterm
       break
     }
