@@ -278,15 +278,26 @@ signoff-release-run:
 	done; \
 	exit $$status
 
-# The four layouts of the 1.0625 GHz part are built one after the other, each on the one before,
-# then the 1.25 GHz grade's, and then all five are signed off, four side by side, each sign-off run
-# on SIGNOFF_PARALLEL_JOBS threads. Release 1.1's clock insertion at the port registers, which the
-# ECOs' and the grade's own checks compare with, is measured before they start.
+# Release 1.1's layout is built first, with its views and its clock insertion at the port registers,
+# which the ECOs' and the grade's own checks compare with, and the sources patched by both ECOs.
+# Then the three later layouts of the 1.0625 GHz part, each on the one before, and the 1.25 GHz
+# grade's, which needs none of them, are built side by side, and all five are signed off, four side
+# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads.
+.PHONY: release-eco-views
+release-eco-views:
+	@$(MAKE) --no-print-directory -j1 eco-views && $(MAKE) --no-print-directory -j1 spares-views && \
+	  $(MAKE) --no-print-directory -j1 eco2-views
+
 signoff:
 	@status=0; \
-	for views in views port-clocks eco-views spares-views eco2-views grade-views; do \
+	for views in views port-clocks eco2-sources; do \
 	  [ $$status -eq 0 ] && { $(MAKE) --no-print-directory $$views || status=1; }; \
 	done; \
+	if [ $$status -eq 0 ]; then \
+	  { $(MAKE) --no-print-directory -j1 release-eco-views & eco=$$!; }; \
+	  $(MAKE) --no-print-directory -j1 grade-views || status=1; \
+	  wait $$eco || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
 	    grade-signoff-run signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
