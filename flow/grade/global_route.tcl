@@ -29,8 +29,12 @@ if {[llength $bare]} {
   global_route -start_incremental
   foreach bterm $bare {
     set net [$bterm getNet]
+    # Names without the bus brackets, which the netlist, DEF and SPEF would escape each its own way:
+    # in run G12 the nets of line_in_data[46], line_in_data[47] and scan_in[15] and their buffers
+    # lost their parasitics in the sign-off's reading.
+    set stem [string map {[ _ ] _} [$bterm getName]]
     set buffer [insert_buffer -buffer_cell $::env(GRADE_PORT_BUFFER_CELL) -net [get_nets [$net getName]] \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_buffer_net_[$bterm getName]]
+      -buffer_name port_buffer_$stem -net_name port_buffer_net_$stem]
     puts "Port [$bterm getName]: buffer [get_full_name $buffer] ($::env(GRADE_PORT_BUFFER_CELL))"
   }
   detailed_placement
