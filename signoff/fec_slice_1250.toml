@@ -147,5 +147,5 @@ needs = ["constraints/grade_1250/func.sdc", "constraints/func.sdc"]
 name = "hold_cells_over_limit"
 build = "python3 tests/faults/plant.py hold"
 command = "make --no-print-directory grade-hold-cells"
-says = "FAIL hold delay cells: 1001, over the limit of 1000"
+says = "over the limit of 1000"                # the session's FAIL line; its PASS line says "within the limit"
 needs = ["build/g1250_spares/final/fec_slice.def", "build/g1250_spares/results/asap7/fec_slice/base/6_final.spef"]

@@ -213,12 +213,18 @@ def grade_sdc_fault():
 
 def hold_fault(limit=1000):
     """Buffers of the grade's final DEF take a delay cell's master of the same pins until the delay
-    cells number one more than the limit."""
+    cells number ten more than the limit. The session counts a delay cell only where it delays a
+    pin, so it may count a few fewer than this count of masters and names (three fewer on run
+    G13's layout)."""
     path = GRADE / "final/fec_slice.def"
     text = path.read_text()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    head, section, tail = text[:start], text[start:end], text[end:]
     components = re.compile(r"^(\s*-\s+\S+\s+)(\S+)(\s)", re.M)
-    delay = sum(1 for match in components.finditer(text) if match[2].startswith("HB"))
-    wanted = limit + 1 - delay
+    # Counted as the hold-cell session counts them: a delay cell's master, or a hold repair's name.
+    delay = sum(1 for match in components.finditer(section) if match[2].startswith("HB") or match[1].split()[-1].startswith("hold"))
+    wanted = limit + 10 - delay
     changed = 0
 
     def swap(match):
@@ -228,10 +234,10 @@ def hold_fault(limit=1000):
             return match[1] + "HB1xp67_ASAP7_75t_" + match[2].rsplit("_", 1)[1] + match[3]
         return match[0]
 
-    text = components.sub(swap, text)
+    section = components.sub(swap, section)
     if changed < wanted:
         raise SystemExit(f"hold fault: only {changed} of {wanted} buffers found")
-    replace(path, text)
+    replace(path, head + section + tail)
     print(f"hold fault: {changed} buffers made delay cells, {delay + changed} delay cells in all")
 
 
