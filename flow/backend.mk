@@ -136,9 +136,11 @@ handoff-sdc:
 
 # Each mode timed with the constraints as signed off and with the hand-off copy, in sessions of
 # the final netlist, one corner's libraries and the flow's SPEF. Setup and hold at FF, by port
-# group, and the worst setup at SS must agree; at SS the port groups are listed only, since
-# there the signed-off budgets count from the slow corner's register. HANDOFF_SDC_DIR may point
-# at another copy.
+# group, and the worst register-to-register setup at SS must agree; at SS the port groups and the
+# worst setup over all paths are listed only, since there the signed-off budgets count from the
+# slow corner's register. Up to release 1.5 the worst setup at SS was a register path and was
+# judged over all paths; on the 1.25 GHz grade it is a line input (run G13), 3.7 ps apart for
+# that reason alone. HANDOFF_SDC_DIR may point at another copy.
 SDC_TOLERANCE_PS ?= 0.5
 SLACK_PORT_GROUPS = line inputs,line outputs,register inputs,register outputs,scan inputs,scan outputs,resets
 SLACK_RUN = SLACK_THREADS=$(HANDOFF_THREADS) SLACK_NETLIST=$(abspath $(FINAL))/$(TOP).v SLACK_TOP=$(TOP) \
@@ -161,8 +163,8 @@ check-handoff-sdc:
 	python3 scripts/compare_slacks.py --tolerance $(SDC_TOLERANCE_PS) --names "signed off,hand-off" \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
 	    --compare "$(mode) FF" $(check) "all,$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ff.txt $(HANDOFF)/sdc/handoff_$(mode)_ff.txt) \
-	    --compare "$(mode) SS" setup all $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
-	    --show "$(mode) SS" setup "$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
+	    --compare "$(mode) SS" setup "register to register" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
+	    --show "$(mode) SS" setup "all,$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt \
 	    --show "$(mode) SS" hold "all,$(SLACK_PORT_GROUPS)" $(HANDOFF)/sdc/signed_$(mode)_ss.txt $(HANDOFF)/sdc/handoff_$(mode)_ss.txt) \
 	  --table $(HANDOFF)/sdc/table.txt
 

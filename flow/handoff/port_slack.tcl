@@ -40,6 +40,10 @@ set groups [list \
   "scan_out\[15\]" [list -to [get_ports scan_out[15]]] \
   "scan_en to clk_dec" [list -from [get_ports scan_en] -to [get_clocks clk_dec]] \
   "scan_en to clk_cfg" [list -from [get_ports scan_en] -to [get_clocks clk_cfg]]]
+# Paths between the block's own registers, where the port budgets play no part.
+if {[llength [all_registers]]} {
+  lappend groups "register to register" [list -from [all_registers] -to [all_registers]]
+}
 foreach {check side} {setup max hold min} {
   foreach {name options} $groups {
     set worst ""
