@@ -23,6 +23,30 @@ fec_slice,setup_slack_ns,0.10041
 fec_slice,synth_cells,48671
 fec_slice,timed_endpoints,38044
 fec_slice,wire_length_um,498037
+fec_slice_1250,bench_bankburst_cycles_per_block,2420
+fec_slice_1250,bench_cycles,13424
+fec_slice_1250,bench_cycles_per_block,1361
+fec_slice_1250,bench_flip_peak,12
+fec_slice_1250,bench_onebank_cycles_per_block,2749
+fec_slice_1250,bench_steady_end_ns,12421
+fec_slice_1250,bench_steady_start_ns,4739
+fec_slice_1250,bench_wbstress_cycles_per_block,1883
+fec_slice_1250,bench_wbstress_half_cycles_per_block,2048
+fec_slice_1250,bench_workload_half_cycles_per_block,2048
+fec_slice_1250,bench_workload_half_flip_peak,12
+fec_slice_1250,cell_area_um2,8496.23
+fec_slice_1250,core_area_um2,26420.4
+fec_slice_1250,die_area_um2,27855.5
+fec_slice_1250,excepted_endpoints,7905
+fec_slice_1250,exceptions,21
+fec_slice_1250,hold_slack_ns,0.006604
+fec_slice_1250,max_delays_ns,17.8
+fec_slice_1250,period_ns,0.8
+fec_slice_1250,power_mw,82.8927
+fec_slice_1250,setup_slack_ns,0.071616
+fec_slice_1250,synth_cells,50606
+fec_slice_1250,timed_endpoints,38469
+fec_slice_1250,wire_length_um,495648
 fec_slice_eco1,bench_bankburst_cycles_per_block,2420
 fec_slice_eco1,bench_cycles,13424
 fec_slice_eco1,bench_cycles_per_block,1361
