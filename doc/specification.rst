@@ -1098,6 +1098,10 @@ Speed grade 1.25 GHz
   ``build/g1250_spares``) with the grade's constraints and the settings in ``flow/grade_1250.mk``;
   ``signoff/fec_slice_1250.toml`` signs it off with the grade's limits and goals.
 
+  Each class's measured slack beside this plan, and the runs that brought them in, are in record
+  *G1 to G13: the 1.25 GHz grade* (run G13: every class between +71.6 and +118.9 ps, bank reads
+  +515.1 ps, SLVT 17.0%).
+
 Sizing
 ------
 

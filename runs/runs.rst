@@ -590,3 +590,113 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 54,775 cells (ECO 2); DEFs equal to R12, E6, C11, L6
      - R19: release run of release 1.5
+   * - G1
+     - c134ccd
+     - 1.25 GHz grade: synthesis at 800 ps, placement, tree, global route without threshold swaps in repair; stopped
+     - -48.1 (global route)
+     - -3,466
+     - not read
+     - 0
+     - not run
+     - 57,361 cells, SLVT 3.2%
+     - G1 to G13: the 1.25 GHz grade
+   * - G2
+     - b711e7b's first setting
+     - repair with threshold swaps, routed, hold ECO, partial sign-off: port buffer rule failed at rst_cfg_n
+     - +69.9 (func, SS, sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - not run
+     - 56,204 cells, SLVT 12.7%
+     - G1 to G13: the 1.25 GHz grade
+   * - G3
+     - b711e7b
+     - port buffers kept from placement on: tree 30 ps later, port insertion +26 to +32 ps over release 1.1's at SS
+     - -0.6 (global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - tree 285.5 to 304.2 ps
+     - G1 to G13: the 1.25 GHz grade
+   * - G4
+     - b711e7b
+     - trim of the clock trunks by threshold voltage, three levels: port insertion within 10 ps at SS, over at FF
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - G1 to G13: the 1.25 GHz grade
+   * - G5 to G7
+     - 7c4d1bf, guards 1 to 3 ps
+     - one-step trim after the clock balance: two levels, port insertion +10.8 to +16.3 ps at SS
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - G1 to G13: the 1.25 GHz grade
+   * - G8
+     - 7c4d1bf
+     - first trim ahead of the balance with 10 ps of spread: six levels, register spread 42 ps; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 259 trunk cells swapped
+     - G1 to G13: the 1.25 GHz grade
+   * - G9
+     - 7c4d1bf
+     - port buffers after global routing counted delay cells as bare: 81 ports buffered; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - G1 to G13: the 1.25 GHz grade
+   * - G10
+     - 7c4d1bf
+     - routed, hold ECO with the trim ahead of and after the balance: port insertion within 10 ps at SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - G1 to G13: the 1.25 GHz grade
+   * - G11
+     - 088b29a
+     - clean build, spare stage, views, full sign-off: power and drop on the wrong bench period, faults, hold-cells (1,081 delay cells) and check-models (scan_in[15]) failed
+     - +72.2 (func, SS, sign-off)
+     - 0
+     - +6.5 (FF, sign-off)
+     - 0
+     - 0
+     - 57,140 cells, SLVT 12.7%
+     - G1 to G13: the 1.25 GHz grade
+   * - G12
+     - 2baca61
+     - setup repair without delay cells, every port on a buffer: 756 delay cells; sign-off stopped on missing parasitics at three bracketed port buffers
+     - +6.6 (global route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - n/a
+     - G1 to G13: the 1.25 GHz grade
+   * - G13
+     - f2564de
+     - full sign-off: 29 checks pass, faults failed on the planter's count (fixed, faults alone then pass); every own check passes after the hand-off SDC check's fix
+     - +71.6 (func, SS, sign-off)
+     - 0
+     - +6.6 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 57,098 cells, 53.9%, SLVT 17.0%
+     - G1 to G13: the 1.25 GHz grade

@@ -18,7 +18,9 @@ spare cells on ECO 1's layout, so that the next change of function can be made i
 that layout off with a third configuration (run C11, and run R17 with the release bars). From
 release 1.5 it also makes ECO 2, the STATUS [2] bit, in the metal and via layers of that layout from
 its spare cells, and signs it off with a fourth configuration (run L6, and run R19 with the release
-bars). The paths through the SRAM banks rest on the kit's typical-only
+bars). From release 1.6 it also builds and signs off a 1.25 GHz grade of the slice, `clk_dec` at
+800 ps in the same outline with the same pins, a full layout of release 1.5's function (run G13;
+see Release 1.6). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -119,6 +121,32 @@ ECO 2 of release 1.5, STATUS [2] in the metal and via layers of release 1.4, aga
 | bench, mutants, coverage | as for the other registers | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6%, no line or branch of `reg_file` uncovered | L6 |
 | power, sustained run | recorded against release 1.4's 74.22 mW | 74.22 mW (74.2176 against 74.2175) | L6 |
 
+The 1.25 GHz grade of release 1.6, `clk_dec` at 800 ps, a full layout of release 1.5's function
+on release 1.1's floorplan (run G13; record *G1 to G13: the 1.25 GHz grade*):
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock `clk_dec` | 800 ps, setup met in every mode; `func` at SS at least +10 ps | func +71.6 ps (a line input), shift +2,634.5 ps at SS after routing | G13 |
+| hold | at FF at least +5 ps in both modes | +6.6 ps | G13 |
+| constraints | the base part's with only the period and the line budgets (320 and 360 ps) changed, no exception added | `make check-grade-sdc` passes; 21 exceptions, as in release 1.5 | G13, CI |
+| placed timing | within 5% of the period (40 ps) before the first route | -29.5 ps (TNS -73.4 ps) after detailed placement | G13 |
+| worst path by class | each class's expected slack from R12, brought in by layout | engines +79.0 (plan -36), posts +83.7 (-32), lookup and merge +92.3 (-30), other +88.9 (-33), write-back +118.9 (-16), line ports +71.6 (about +45), bank reads +515.1 (above +500) | G13 |
+| clock skew `clk_dec`, SS, `func` | not above 33.0 ps | 30.6 ps | G13 |
+| port insertion | mean within 10 ps of release 1.1's at SS and FF | +3.6 to +8.2 ps at SS, +2.5 to +8.0 ps at FF | G13 |
+| LEF | equal to release 1.1's pin by pin | equal (245 pins and the size) | G13 |
+| hold delay cells | at most 1,000, counted by class | 756: 665 at scan inputs, 71 at data inputs, 7 at bank inputs, 13 at other pins | G13 |
+| SLVT share | at most 35% of cells, by class | 17.0% (9,725 of 57,098): logic 5,807 of 36,180, buffers and inverters 3,367 of 11,783, registers 1 of 7,339, clock gates 2 of 230, clock tree 548 of 1,566 | G13 |
+| clock gating | no ungated group of 8 or more registers | none; 94.1% of registers behind 230 gates | G13 |
+| static IR drop | within 2% | 1.34% | G13 |
+| reserved M7 tracks | free | none on any of 988 tracks in DEF, GDS and LEF | G13 |
+| scan | 16 chains, 15 on `clk_dec` within one flop | 484 and 483 flops, 83 on `clk_cfg`; shift simulation passes | G13 |
+| spare cells | release 1.4's rules, `make check-spares` | 798 in 36 clusters; `make check-grade-spares` passes | G13 |
+| block rate | at most 2,048 cycles; at 12, 16 and 24 entries as release 1.1's | 1,361 in the sustained run; under write-back stress 1,883, 1,758 and 1,646 | G13 |
+| power, sustained run | at most 90 mW, split by kind and flavour against release 1.5's | 82.9 mW (60.5 in the banks, 5.6 in the clock tree) against 74.2 mW | G13 |
+| equivalence | final netlist against the patched RTL and its resynthesis | final netlist equal to the grade's synthesis (7,307 of 7,307 registers, every output, `scan_en` at 0); synthesis against the patched RTL: every output and 7,176 of 7,307 registers' next states proved, 131 of 22,531 compare points (engine syndrome bits) by 20,000 random cycles only (132 in release 1.5) | G13 |
+| bench, gate simulation, mutants, coverage | release 1.5's bars | 16 of 16, 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | G13 |
+| DRC, LVS, routing | clean | no violation, as for release 1.1 (the deck's sample of windows; 28,403 stock markers not judged) | G13 |
+
 In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
 post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
 block at 12 entries against 1,358 at 16 and 1,356 at 24, and none of that difference comes from
@@ -143,6 +171,10 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   reference register shares with the launching register, 9.3 ps at the line outputs and 15.3 ps at
   the register port at SS (record H1). A top sees none of it. The timing models are checked without
   that credit and within 2 ps of the block.
+- The hand-off SDC counts each port budget from one register, chosen at FF. On the 1.25 GHz grade,
+  whose worst setup path at SS is a line input, it gives that path 3.7 ps more slack at SS than the
+  signed-off constraints (72.5 against 68.8 ps on the flow's extraction, run G13); at FF and on
+  register paths the two agree within 0.5 ps, which `make check-handoff-sdc` holds.
 - Two targets of release 1.1 are open, each in the pending list `tb/pending` with its figure and cause.
   The `clk_dec` skew is 33.0 ps by the sign-off command and the register spread 31.1 ps, against
   30 ps: the deep branches of the merge units and the flip buffer come out later on the routed wires
@@ -196,13 +228,19 @@ port clock insertion held within 2 ps of release 1.1's. Last it builds the spare
 signoff/fec_slice_spares.toml` and the same own checks there, with `make check-spares` besides, and
 ECO 2 of release 1.5 on the spares' database in `build/eco2` (`make eco2-signoff`), with `signoff
 run signoff/fec_slice_eco2.toml`, the same own checks, `make check-eco2-spares` and `make
-check-masks`. The four layouts are built one after the other, and their sign-off runs and own checks then run side
-by side, each sign-off run on 4 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+check-masks`. From release 1.6 it also builds the 1.25 GHz grade (`make grade-signoff`): the
+sources patched by both ECOs synthesized at 800 ps and laid out on release 1.1's floorplan in
+`build/g1250`, the spare cells by release 1.4's rules in `build/g1250_spares`, `signoff run
+signoff/fec_slice_1250.toml` and the same own checks there, with `make check-grade-spares`, `make
+check-grade-sdc` and `make hold-cells` (at most 1,000 delay cells) besides. Release 1.1's layout
+is built first, then the three later layouts of the 1.0625 GHz part one after the other beside the
+grade's, and the five sign-off runs and their own checks then run four side by side, each sign-off
+run on 4 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
 reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain, a
-`shift` model arc moved by 10 ps; in the spares' configuration a spare input left floating; and in ECO 2's a gate shape planted in its GDS).
+`shift` model arc moved by 10 ps; in the spares' configuration a spare input left floating; in ECO 2's a gate shape planted in its GDS; and in the grade's an exception added to its constraints and delay cells over 1,000).
 
 `make views` alone writes to `build/flow/views/` the GDS, the LEF with the reserved tracks open,
 the scan-inserted netlist, SS and FF Liberty of the `func` and `shift` modes (each mode and corner in
@@ -388,6 +426,42 @@ the fourth targets table above (run L6; records *R18* and *R19: release runs of 
 the two targets of release 1.1 and the stated limits above. Release 1.4 stays buildable from its
 commit 9faa7eb.
 
+## Release 1.6
+
+Release 1.6 adds a 1.25 GHz grade of the slice, `clk_dec` at 800 ps, for line cards that run their
+line faster: a drop-in for the 1.0625 GHz part, in the same outline with the same pins and pin
+order, so that either grade can stand in any of the twelve sites (*fec_slice specification*,
+section Speed grade 1.25 GHz; *fec_slice integration notes*, section Release 1.6). The grade is a
+new set of base layers: release 1.5's function, the sources patched by ECO 1 and ECO 2, synthesized
+at 800 ps and laid out from the synthesis on, on release 1.1's floorplan, with spare cells by
+release 1.4's rules. The 1.0625 GHz part and its releases are unchanged.
+
+![Routed layout of the 1.25 GHz grade with its spare cells, run G13](runs/fec_slice_1250.png)
+
+- `scripts/grade_sdc.py` writes the grade's constraints (`constraints/grade_1250`) from the base
+  part's with only the period (800 ps) and the line budgets (320 and 360 ps, 40% and 45% of the
+  period) changed; `make check-grade-sdc` writes them again and fails on any other difference.
+- `flow/grade.mk` runs the base part's targets in `build/g1250` with the grade's settings
+  (`flow/config_1250.mk`, `flow/backend_config_1250.mk`, `flow/grade_1250.mk`): repair may swap
+  threshold voltage, the setup repair after the tree takes no delay cells, every input port gets a
+  buffer after global routing where repair left it on another cell, and the hold ECO trims the
+  clock trunks by threshold voltage so that the mean insertion at the port registers stays within
+  10 ps of release 1.1's (`flow/grade/`). The spare stage then runs on the grade's final database
+  in `build/g1250_spares`, and `make grade-views` writes the views there.
+- `signoff/fec_slice_1250.toml` signs it off with the grade's locked limits, release 1.1's pins,
+  pin order and outline as `[frozen]`, and goals that each name their rule; its faults plant an
+  exception in the grade's constraints and delay cells over 1,000.
+
+What changed for the top: the clock, the line budgets, the views, the power and the scan chains'
+lengths (the grade's targets table above and the integration notes). Figures are from run G13
+(record *G1 to G13: the 1.25 GHz grade*), whose sign-off passed every check but the planted-fault
+check, which failed on the planter's own count and passed on G13's layout once that was fixed, and
+whose own checks all passed after the fix of the hand-off constraint check. Open: the release run
+of release 1.6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone, which builds release
+1.5's four layouts and the grade and signs off all five), and so the `v1.6` tag; the two targets
+of release 1.1 and the stated limits above. Release 1.5 stays buildable from its commit 6a638a8
+(tag `v1.5`).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
@@ -405,10 +479,10 @@ packages.
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, model tests, unit benches, formal proof, faults for the own checks |
 | `eco/` | the patches of ECO 1 to the RTL, bench and tests |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the ECO and spare-cell stages (`flow/eco/`), the hand-off timing sessions and the reports |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/grade_1250/` those of the 1.25 GHz grade, written by `scripts/grade_sdc.py` |
+| `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the ECO and spare-cell stages (`flow/eco/`), the 1.25 GHz grade's settings and hooks (`flow/grade*.mk`, `flow/*_1250.mk`, `flow/grade/`), the hand-off timing sessions and the reports |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations (release, ECO 1, spare cells) and the locked limits |
+| `signoff/` | the sign-off configurations (release, ECO 1, spare cells, ECO 2, the 1.25 GHz grade) and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and the layout picture |
