@@ -150,3 +150,10 @@ grade-paths:
 
 grade-hold-cells:
 	$(GRADE_MAKE) hold-cells
+
+# The sustained run's power by kind of cell and flavour, against release 1.5's, from the tables of
+# instance power of the two sign-off runs (make signoff writes both).
+.PHONY: grade-power-split
+grade-power-split:
+	python3 scripts/power_split.py --reference $(ECO2_SIGNOFF_OUT)/power/instances.tsv --reference-name "release 1.5" \
+	  --layout $(GRADE_SIGNOFF_OUT)/power/instances.tsv --layout-name "1.25 GHz grade" --out $(GRADE_SPARES_BUILD)/power_split.txt

@@ -255,7 +255,7 @@ Power by kind and flavour
 -------------------------
 
 The sustained run's power by kind of cell and flavour (``scripts/power_split.py`` on the tables of
-instance power of each run; the banks' fixed 32 mW, 4 mW for each, is outside these tables):
+instance power of each run, ``make grade-power-split``; the banks' fixed 32 mW, 4 mW for each, is outside these tables):
 release 1.5 from a run of the sign-off's power check alone on release 1.5's layout, rebuilt here
 (74.218 mW, as L6), the grade from G13 (82.893 mW).
 
