@@ -456,8 +456,11 @@ What changed for the top: the clock, the line budgets, the views, the power and 
 lengths (the grade's targets table above and the integration notes). Figures are from run G13
 (record *G1 to G13: the 1.25 GHz grade*), whose sign-off passed every check but the planted-fault
 check, which failed on the planter's own count and passed on G13's layout once that was fixed, and
-whose own checks all passed after the fix of the hand-off constraint check. Open: the release run
-of release 1.6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone, which builds release
+whose own checks all passed after the fix of the hand-off constraint check. Run R20, the release
+run from a clean clone of fef446b, built all five layouts byte-equal to the working tree's and gave
+SIGNOFF PASS with the release bars, own checks included, for release 1.1, ECO 1, the spares and the
+grade; ECO 2's sign-off was stopped after its goals at the session's end (record *R20*). Open: the
+release run of release 1.6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone, which builds release
 1.5's four layouts and the grade and signs off all five), and so the `v1.6` tag; the two targets
 of release 1.1 and the stated limits above. Release 1.5 stays buildable from its commit 6a638a8
 (tag `v1.5`).
