@@ -700,4 +700,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 57,098 cells, 53.9%, SLVT 17.0%
      - G1 to G13: the 1.25 GHz grade
-\n   * - R20\n     - fef446b\n     - make signoff with the release bars from a clean clone: release 1.1, ECO 1, spares and the grade SIGNOFF PASS with their own checks; ECO 2's sign-off stopped at the session's end after goals\n     - +100.4 (1.0625 GHz layouts), +71.6 (grade; func, SS, sign-off)\n     - 0\n     - +5.4 and +6.6 (FF, both modes, sign-off)\n     - 0\n     - 0\n     - DEFs equal to the working tree's, the grade's to G13\n     - R20: release run of release 1.6, cut short\n
+   * - R20
+     - fef446b
+     - make signoff with the release bars from a clean clone: release 1.1, ECO 1, spares and the grade SIGNOFF PASS with their own checks; ECO 2's sign-off stopped at the session's end after goals
+     - +100.4 (1.0625 GHz layouts), +71.6 (grade; func, SS, sign-off)
+     - 0
+     - +5.4 and +6.6 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - DEFs equal to the working tree's, the grade's to G13
+     - R20: release run of release 1.6, cut short
