@@ -95,14 +95,17 @@ fixed R3-3 and found R4-1 to R4-4, all in the text.
      - Candidates are registers, computed a cycle ahead. After a post they move on along a list of
        sixteen prepared in the post cycle.
      - Placed and routed timing at the slow corner. Run P3 at 12 entries meets setup at the slow
-       corner before the clock tree, minimum period 920.9 ps. Routed timing at 12 entries is still to
-       run.
+       corner before the clock tree, minimum period 920.9 ps. Run R12 routed the design at 12 entries
+       and met setup at the slow corner, +100.4 ps in ``func``. The release runs R13, R14, R15, R17
+       and R19 signed the same layout off again.
    * - DR-10
      - The SRAM inputs' 50 ps hold check, derated by 10%, misses by 14 to 21 ps at the fast corner on all
        592 inputs.
      - minor
      - About 1,200 hold buffers are counted in the sizing and placed in the pair channels.
-     - Routed hold at the fast corner, not run yet.
+     - Run R12 met hold at the fast corner on the routed layout at 12 entries, +5.4 ps in both modes,
+       with one delay cell on a bank input. The release runs R13, R14, R15, R17 and R19 signed the same
+       layout off again.
    * - DR-11
      - A synchronous reset clears ``line_in_ready`` and ``line_out_valid`` only at a later edge, so a tile
        can cross after ``rst_dec_n`` falls.

@@ -225,8 +225,8 @@ A tile crosses a line port at a rising edge of ``clk_dec`` where valid and ready
   the tile that was offered.
 - One block every 2,048 cycles, 0.5 tile a cycle on each port, is the sustained rate. With the default of
   12 flip-buffer entries it holds for up to 1,024 tile write-backs a block with at most 372 of them in
-  the tiles of any one bank, the tiles with one value of (i + j) mod 8, and no sweep that corrects much
-  more than 48 tiles of one bank. It holds at a sink that takes a tile every other cycle. A block
+  the tiles of any one bank, the tiles with one value of (i + j) mod 8, and no sweep that corrects more
+  than 48 tiles of one bank. It holds at a sink that takes a tile every other cycle. A block
   outside these limits is decoded correctly but slower.
 - The slice never drops a tile. When it cannot keep up, or when the sink stops taking tiles, it holds
   ``line_in_ready`` low.
@@ -412,9 +412,11 @@ Where requests meet
        from after the reset (reset values at first), and a write takes effect after it.
    * - register request in the first cycle after a ``clk_dec`` reset
      - Waits until the bridge has seen the ``clk_dec`` side ready. The ready level rises one ``clk_dec``
-       cycle after the internal reset ends, and the request is taken at the third ``clk_cfg`` edge after
-       that, or the fourth when a synchronizer flop resolves late. It is served with the values after
-       reset.
+       cycle after the internal reset ends. If a ``clk_cfg`` edge sampled the ready level low, the
+       request is taken at the third ``clk_cfg`` edge after it rises, or the fourth when a synchronizer
+       flop resolves late. If no ``clk_cfg`` edge sampled it low, the request is taken as any other. One
+       taken while the ``clk_dec`` side is still in reset can be withdrawn and forwarded again. Either
+       way it is acknowledged once and served with the values after reset.
    * - register request across a ``clk_cfg`` reset
      - Abandoned. It may or may not have taken effect on the ``clk_dec`` side, so a counter clear may
        or may not have happened. If the master keeps ``cfg_req`` high through the end of the reset, the

@@ -311,9 +311,10 @@ leaves 15 cycles per sweep without decode reads, and these cycles count among th
 
 Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8 = 0, can put more than
 384 write-backs of one block into that bank. Eight single-port banks cannot serve that at 2,048 cycles
-a block. This is a stated limit of the design. The one-bank bench run measures the rate of such a
-pattern, and the figure is reported with the sign-off results. Run *B2: elastic engine pipeline*
-measures 2,749 cycles a block at the default of 12 entries (see `Block rate`_).
+a block. This is a stated limit of the design. The one-bank pattern of the bench run
+``+test=onebank`` puts 992 corrections a block into the tiles of bank 0, which give 513 to 540 tile
+write-backs over six sweeps. Run *B2: elastic engine pipeline* measures 2,749 cycles a block for it at
+the default of 12 entries (see `Block rate`_).
 
 The flip buffer holds a sweep's corrections only until they are written back, and a sweep ends only
 when the buffer has taken every post. A sweep that corrects W tiles of one bank therefore lasts at
@@ -585,7 +586,7 @@ One block every 2,048 cycles means 0.5 tile a cycle on each line port.
   port is the limit at 0.5 tile a cycle.
 
 The rate holds for up to 1,024 write-backs a block with at most 372 in any one bank and no sweep that
-corrects much more than 48 tiles of one bank, as derived under `Bank budget`_. It holds at a sink that
+corrects more than 48 tiles of one bank, as derived under `Bank budget`_. It holds at a sink that
 takes a tile every other cycle, the lowest rate that can carry it. The sustained bench run measures it
 and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in cycles per block:
 
@@ -703,12 +704,15 @@ cleared even when its load enable is low.
   - The tile count restarts at 0. The source must restart with tile 0 of a new block. A partial block
     sent before the reset is discarded, and a partial block on the output is cut off without its
     ``line_out_last``. ``line_out_last`` is cleared at the first ``clk_dec`` edge of the reset.
-  - The ready level to the bridge is low, so no request is forwarded while the reset lasts, nor after it
-    until ``reg_file`` has seen the request level low. For a request open across the reset there are two
-    outcomes. If the bridge saw its answer before it saw the ready level fall, the request completes with
-    the data read before the reset, and any write it made is undone by the reset. Otherwise the bridge
-    withdraws it and it is performed after the reset, with data from after it. The bridge acknowledges it
-    once either way.
+  - The ready level to the bridge is low while the reset lasts, and after it until ``reg_file`` has seen
+    the request level low. The bridge forwards no request while its synchronizer shows the level low.
+    If no ``clk_cfg`` edge sampled the level low, as after a short reset, a request is taken as any
+    other. One taken while the ``clk_dec`` side is still in reset can be withdrawn and forwarded again.
+    Either way it is acknowledged once and served with the values after reset. For a request open
+    across the reset there are two outcomes. If the bridge saw its answer before it saw the ready
+    level fall, the request completes with the data read before the reset, and any write it made is
+    undone by the reset. Otherwise the bridge withdraws it and it is performed after the reset, with
+    data from after it. The bridge acknowledges it once either way.
 
 ``clk_cfg`` reset alone
   - The bridge returns to idle. ``cfg_ack`` falls as soon as ``rst_cfg_n`` falls and does not rise
@@ -1203,7 +1207,7 @@ and every register read against the model.
      - about 1,024 write-backs a block spread over the banks, line input at full rate, 2,048 cycles a
        block
    * - ``+test=onebank,bankburst``
-     - errors confined to the tiles of one bank, then blocks whose sweeps 0, 1 and 2 each correct 128
+     - the one-bank pattern (see `Bank budget`_), then blocks whose sweeps 0, 1 and 2 each correct 128
        tiles of one bank, each rate measured, printed and held to its figure under `Block rate`_
    * - ``+test=workload,wbstress +sink=half``
      - both streams with the sink taking a tile every other cycle, bit-exact, 2,048 cycles a block

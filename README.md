@@ -160,9 +160,11 @@ The worst path of each class and what limits it are in records *R7: worst paths 
 
 ## Known limits
 
-- Write-backs packed into one bank slow the block down. A block with more than 372 write-backs in the
-  tiles of one bank, or a sweep that corrects much more than 48 tiles of one bank, takes longer than
-  2,048 cycles: the one-bank pattern 2,749 and the bank-burst pattern 2,420. Each write-back reads and
+- Write-backs packed into one bank slow the block down. The block rate is given for blocks with at
+  most 372 write-backs in the tiles of one bank and no sweep that corrects more than 48 tiles of one
+  bank. Beyond that a block can take longer than 2,048 cycles: the one-bank pattern (992 corrections a
+  block in the tiles of bank 0, as defined in *fec_slice specification*, section Bank budget) 2,749
+  and the bank-burst pattern 2,420. Each write-back reads and
   writes its single-port bank, so no schedule within the required banks and buffer sizes serves such
   patterns at the block rate. The output is bit-exact in every case.
 - Three mutants survive the bench. Two change no signal that is ever read while they differ, and the
