@@ -83,7 +83,8 @@ $(BUILD)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-UNIT_TESTS := tests/unit/run_bch_engine.sh tests/unit/run_reg_port.sh tests/formal/run_reg_file.sh
+UNIT_TESTS := tests/unit/run_bch_engine.sh tests/unit/run_reg_port.sh tests/unit/run_slice_reset.sh \
+  tests/formal/run_reg_file.sh
 
 unit:
 	@mkdir -p $(CI_DIR)/unit

@@ -25,7 +25,7 @@ eco2-unit: $(ECO2_BUILD)/design.json
 	for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); \
 	  start=$$SECONDS; \
-	  if FOUR_STATE_SIM=$(CURDIR)/$(FOUR_STATE_SIM) BUILD_DIR=$(CURDIR)/$(ECO2_BUILD)/unit/$$name bash $(ECO2_SRC)/$$test > $(ECO2_BUILD)/unit/$$name.log 2>&1; then \
+	  if FOUR_STATE_SIM=$(CURDIR)/$(FOUR_STATE_SIM) DESIGN_JSON=$(CURDIR)/$(ECO2_BUILD)/design.json BUILD_DIR=$(CURDIR)/$(ECO2_BUILD)/unit/$$name bash $(ECO2_SRC)/$$test > $(ECO2_BUILD)/unit/$$name.log 2>&1; then \
 	    echo "PASS $$name ($$((SECONDS - start)) s)"; \
 	  else \
 	    failed=$$((failed + 1)); \

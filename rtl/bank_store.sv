@@ -221,20 +221,24 @@ module bank_store (
   assign wb_presented = read_presented & a_wb;
   assign dec_presented = read_presented & {8{a_dec & ~drop}};
 
+  // The SRAMs still perform a read presented as the reset asserts, while the reset clears its stage
+  // tags, so a check that looks back over n edges holds only when none of them saw the reset.
   for (genvar b = 0; b < 8; b++) begin : g_check
     // every merge comes two cycles after its read
     assert property (@(posedge clk) disable iff (rst)
-      r_valid[b] |-> $past(read_presented[b], 2) && r_addr[b] == $past(sram_addr[b], 2));
+      $past(!rst) && $past(!rst, 2) && r_valid[b]
+      |-> $past(read_presented[b], 2) && r_addr[b] == $past(sram_addr[b], 2));
 
     // write-back reads are never dropped, and write three cycles later
     assert property (@(posedge clk) disable iff (rst)
-      $past(wb_presented[b], 2) |-> r_wb[b]);
+      $past(!rst) && $past(!rst, 2) && $past(wb_presented[b], 2) |-> r_wb[b]);
     assert property (@(posedge clk) disable iff (rst)
-      $past(wb_presented[b], 3) |-> sram_ce[b] && sram_we[b] && !sram_fill && sram_addr[b] == $past(sram_addr[b], 3));
+      $past(!rst) && $past(!rst, 2) && $past(!rst, 3) && $past(wb_presented[b], 3)
+      |-> sram_ce[b] && sram_we[b] && !sram_fill && sram_addr[b] == $past(sram_addr[b], 3));
 
     // an undropped decode read is merged two cycles later
     assert property (@(posedge clk) disable iff (rst)
-      $past(dec_presented[b], 2) && $past(!drop) |-> r_dec);
+      $past(!rst) && $past(!rst, 2) && $past(dec_presented[b], 2) && $past(!drop) |-> r_dec);
 
     // one read-modify-write per bank in flight
     assert property (@(posedge clk) disable iff (rst)
