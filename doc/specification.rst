@@ -1263,7 +1263,10 @@ Beyond the bench, we run
 - the hand-off checks: the stand-alone constraints and the timing models against the block's own
   timing, the scan description against the netlist, and the LEF against the layout,
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
-  proof of the register port's handshake and counters.
+  proof of the register port's handshake and counters,
+- a unit bench of the whole slice, with assertions on, that drops ``rst_dec_n`` 130 ps into a cycle in
+  which decode reads or write-back reads are presented to the banks, for 130 ps (between two edges)
+  and for 1.5 periods, and then checks that a fresh block comes out bit-exact with its counters.
 
 Each of the project's own checks was seen to fail on a planted fault:
 
