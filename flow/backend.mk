@@ -261,7 +261,7 @@ OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-s
 
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_PARALLEL_JOBS ?= 4
+SIGNOFF_PARALLEL_JOBS ?= 7
 
 .PHONY: signoff-release signoff-release-run
 signoff-release: views
@@ -283,8 +283,9 @@ signoff-release-run:
 # Release 1.1's layout is built first, with its views and its clock insertion at the port registers,
 # which the ECOs' and the grade's own checks compare with, and the sources patched by both ECOs.
 # Then the three later layouts of the 1.0625 GHz part, each on the one before, and the 1.25 GHz
-# grade's, which needs none of them, are built side by side, and all five are signed off, four side
-# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads.
+# grade's, which needs none of them, are built side by side, and all five are signed off, two side
+# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads. A sign-off run takes up to about 12 GB
+# with its timing and routing sessions, so four side by side can run out of the machine's 47 GB.
 .PHONY: release-eco-views
 release-eco-views:
 	@$(MAKE) --no-print-directory -j1 eco-views && $(MAKE) --no-print-directory -j1 spares-views && \
@@ -301,7 +302,7 @@ signoff:
 	  wait $$eco || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+	  $(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
 	    grade-signoff-run signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \

@@ -236,8 +236,9 @@ sources patched by both ECOs synthesized at 800 ps and laid out on release 1.1's
 signoff/fec_slice_1250.toml` and the same own checks there, with `make check-grade-spares`, `make
 check-grade-sdc` and `make hold-cells` (at most 1,000 delay cells) besides. Release 1.1's layout
 is built first, then the three later layouts of the 1.0625 GHz part one after the other beside the
-grade's, and the five sign-off runs and their own checks then run four side by side, each sign-off
-run on 4 threads (`SIGNOFF_PARALLEL_JOBS`). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
+grade's, and the five sign-off runs and their own checks then run two side by side, each sign-off
+run on 7 threads (`SIGNOFF_PARALLEL_JOBS`), since four side by side ran out of memory (record *R21
+and R22*). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
