@@ -710,3 +710,33 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - DEFs equal to the working tree's, the grade's to G13
      - R20: release run of release 1.6, cut short
+   * - R21
+     - 36ae8c0
+     - make signoff with the release bars from a clean clone, five sign-offs side by side: layouts built, netlists and databases equal to those of 879222e; ECO 2's sign-off killed out of memory; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - DEFs equal to those of 879222e
+     - R21 to R23: release runs of release 1.6
+   * - R22
+     - 647257f
+     - as R21, four sign-offs side by side: the grade's sign-off killed out of memory; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - DEFs equal to those of 879222e
+     - R21 to R23: release runs of release 1.6
+   * - R23
+     - 00988c8, v1.6
+     - make signoff with the release bars from a clean clone, two sign-offs side by side: five configurations SIGNOFF PASS, every own check passes
+     - +100.4 (1.0625 GHz layouts), +71.6 (grade; func, SS, sign-off)
+     - 0
+     - +5.4 and +6.6 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 57,098 cells (grade); DEFs equal to those of 879222e
+     - R21 to R23: release runs of release 1.6

@@ -19,8 +19,9 @@ that layout off with a third configuration (run C11, and run R17 with the releas
 release 1.5 it also makes ECO 2, the STATUS [2] bit, in the metal and via layers of that layout from
 its spare cells, and signs it off with a fourth configuration (run L6, and run R19 with the release
 bars). From release 1.6 it also builds and signs off a 1.25 GHz grade of the slice, `clk_dec` at
-800 ps in the same outline with the same pins, a full layout of release 1.5's function (run G13;
-see Release 1.6). The paths through the SRAM banks rest on the kit's typical-only
+800 ps in the same outline with the same pins, a full layout of release 1.5's function (run G13,
+and run R23 with the release bars, which signed off all five layouts on the release 1.6 commit
+00988c8; see Release 1.6). The paths through the SRAM banks rest on the kit's typical-only
 view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
@@ -238,8 +239,8 @@ check-grade-sdc` and `make hold-cells` (at most 1,000 delay cells) besides. Rele
 is built first, then the three later layouts of the 1.0625 GHz part one after the other beside the
 grade's, and the five sign-off runs and their own checks then run two side by side, each sign-off
 run on 7 threads (`SIGNOFF_PARALLEL_JOBS`), since four side by side ran out of memory (record *R21
-and R22*). It fails if any of them fails. `SIGNOFF_ARGS=--record` writes the figures to
-`runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
+to R23: release runs of release 1.6*). It fails if any of them fails. `SIGNOFF_ARGS=--record`
+writes the figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars. The command's `faults`
 check plants a fault for each own layout check in a copy of the project and sees it fail
 (`tests/faults/plant.py`: SLVT share, an ungated register group, a broken scan chain, a wire on a
 reserved track, a pin off its edge, a pin off its layer, a scan description of a broken chain, a
@@ -459,14 +460,13 @@ What changed for the top: the clock, the line budgets, the views, the power and 
 lengths (the grade's targets table above and the integration notes). Figures are from run G13
 (record *G1 to G13: the 1.25 GHz grade*), whose sign-off passed every check but the planted-fault
 check, which failed on the planter's own count and passed on G13's layout once that was fixed, and
-whose own checks all passed after the fix of the hand-off constraint check. Run R20, the release
-run from a clean clone of fef446b, built all five layouts byte-equal to the working tree's and gave
-SIGNOFF PASS with the release bars, own checks included, for release 1.1, ECO 1, the spares and the
-grade; ECO 2's sign-off was stopped after its goals at the session's end (record *R20*). Open: the
-release run of release 1.6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone, which builds release
-1.5's four layouts and the grade and signs off all five), and so the `v1.6` tag; the two targets
-of release 1.1 and the stated limits above. Release 1.5 stays buildable from its commit 6a638a8
-(tag `v1.5`).
+whose own checks all passed after the fix of the hand-off constraint check. Run R23, the release
+run (`make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit 00988c8, tagged
+`v1.6`), built release 1.5's four layouts and the grade and gave SIGNOFF PASS with the release bars
+for all five, every own check passing (record *R21 to R23: release runs of release 1.6*). Its
+synthesized netlists and final databases are byte-equal to those built from commit 879222e, whose
+bank-store assertions differ. Open: the two targets of release 1.1 and the stated limits above.
+Release 1.5 stays buildable from its commit 6a638a8 (tag `v1.5`).
 
 ## Tools
 
