@@ -207,9 +207,8 @@ eco2-unit eco2-bench`), the check that the 1.25 GHz grade's constraints are the 
 only the period and line budgets changed (`make check-grade-sdc`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
-On a clean checkout of commit 89bb2ae, with an empty HOME, through `.ci/run` on an otherwise idle
-machine, it passed (12 passed) in 915 s, 911 s of them in `make ci`; `make check-grade-sdc` was
-added after that run and takes under a second.
+On a clean checkout of commit c324b24, with an empty HOME, through `.ci/run` on an otherwise idle
+machine, it passed (13 passed) in 556 s, 554 s of them in `make ci`.
 
 ## Sign-off and hand-off
 
