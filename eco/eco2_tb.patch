@@ -1,6 +1,6 @@
 --- a/tb/fec_slice_tb.sv
 +++ b/tb/fec_slice_tb.sv
-@@ -130,7 +130,9 @@
+@@ -133,7 +133,9 @@
    bit request_acked = 1'b0;
    bit busy_seen = 1'b0;
    int checked_sink_blocks = 0;
@@ -10,7 +10,7 @@
  
    // FLIP MONITOR
    // Filled only where tb/flip_monitor.sv is bound into the slice, which the sign-off runs leave out.
-@@ -194,6 +196,7 @@
+@@ -197,6 +199,7 @@
          report_error("line_out_last not cleared by rst_dec_n");
        end
        out_last_held = 1'b0;
@@ -18,7 +18,7 @@
      end else begin
        dec_reset_cycles = 0;
        dec_run_cycles++;
-@@ -484,6 +487,19 @@
+@@ -487,6 +490,19 @@
      data = cfg_read_data;
    endtask
  
@@ -38,7 +38,7 @@
    // COUNTER CHECK
    // Only at rest: every block sent has left, so the counters hold exactly those blocks.
    // The check runs in one process, which each caller starts and waits for.
-@@ -502,6 +518,7 @@
+@@ -505,6 +521,7 @@
      longint corrected;
      longint failed;
      longint blocks;
@@ -46,7 +46,7 @@
      int serial;
      int block;
      int iterations;
-@@ -521,13 +538,15 @@
+@@ -524,13 +541,15 @@
      reg_check(FAILED_BLOCKS, 32'(failed), {what, " FAILED_BLOCKS"});
      blocks = sink_done_sequence.size() - count_from;
      reg_check(BLOCKS, 32'(blocks), {what, " BLOCKS"});
@@ -64,7 +64,7 @@
      counter_check_done = 1'b1;
    end
  
-@@ -797,6 +816,7 @@
+@@ -822,6 +841,7 @@
    task automatic test_regs();
      logic [31:0] data;
      int failing;
@@ -72,7 +72,7 @@
      int edges;
      bit busy_read;
      initial_reset();
-@@ -828,8 +848,13 @@
+@@ -853,8 +873,13 @@
        if (data[0]) begin
          busy_read = 1'b1;
        end
@@ -88,7 +88,7 @@
        end
      end
      if (!busy_read || !busy_seen) begin
-@@ -843,12 +868,18 @@
+@@ -868,12 +893,18 @@
        report_error($sformatf("FLIP_PEAK %0d after a block with corrections", data));
      end
  
@@ -108,7 +108,7 @@
      reg_wait();
      if (status_fail !== 1'b1) begin
        report_error("status_fail low with FAILED_BLOCKS 1");
-@@ -856,9 +887,10 @@
+@@ -881,9 +912,10 @@
      reg_write(FAILED_BLOCKS, 32'hFFFF_FFFF);
      reg_check(FAILED_BLOCKS, 32'd0, "FAILED_BLOCKS after a write");
      reg_check(BLOCKS, 32'd1, "BLOCKS after a write to FAILED_BLOCKS");
@@ -120,7 +120,7 @@
      reg_write(FLIP_PEAK, 32'h0);
      reg_check(FLIP_PEAK, 32'd0, "FLIP_PEAK after a write at rest");
      reg_check(ITERATIONS, 32'd4, "ITERATIONS after the counter writes");
-@@ -892,15 +924,116 @@
+@@ -917,15 +949,116 @@
      reg_check(BLOCKS, 32'd0, "BLOCKS after a write");
      reg_check(FAILED_BLOCKS, 32'd1, "FAILED_BLOCKS after a write to BLOCKS");
      reg_check(CORRECTED_BITS, 32'(expected_counts[3][2*failing][63:0]), "CORRECTED_BITS after a write to BLOCKS");
@@ -242,7 +242,7 @@
      logic [31:0] failed;
      logic [31:0] counted;
      logic [31:0] failed_before;
-@@ -917,14 +1050,14 @@
+@@ -942,14 +1075,14 @@
      counted_before = 32'd0;
      pairs = 0;
      pairs_failed = 0;
@@ -259,7 +259,7 @@
        in_at_read = source_blocks_accepted - in_base;
        if (failed > counted) begin
          report_error($sformatf("%s: FAILED_BLOCKS %0d above BLOCKS %0d read after it", what, failed, counted));
-@@ -948,11 +1081,15 @@
+@@ -973,11 +1106,15 @@
      if (pairs_failed < 4) begin
        report_error($sformatf("%s: only %0d of %0d read pairs with failed blocks", what, pairs_failed, pairs));
      end
@@ -275,7 +275,7 @@
      fork
        stream_case("fail", 4, 1'b1);
        begin
-@@ -962,7 +1099,7 @@
+@@ -987,7 +1124,7 @@
            report_error("status_fail high before any block has failed");
          end
        end
@@ -284,7 +284,7 @@
      join
      check_counters("fail K=4");
      reg_read(FAILED_BLOCKS, data);
-@@ -977,16 +1114,18 @@
+@@ -1002,16 +1139,18 @@
      reg_check(CORRECTED_BITS, 32'd0, "CORRECTED_BITS after a write");
      reg_check(FAILED_BLOCKS, 32'd0, "FAILED_BLOCKS after a write");
      reg_check(BLOCKS, 32'd0, "BLOCKS after a write of 0");
@@ -305,7 +305,7 @@
      join
      check_counters("fail K=1");
      reg_read(FAILED_BLOCKS, data);
-@@ -1003,9 +1142,13 @@
+@@ -1028,9 +1167,13 @@
    // after block n-1 has started decoding: block n-2 has left the line output (so it finished
    // decoding long before), block n-1 is fully accepted, and status_busy is high (only block
    // n-1 can be decoding then) or block n-1 has left too. So block n-1 keeps the old value.
@@ -319,7 +319,7 @@
      if (block_count < 4) begin
        report_error("case iters needs 4 blocks");
        finish_run();
-@@ -1021,10 +1164,13 @@
+@@ -1046,10 +1189,13 @@
      end
      source_hold_sequence = first + 1;
      source_on = 1'b1;
@@ -334,7 +334,7 @@
        end
        $display("iters: ITERATIONS %0d for block %0d written at cycle %0d (input tile %0d of block %0d, %0d blocks out)",
                 schedule[n], n, dec_cycle, source_tile, source_blocks_accepted, sink_blocks_done);
-@@ -1033,7 +1179,11 @@
+@@ -1058,7 +1204,11 @@
        sequence_iterations[first + n] = schedule[n];
        source_hold_sequence = n < 3 ? first + n + 1 : -1;
      end
@@ -347,7 +347,7 @@
      wait_dec_cycles(64);
      check_counters("iters");
      reg_check(ITERATIONS, schedule[3], "ITERATIONS at the end");
-@@ -1061,13 +1211,18 @@
+@@ -1086,13 +1236,18 @@
      end
      source_on = 1'b1;
  
@@ -367,7 +367,7 @@
  
      // mid-block on both line ports
      while (!(sink_blocks_done >= 1 && sink_tile >= 200 && source_tile >= 100 && source_tile <= 1000)) begin
-@@ -1166,8 +1321,9 @@
+@@ -1191,8 +1346,9 @@
      #(DEC_DRIVE_NS);
      rst_dec_n = 1'b1;
      count_from = sink_done_sequence.size();
@@ -378,7 +378,7 @@
      base = sink_blocks_done;
      wait_blocks_out(base + 1);
      wait_dec_cycles(64);
-@@ -1215,10 +1371,33 @@
+@@ -1240,10 +1396,33 @@
    // REGISTER CLOCK RESET
    task automatic test_rst_cfg();
      logic [31:0] counted;
@@ -412,7 +412,7 @@
      source_on = 1'b1;
      initial_reset();
      while (source_tiles_accepted < 300) begin
-@@ -1281,11 +1460,43 @@
+@@ -1306,11 +1485,43 @@
        report_error($sformatf("BLOCKS %0d after rst_cfg_n, %0d before it with %0d blocks taken in", cfg_read_data,
                               counted, source_blocks_accepted));
      end
@@ -459,7 +459,7 @@
      wait_dec_cycles(64);
      check_counters("rst_cfg");
    endtask
-@@ -1328,7 +1539,11 @@
+@@ -1359,7 +1570,11 @@
          posting_first = block_count;
          load_case("posting", 4'b1001, 1'b1);
        end

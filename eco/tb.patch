@@ -8,7 +8,7 @@
  
    localparam real DEC_DRIVE_NS = 0.1;
    localparam real CFG_DRIVE_NS = 0.3;
-@@ -500,6 +501,7 @@
+@@ -503,6 +504,7 @@
    initial forever begin
      longint corrected;
      longint failed;
@@ -16,7 +16,7 @@
      int serial;
      int block;
      int iterations;
-@@ -517,13 +519,15 @@
+@@ -520,13 +522,15 @@
      end
      reg_check(CORRECTED_BITS, 32'(corrected), {what, " CORRECTED_BITS"});
      reg_check(FAILED_BLOCKS, 32'(failed), {what, " FAILED_BLOCKS"});
@@ -33,7 +33,7 @@
      counter_check_done = 1'b1;
    end
  
-@@ -768,10 +772,11 @@
+@@ -793,10 +797,11 @@
        script_step(1'b0, ITERATIONS, 32'd2);
      end
  
@@ -47,7 +47,7 @@
        script_step(1'b1, address, 32'hA5A5_0000 | address);
      end
      for (int address = 0; address < 16; address++) begin
-@@ -842,6 +847,7 @@
+@@ -867,6 +872,7 @@
      reg_write(CORRECTED_BITS, 32'h1234_5678);
      reg_check(CORRECTED_BITS, 32'd0, "CORRECTED_BITS after a write");
      reg_check(FAILED_BLOCKS, 32'd1, "FAILED_BLOCKS after a write to CORRECTED_BITS");
@@ -55,7 +55,7 @@
      reg_check(STATUS, 32'd2, "STATUS with FAILED_BLOCKS 1");
      reg_wait();
      if (status_fail !== 1'b1) begin
-@@ -849,7 +855,10 @@
+@@ -874,7 +880,10 @@
      end
      reg_write(FAILED_BLOCKS, 32'hFFFF_FFFF);
      reg_check(FAILED_BLOCKS, 32'd0, "FAILED_BLOCKS after a write");
@@ -66,7 +66,7 @@
      reg_write(FLIP_PEAK, 32'h0);
      reg_check(FLIP_PEAK, 32'd0, "FLIP_PEAK after a write at rest");
      reg_check(ITERATIONS, 32'd4, "ITERATIONS after the counter writes");
-@@ -862,6 +871,10 @@
+@@ -887,6 +896,10 @@
      if (status_fail !== 1'b0) begin
        report_error("status_fail high after FAILED_BLOCKS was cleared");
      end
@@ -77,7 +77,7 @@
  
      // the counters and FLIP_PEAK count again after being cleared
      count_from = sink_done_sequence.size();
-@@ -873,6 +886,68 @@
+@@ -898,6 +911,68 @@
      if (expected_counts[3][2*failing][63:0] != 0 && (data < 1 || data > 24)) begin
        report_error($sformatf("FLIP_PEAK %0d after it was cleared and a block was corrected", data));
      end
@@ -146,7 +146,7 @@
    endtask
  
    // FAILING COMPONENTS
-@@ -887,6 +962,7 @@
+@@ -912,6 +987,7 @@
            report_error("status_fail high before any block has failed");
          end
        end
@@ -154,7 +154,7 @@
      join
      check_counters("fail K=4");
      reg_read(FAILED_BLOCKS, data);
-@@ -894,11 +970,13 @@
+@@ -919,11 +995,13 @@
        report_error("case fail has no failing block at ITERATIONS 4");
      end
  
@@ -169,7 +169,7 @@
      reg_check(STATUS, 32'd0, "STATUS after the counters were cleared");
      reg_wait();
      count_from = sink_done_sequence.size();
-@@ -906,7 +984,10 @@
+@@ -931,7 +1009,10 @@
      if (status_fail !== 1'b0) begin
        report_error("status_fail high after FAILED_BLOCKS was cleared");
      end
@@ -181,7 +181,7 @@
      check_counters("fail K=1");
      reg_read(FAILED_BLOCKS, data);
      if (data == 0) begin
-@@ -980,6 +1061,14 @@
+@@ -1005,6 +1086,14 @@
      end
      source_on = 1'b1;
  
@@ -196,7 +196,7 @@
      // mid-block on both line ports
      while (!(sink_blocks_done >= 1 && sink_tile >= 200 && source_tile >= 100 && source_tile <= 1000)) begin
        @(posedge clk_dec);
-@@ -1011,7 +1100,7 @@
+@@ -1036,7 +1125,7 @@
      if (ack_rise_time < release_time) begin
        report_error("read open across rst_dec_n answered before the reset ended");
      end
@@ -205,7 +205,7 @@
        reg_check(address, 32'd0, "value after rst_dec_n");
      end
      base = sink_blocks_done;
-@@ -1077,6 +1166,8 @@
+@@ -1102,6 +1191,8 @@
      #(DEC_DRIVE_NS);
      rst_dec_n = 1'b1;
      count_from = sink_done_sequence.size();
@@ -214,7 +214,7 @@
      base = sink_blocks_done;
      wait_blocks_out(base + 1);
      wait_dec_cycles(64);
-@@ -1098,7 +1189,7 @@
+@@ -1123,7 +1214,7 @@
      #(DEC_DRIVE_NS);
      rst_dec_n = 1'b1;
      count_from = sink_done_sequence.size();
@@ -223,7 +223,7 @@
        reg_check(address, 32'd0, "value after a reset at rest");
      end
      reg_check(ITERATIONS, 32'd4, "ITERATIONS after a reset at rest");
-@@ -1123,6 +1214,7 @@
+@@ -1148,6 +1239,7 @@
  
    // REGISTER CLOCK RESET
    task automatic test_rst_cfg();
@@ -231,7 +231,7 @@
      cycle_limit = dec_cycle + 60000;
      for (int block = 0; block < 4 && block < block_count; block++) begin
        void'(enqueue_block(block, 4));
-@@ -1167,8 +1259,30 @@
+@@ -1192,8 +1284,30 @@
      reg_check(ITERATIONS, 32'd4, "ITERATIONS after rst_cfg_n during a write");
      cfg_reset_window("reset during a write");
      reg_wait();

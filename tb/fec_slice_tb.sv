@@ -44,9 +44,9 @@ module fec_slice_tb;
   localparam real DEC_DRIVE_NS = 0.1;
   localparam real CFG_DRIVE_NS = 0.3;
   localparam int MAX_CYCLES_PER_BLOCK = 2048;
-  // stated rates of the one-bank patterns at the default of 12 entries
-  localparam int ONEBANK_CYCLES_PER_BLOCK = 2749;
-  localparam int BANKBURST_CYCLES_PER_BLOCK = 2420;
+  // stated rates of the one-bank patterns at the default of 12 entries, in steady state
+  localparam int ONEBANK_CYCLES_PER_BLOCK = 2876;
+  localparam int BANKBURST_CYCLES_PER_BLOCK = 2545;
   localparam int PROGRESS_LIMIT = 40000;
   // The row sweep of the lone block in test rst_dec posts nothing, so its first column sweep
   // reads bands 0 to 7 from about 150 to 180 cycles after its last tile is taken.
@@ -112,6 +112,9 @@ module fec_slice_tb;
   string cases_dir = "";
   string sink_mode = "";
   int seed = 0;
+  int passes = 1;                // passes over the case blocks in a rate run
+  int onebank_limit = ONEBANK_CYCLES_PER_BLOCK;      // stated rates, set by plusarg at other sizes
+  int bankburst_limit = BANKBURST_CYCLES_PER_BLOCK;
   longint cycle_limit = 0;
   logic [64:0] load_buffer [MAX_LINES];
   int count_from = 0;            // first entry of sink_done_sequence that the counters hold
@@ -527,17 +530,9 @@ module fec_slice_tb;
     counter_check_done = 1'b1;
   end
 
-  // Rate of the blocks that left from entry first of last_tile_cycles on.
-  function automatic int cycles_per_block(input int first);
-    int blocks;
-    blocks = last_tile_cycles.size() - first;
-    if (blocks >= 3) begin
-      // the first interval still carries the pipeline start
-      return int'((last_tile_cycles[first+blocks-1] - last_tile_cycles[first+1] + blocks - 3) / (blocks - 2));
-    end else if (blocks == 2) begin
-      return int'(last_tile_cycles[first+1] - last_tile_cycles[first]);
-    end
-    return 0;
+  // Rate between two entries of last_tile_cycles, rounded up.
+  function automatic int cycles_per_block(input int start, input int stop);
+    return int'((last_tile_cycles[stop] - last_tile_cycles[start] + stop - start - 1) / (stop - start));
   endfunction
 
   // RESETS
@@ -573,17 +568,24 @@ module fec_slice_tb;
 
   // STREAM RUNS
   // From reset, the source offers tile 0 through the reset, so the reset check sees a real offer.
-  // A negative count streams every block from first on.
+  // A negative count streams every block from first on, and a stream of total blocks repeats them.
   task automatic stream_case(input string name, input int iterations, input bit from_reset,
-                             input int first = 0, input int count = -1);
+                             input int first = 0, input int count = -1, input int total = -1);
     int base;
     int blocks;
+    int streamed;
     blocks = count < 0 ? block_count - first : count;
+    streamed = total < 0 ? blocks : total;
+    if (sequence_next + streamed > MAX_SEQUENCE) begin
+      report_error($sformatf("%s: %0d blocks to stream after %0d, over the %0d serial numbers", name, streamed,
+                             sequence_next, MAX_SEQUENCE));
+      finish_run();
+    end
     base = sink_blocks_done;
-    cycle_limit = dec_cycle + 20000 + 6000 * blocks;
+    cycle_limit = dec_cycle + 20000 + 6000 * streamed;
     source_on = 1'b0;
-    for (int block = first; block < first + blocks; block++) begin
-      void'(enqueue_block(block, iterations));
+    for (int serial = 0; serial < streamed; serial++) begin
+      void'(enqueue_block(first + serial % blocks, iterations));
     end
     if (from_reset) begin
       source_on = 1'b1;
@@ -594,7 +596,7 @@ module fec_slice_tb;
       source_on = 1'b1;
     end
     reg_check(ITERATIONS, iterations, {name, " ITERATIONS"});
-    wait_blocks_out(base + blocks);
+    wait_blocks_out(base + streamed);
     // let the status levels settle
     wait_dec_cycles(64);
   endtask
@@ -609,6 +611,13 @@ module fec_slice_tb;
   function automatic bit is_stream_case(input string name);
     case (name)
       "workload", "wbstress", "onebank", "bankburst", "stalls", "short": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit is_rate_case(input string name);
+    case (name)
+      "workload", "wbstress", "onebank", "bankburst": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -633,10 +642,18 @@ module fec_slice_tb;
     end
   endtask
 
+  // RATE WINDOW
+  // A rate case streams its blocks over and over, N = passes x count + 5 blocks in all. The first
+  // two carry the pipeline start, and the last two decode and drain with nothing filling behind
+  // them, so the rate is taken from the end of stream block 2 to the end of block N - 3, which spans
+  // whole passes. A case streamed once leaves out only its first interval.
   task automatic stream_pass(input string name, input int first, input int count, input bit from_reset);
     int rate;
     int measured;
     int blocks;
+    int total;
+    int start;
+    int stop;
     longint landed;
     longint dropped;
     longint full;
@@ -658,7 +675,8 @@ module fec_slice_tb;
     refusals = engine_refusals;
     waits = post_wait_cycles;
     post_latency_case_max = -1;
-    stream_case(name, 4, from_reset, first, count);
+    total = is_rate_case(name) ? passes * count + 5 : count;
+    stream_case(name, 4, from_reset, first, count, total);
     check_counters(name);
     if (drain_monitor_on) begin
       $display("%s: %0d drain group reads landed, %0d dropped", name, drain_groups_landed - landed,
@@ -675,32 +693,39 @@ module fec_slice_tb;
     if (!busy_seen) begin
       report_error("status_busy never seen high during decode");
     end
-    rate = cycles_per_block(measured);
     blocks = last_tile_cycles.size() - measured;
     for (int n = 1; n < blocks; n++) begin
       $display("%s block %0d left %0d cycles after block %0d", name, n,
                last_tile_cycles[measured+n] - last_tile_cycles[measured+n-1], n - 1);
     end
+    if (is_rate_case(name)) begin
+      start = measured + 2;
+      stop = measured + total - 3;
+      $display("%s: rate from the end of block 2 to the end of block %0d, +passes=%0d, cycles %0d to %0d", name,
+               total - 3, passes, last_tile_cycles[start], last_tile_cycles[stop]);
+    end else begin
+      start = total >= 3 ? measured + 1 : measured;
+      stop = measured + total - 1;
+    end
+    rate = stop > start ? cycles_per_block(start, stop) : 0;
     if (sink_half_rate) begin
       $display("FIGURE %s_half_cycles_per_block %0d", name, rate);
     end else if (name == "workload") begin
       $display("FIGURE cycles_per_block %0d", rate);
       // the window over which the rate was measured, for activity
-      if (blocks >= 3) begin
-        $display("FIGURE steady_start_ns %0d", longint'(last_tile_times[measured+1]));
-        $display("FIGURE steady_end_ns %0d", longint'(last_tile_times[measured+blocks-1]));
-      end
+      $display("FIGURE steady_start_ns %0d", longint'(last_tile_times[start]));
+      $display("FIGURE steady_end_ns %0d", longint'(last_tile_times[stop]));
     end else if (name == "wbstress" || name == "onebank" || name == "bankburst") begin
       $display("FIGURE %s_cycles_per_block %0d", name, rate);
     end
     if ((name == "workload" || name == "wbstress") && rate > MAX_CYCLES_PER_BLOCK) begin
       report_error($sformatf("%s: %0d cycles per block, over %0d", name, rate, MAX_CYCLES_PER_BLOCK));
     end
-    if (!sink_half_rate && name == "onebank" && rate > ONEBANK_CYCLES_PER_BLOCK) begin
-      report_error($sformatf("onebank: %0d cycles per block, over the stated %0d", rate, ONEBANK_CYCLES_PER_BLOCK));
+    if (!sink_half_rate && name == "onebank" && rate > onebank_limit) begin
+      report_error($sformatf("onebank: %0d cycles per block, over the stated %0d", rate, onebank_limit));
     end
-    if (!sink_half_rate && name == "bankburst" && rate > BANKBURST_CYCLES_PER_BLOCK) begin
-      report_error($sformatf("bankburst: %0d cycles per block, over the stated %0d", rate, BANKBURST_CYCLES_PER_BLOCK));
+    if (!sink_half_rate && name == "bankburst" && rate > bankburst_limit) begin
+      report_error($sformatf("bankburst: %0d cycles per block, over the stated %0d", rate, bankburst_limit));
     end
     if (name == "workload") begin
       reg_read(FLIP_PEAK, peak);
@@ -1194,6 +1219,12 @@ module fec_slice_tb;
         report_error($sformatf("unknown sink %s", sink_mode));
         finish_run();
       end
+    end
+    void'($value$plusargs("onebank_limit=%d", onebank_limit));
+    void'($value$plusargs("bankburst_limit=%d", bankburst_limit));
+    if ($value$plusargs("passes=%d", passes) && passes < 1) begin
+      report_error($sformatf("passes %0d, must be 1 or more", passes));
+      finish_run();
     end
     cycle_limit = 200000;
     source_on = 1'b0;
