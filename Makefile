@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place check-floorplan picture cts route finish views signoff clean \
-  model-test unit bench equiv early four-state rate-sizes ci
+  model-test unit bench equiv early four-state rate-sizes pattern-rates ci
 
 all: place
 
@@ -163,6 +163,9 @@ RATE_BENCH_DIR ?= tb
 
 rate-sizes:
 	BUILD_DIR=$(CURDIR)/$(CI_DIR)/rate_sizes DESIGN_JSON=$(RATE_DESIGN) BENCH_DIR=$(RATE_BENCH_DIR) bash scripts/rate_sizes.sh
+
+pattern-rates:
+	BUILD_DIR=$(CURDIR)/$(CI_DIR)/pattern_rates DESIGN_JSON=$(RATE_DESIGN) BENCH_DIR=$(RATE_BENCH_DIR) bash scripts/pattern_rates.sh
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -257,7 +257,7 @@ handoff-checks:
 # The sign-off command on the final layout, then the project's own checks of what it does not
 # measure, and the same for the layout of each ECO on it. Every step runs, and the target fails if
 # any of them failed. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-sizes
+OWN_CHECKS = scan-shift check-cells port-clocks handoff-checks four-state rate-sizes pattern-rates
 
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8

@@ -1,9 +1,10 @@
 """Writes the testbench cases, their expected output tiles and counter values.
 
-Usage: python3 model/gen_cases.py [--out tests/cases] [--case NAME ...]
+Usage: python3 model/gen_cases.py [--out tests/cases] [--case NAME ...] [--seed N] [--blocks N]
 """
 
 import argparse
+import inspect
 import random
 import sys
 import time
@@ -320,22 +321,22 @@ def alternating_bands(rng, kinds):
 
 
 # CASES
-def case_workload(rng):
-    return [(random_errors(rng, 48), "48 random bit errors") for _ in range(8)]
+def case_workload(rng, count=8):
+    return [(random_errors(rng, 48), "48 random bit errors") for _ in range(count)]
 
 
-def case_wbstress(rng):
+def case_wbstress(rng, count=4):
     blocks = []
-    for _ in range(4):
+    for _ in range(count):
         errors = staged_errors(rng, [88, 96, 44, 22], [144, 64, 32, 16], 6, separate=True)
         blocks.append((errors, "staged pattern, rows 88/96/44/22 and columns 144/64/32/16 "
                                "clear in turn, 6 absorbing rows, one entry a tile in each sweep"))
     return blocks
 
 
-def case_onebank(rng):
+def case_onebank(rng, count=4):
     blocks = []
-    for _ in range(4):
+    for _ in range(count):
         errors = set()
         for t in range(8):
             rows, cols = bank_class(t)
@@ -345,10 +346,10 @@ def case_onebank(rng):
     return blocks
 
 
-def case_bankburst(rng):
+def case_bankburst(rng, count=4):
     errors = bank_layers()
     return [(errors, "three layers of 128 tiles each, in banks 0, 1 and 2, cleared by sweeps 0, 1 "
-                     "and 2 in turn") for _ in range(4)]
+                     "and 2 in turn") for _ in range(count)]
 
 
 def case_parity(rng):
@@ -399,12 +400,12 @@ def case_iters(rng):
     return blocks
 
 
-def case_stalls(rng):
-    return [(random_errors(rng, 24), "24 random bit errors") for _ in range(3)]
+def case_stalls(rng, count=3):
+    return [(random_errors(rng, 24), "24 random bit errors") for _ in range(count)]
 
 
-def case_short(rng):
-    return [(random_errors(rng, 8), "8 random bit errors") for _ in range(2)]
+def case_short(rng, count=2):
+    return [(random_errors(rng, 8), "8 random bit errors") for _ in range(count)]
 
 
 def column_sweep_pairs(rng):
@@ -480,9 +481,9 @@ def _tile_lines(block):
     return "".join(f"{int(tile):016x}\n" for tile in fm.block_to_tiles(block))
 
 
-def write_case(out, name, seed, builder, iteration_list):
+def write_case(out, name, seed, builder, iteration_list, count=None):
     rng = random.Random(seed)
-    patterns = builder(rng)
+    patterns = builder(rng) if count is None else builder(rng, count)
     inputs = []
     # a third field "zero" gives the block the all-zero codeword
     for errors, _text, *options in patterns:
@@ -551,15 +552,27 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case")
+    parser.add_argument("--seed", type=int, help="seed of every case written, in place of its own")
+    parser.add_argument("--blocks", type=int, help="number of blocks of every case written")
     args = parser.parse_args(argv)
+
+    names = args.case or list(CASES)
+    if args.blocks is not None:
+        if args.blocks < 1:
+            parser.error("--blocks must be at least 1")
+        fixed = [name for name in names if "count" not in inspect.signature(CASES[name][1]).parameters]
+        if fixed:
+            parser.error(f"--blocks: case {', '.join(fixed)} has a fixed list of blocks")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
     total = 0
-    for name in args.case or CASES:
+    for name in names:
         seed, builder, iteration_list = CASES[name]
-        written, figures = write_case(out, name, seed, builder, iteration_list)
+        if args.seed is not None:
+            seed = args.seed
+        written, figures = write_case(out, name, seed, builder, iteration_list, args.blocks)
         for iterations, results in figures.items():
             peaks = [int(result.entries_per_bank().max()) for result in results]
             print(f"{name} ITERATIONS={iterations}: "
