@@ -1,12 +1,12 @@
 name,figure,value
-fec_slice,bench_bankburst_cycles_per_block,2420
-fec_slice,bench_cycles,13394
-fec_slice,bench_cycles_per_block,1361
+fec_slice,bench_bankburst_cycles_per_block,2545
+fec_slice,bench_cycles,20417
+fec_slice,bench_cycles_per_block,1404
 fec_slice,bench_flip_peak,12
-fec_slice,bench_onebank_cycles_per_block,2749
-fec_slice,bench_steady_end_ns,12421
-fec_slice,bench_steady_start_ns,4739
-fec_slice,bench_wbstress_cycles_per_block,1883
+fec_slice,bench_onebank_cycles_per_block,2863
+fec_slice,bench_steady_end_ns,16621
+fec_slice,bench_steady_start_ns,6055
+fec_slice,bench_wbstress_cycles_per_block,2014
 fec_slice,bench_wbstress_half_cycles_per_block,2048
 fec_slice,bench_workload_half_cycles_per_block,2048
 fec_slice,bench_workload_half_flip_peak,12
@@ -18,19 +18,19 @@ fec_slice,exceptions,21
 fec_slice,hold_slack_ns,0.005417
 fec_slice,max_delays_ns,17.941
 fec_slice,period_ns,0.941
-fec_slice,power_mw,73.9331
+fec_slice,power_mw,76.9291
 fec_slice,setup_slack_ns,0.10041
 fec_slice,synth_cells,48671
 fec_slice,timed_endpoints,38044
 fec_slice,wire_length_um,498037
-fec_slice_1250,bench_bankburst_cycles_per_block,2420
-fec_slice_1250,bench_cycles,13424
-fec_slice_1250,bench_cycles_per_block,1361
+fec_slice_1250,bench_bankburst_cycles_per_block,2545
+fec_slice_1250,bench_cycles,20446
+fec_slice_1250,bench_cycles_per_block,1404
 fec_slice_1250,bench_flip_peak,12
-fec_slice_1250,bench_onebank_cycles_per_block,2749
-fec_slice_1250,bench_steady_end_ns,12421
-fec_slice_1250,bench_steady_start_ns,4739
-fec_slice_1250,bench_wbstress_cycles_per_block,1883
+fec_slice_1250,bench_onebank_cycles_per_block,2863
+fec_slice_1250,bench_steady_end_ns,16621
+fec_slice_1250,bench_steady_start_ns,6055
+fec_slice_1250,bench_wbstress_cycles_per_block,2014
 fec_slice_1250,bench_wbstress_half_cycles_per_block,2048
 fec_slice_1250,bench_workload_half_cycles_per_block,2048
 fec_slice_1250,bench_workload_half_flip_peak,12
@@ -42,19 +42,19 @@ fec_slice_1250,exceptions,21
 fec_slice_1250,hold_slack_ns,0.006604
 fec_slice_1250,max_delays_ns,17.8
 fec_slice_1250,period_ns,0.8
-fec_slice_1250,power_mw,82.8927
+fec_slice_1250,power_mw,86.6898
 fec_slice_1250,setup_slack_ns,0.071616
 fec_slice_1250,synth_cells,50606
 fec_slice_1250,timed_endpoints,38469
 fec_slice_1250,wire_length_um,495648
-fec_slice_eco1,bench_bankburst_cycles_per_block,2420
-fec_slice_eco1,bench_cycles,13424
-fec_slice_eco1,bench_cycles_per_block,1361
+fec_slice_eco1,bench_bankburst_cycles_per_block,2545
+fec_slice_eco1,bench_cycles,20446
+fec_slice_eco1,bench_cycles_per_block,1404
 fec_slice_eco1,bench_flip_peak,12
-fec_slice_eco1,bench_onebank_cycles_per_block,2749
-fec_slice_eco1,bench_steady_end_ns,12421
-fec_slice_eco1,bench_steady_start_ns,4739
-fec_slice_eco1,bench_wbstress_cycles_per_block,1883
+fec_slice_eco1,bench_onebank_cycles_per_block,2863
+fec_slice_eco1,bench_steady_end_ns,16621
+fec_slice_eco1,bench_steady_start_ns,6055
+fec_slice_eco1,bench_wbstress_cycles_per_block,2014
 fec_slice_eco1,bench_wbstress_half_cycles_per_block,2048
 fec_slice_eco1,bench_workload_half_cycles_per_block,2048
 fec_slice_eco1,bench_workload_half_flip_peak,12
@@ -66,19 +66,19 @@ fec_slice_eco1,exceptions,21
 fec_slice_eco1,hold_slack_ns,0.005442
 fec_slice_eco1,max_delays_ns,17.941
 fec_slice_eco1,period_ns,0.941
-fec_slice_eco1,power_mw,73.9105
+fec_slice_eco1,power_mw,76.942
 fec_slice_eco1,setup_slack_ns,0.100407
 fec_slice_eco1,synth_cells,49523
 fec_slice_eco1,timed_endpoints,38207
 fec_slice_eco1,wire_length_um,501017
-fec_slice_eco2,bench_bankburst_cycles_per_block,2420
-fec_slice_eco2,bench_cycles,13424
-fec_slice_eco2,bench_cycles_per_block,1361
+fec_slice_eco2,bench_bankburst_cycles_per_block,2545
+fec_slice_eco2,bench_cycles,20446
+fec_slice_eco2,bench_cycles_per_block,1404
 fec_slice_eco2,bench_flip_peak,12
-fec_slice_eco2,bench_onebank_cycles_per_block,2749
-fec_slice_eco2,bench_steady_end_ns,12421
-fec_slice_eco2,bench_steady_start_ns,4739
-fec_slice_eco2,bench_wbstress_cycles_per_block,1883
+fec_slice_eco2,bench_onebank_cycles_per_block,2863
+fec_slice_eco2,bench_steady_end_ns,16621
+fec_slice_eco2,bench_steady_start_ns,6055
+fec_slice_eco2,bench_wbstress_cycles_per_block,2014
 fec_slice_eco2,bench_wbstress_half_cycles_per_block,2048
 fec_slice_eco2,bench_workload_half_cycles_per_block,2048
 fec_slice_eco2,bench_workload_half_flip_peak,12
@@ -90,19 +90,19 @@ fec_slice_eco2,exceptions,21
 fec_slice_eco2,hold_slack_ns,0.005409
 fec_slice_eco2,max_delays_ns,17.941
 fec_slice_eco2,period_ns,0.941
-fec_slice_eco2,power_mw,74.2176
+fec_slice_eco2,power_mw,77.2506
 fec_slice_eco2,setup_slack_ns,0.100411
 fec_slice_eco2,synth_cells,48871
 fec_slice_eco2,timed_endpoints,38460
 fec_slice_eco2,wire_length_um,503352
-fec_slice_spares,bench_bankburst_cycles_per_block,2420
-fec_slice_spares,bench_cycles,13424
-fec_slice_spares,bench_cycles_per_block,1361
+fec_slice_spares,bench_bankburst_cycles_per_block,2545
+fec_slice_spares,bench_cycles,20446
+fec_slice_spares,bench_cycles_per_block,1404
 fec_slice_spares,bench_flip_peak,12
-fec_slice_spares,bench_onebank_cycles_per_block,2749
-fec_slice_spares,bench_steady_end_ns,12421
-fec_slice_spares,bench_steady_start_ns,4739
-fec_slice_spares,bench_wbstress_cycles_per_block,1883
+fec_slice_spares,bench_onebank_cycles_per_block,2863
+fec_slice_spares,bench_steady_end_ns,16621
+fec_slice_spares,bench_steady_start_ns,6055
+fec_slice_spares,bench_wbstress_cycles_per_block,2014
 fec_slice_spares,bench_wbstress_half_cycles_per_block,2048
 fec_slice_spares,bench_workload_half_cycles_per_block,2048
 fec_slice_spares,bench_workload_half_flip_peak,12
@@ -114,7 +114,7 @@ fec_slice_spares,exceptions,21
 fec_slice_spares,hold_slack_ns,0.005409
 fec_slice_spares,max_delays_ns,17.941
 fec_slice_spares,period_ns,0.941
-fec_slice_spares,power_mw,74.2175
+fec_slice_spares,power_mw,77.2505
 fec_slice_spares,setup_slack_ns,0.100411
 fec_slice_spares,synth_cells,49523
 fec_slice_spares,timed_endpoints,38458

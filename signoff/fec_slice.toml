@@ -21,9 +21,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # POWER
-# Two runs carry the workload; the sustained one at the full sink rate gives the activity.
+# The sustained run at the full sink rate gives the activity, over its steady state.
 [power]
 workload = "+test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # MACROS
 [[macro]]

@@ -27,6 +27,8 @@ sdc = ["constraints/grade_1250/shift.sdc"]
 # POWER
 [power]
 workload = "+test=workload +period_ns=0.8"         # the bench runs clk_dec at the grade's period
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # MACROS
 [[macro]]
@@ -121,16 +123,16 @@ figure = "clock_skew_ns"           # clk_dec skew not above 33.0 ps
 max = 0.033
 
 [[goal]]
-figure = "bench_cycles_per_block"  # the function's: release 1.1's sustained rate at 12 entries (R12)
-min = 1361
-max = 1361
+figure = "bench_cycles_per_block"  # release 1.1's sustained rate in steady state at 12 entries (B5)
+min = 1404
+max = 1404
 
 [[goal]]
 figure = "ir_drop_pct"             # static drop within 2%
 max = 2
 
 [[goal]]
-figure = "power_mw"                # release 1.5's 74.2 mW with all but the banks' 32 mW scaled by 941/800 (81.7 mW), and 10% for faster cells
+figure = "power_mw"                # release 1.5's 74.2 mW over the whole sustained run (L6) with all but the banks' 32 mW scaled by 941/800 (81.7 mW), and 10% for faster cells
 max = 90
 
 

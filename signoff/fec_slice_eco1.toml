@@ -23,6 +23,8 @@ sdc = ["constraints/shift.sdc"]
 # POWER
 [power]
 workload = "+test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # MACROS
 [[macro]]
@@ -123,13 +125,13 @@ figure = "clock_skew_ns"           # release 1.1's clk_dec skew (R12)
 max = 0.033023
 
 [[goal]]
-figure = "bench_cycles_per_block"  # the sustained rate of release 1.1 (R12)
-min = 1361
-max = 1361
+figure = "bench_cycles_per_block"  # release 1.1's sustained rate in steady state at 12 entries (B5)
+min = 1404
+max = 1404
 
 [[goal]]
-figure = "ir_drop_pct"             # release 1.1's static drop (R12)
-max = 1.2543
+figure = "ir_drop_pct"             # release 1.1's 1.26% as given (R24: 1.2609)
+max = 1.265
 
 [[goal]]
-figure = "power_mw"                # recorded against release 1.1's 73.93 mW (R12)
+figure = "power_mw"                # recorded against release 1.1's 76.93 mW (R24)

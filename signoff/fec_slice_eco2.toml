@@ -24,6 +24,8 @@ sdc = ["constraints/shift.sdc"]
 # POWER
 [power]
 workload = "+test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # MACROS
 [[macro]]
@@ -136,16 +138,16 @@ figure = "clock_skew_ns"           # clk_dec skew of release 1.4, 32.891 ps (C11
 max = 0.0328915
 
 [[goal]]
-figure = "bench_cycles_per_block"  # the sustained rate of release 1.1 (R12)
-min = 1361
-max = 1361
+figure = "bench_cycles_per_block"  # release 1.1's sustained rate in steady state at 12 entries (B5)
+min = 1404
+max = 1404
 
 [[goal]]
-figure = "ir_drop_pct"             # as in release 1.4 (C11: 1.2550)
-max = 1.255
+figure = "ir_drop_pct"             # as in release 1.4 (R24: 1.261714)
+max = 1.26172
 
 [[goal]]
-figure = "power_mw"                # recorded against release 1.4's 74.22 mW (C11)
+figure = "power_mw"                # recorded against release 1.4's 77.25 mW (R24)
 
 # FAULTS
 [[fault]]

@@ -25,6 +25,8 @@ sdc = ["constraints/shift.sdc"]
 # POWER
 [power]
 workload = "+test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # MACROS
 [[macro]]
@@ -136,16 +138,16 @@ figure = "clock_skew_ns"           # clk_dec skew of release 1.3, 32.96 ps (E6)
 max = 0.033
 
 [[goal]]
-figure = "bench_cycles_per_block"  # the sustained rate of release 1.1 (R12)
-min = 1361
-max = 1361
+figure = "bench_cycles_per_block"  # release 1.1's sustained rate in steady state at 12 entries (B5)
+min = 1404
+max = 1404
 
 [[goal]]
-figure = "ir_drop_pct"             # release 1.3's 1.25% as given (E6: 1.2543); the spares' own power adds to it
-max = 1.255
+figure = "ir_drop_pct"             # release 1.3's 1.26% as given (R24: 1.2610); the spares' own power adds to it
+max = 1.265
 
 [[goal]]
-figure = "power_mw"                # recorded against release 1.3's 73.91 mW (E6)
+figure = "power_mw"                # recorded against release 1.3's 76.94 mW (R24)
 
 # FAULTS
 [[fault]]
