@@ -87,7 +87,8 @@ fixed R3-3 and found R4-1 to R4-4, all in the text.
        so a refused post stops only the post stage and the stages behind it keep filling.
      - Sustained and write-back stress runs at 12 entries, the default, and built at 16 and 24. Under
        the global hold the stress run missed the block rate at 12 entries in run B1. With the elastic
-       pipeline it takes 1,883 cycles a block at 12 entries in run B2. Posting bound assertion.
+       pipeline it takes 2,014 cycles a block at 12 entries in steady state in run B5. Posting bound
+       assertion.
    * - DR-9
      - Picking up to eight free entries out of 24 in one cycle costs about 1,050 ps at the slow corner
        before OCV.
@@ -148,7 +149,9 @@ fixed R3-3 and found R4-1 to R4-4, all in the text.
      - No fix within the required banks and buffer sizes. With a read and a write per write-back and at
        most 24 entries, a sweep with W write-backs in one bank lasts at least 2 x (W - 24) cycles
        whatever the schedule. The limit is stated under *Bank budget* in the specification.
-     - ``+test=onebank,bankburst``: bit-exact, bankburst reports 2,420 cycles a block (run B3).
+     - ``+test=onebank,bankburst``: bit-exact, bankburst reports 2,545 cycles a block in steady state
+       (run B5). ``make pattern-rates`` holds both patterns to their stated rates at 12, 16 and 24
+       entries.
    * - R3-2
      - With 15 interlock cycles a sweep, a bank cannot be busy in every cycle of a block, so 384
        write-backs in one bank cannot all be served.

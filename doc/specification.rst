@@ -311,10 +311,33 @@ leaves 15 cycles per sweep without decode reads, and these cycles count among th
 
 Errors that fall in the tiles of one bank, such as every tile with (i + j) mod 8 = 0, can put more than
 384 write-backs of one block into that bank. Eight single-port banks cannot serve that at 2,048 cycles
-a block. This is a stated limit of the design. The one-bank pattern of the bench run
-``+test=onebank`` puts 992 corrections a block into the tiles of bank 0, which give 513 to 540 tile
-write-backs over six sweeps. Run *B2: elastic engine pipeline* measures 2,749 cycles a block for it at
-the default of 12 entries (see `Block rate`_).
+a block. This is a stated limit of the design. The one-bank pattern puts 992 corrections a block into
+the tiles of bank 0. The blocks of the bench run ``+test=onebank`` give 513 to 540 tile write-backs
+each over six sweeps. ``make pattern-rates`` streams the bench's blocks of the pattern and 64 more
+streams of twelve blocks each, every stream from a seed of its own, and measures the rate in steady
+state (see `Block rate`_). Run *B5: steady-state block rates* gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern, cycles per block in steady state
+     - 12 entries (default)
+     - 16 entries
+     - 24 entries
+   * - one-bank, 65 streams
+     - 2,799 to 2,876
+     - 2,751 to 2,813
+     - 2,666 to 2,999
+   * - bank-burst, 5 streams
+     - 2,545
+     - 2,462
+     - 2,407
+
+The largest figure of each size is the stated rate of the pattern, and ``make pattern-rates`` fails a
+stream that exceeds it. It is the largest over the streams measured, not a bound derived for every
+block of the pattern. At 24 entries it depends on a wait of the finished block, described below, and
+a stream in which more blocks wait can take longer. The bank-burst pattern places its errors the same
+way in every block, so its streams differ only in their codewords and give one figure.
 
 The flip buffer holds a sweep's corrections only until they are written back, and a sweep ends only
 when the buffer has taken every post. A sweep that corrects W tiles of one bank therefore lasts at
@@ -322,9 +345,20 @@ least 4 x (W - ``FB_ENTRIES``) cycles, since the bank completes one write-back e
 a read and a write for each write-back, no schedule of single-port banks does better than
 2 x (W - 24) at the largest legal buffer. A sweep takes about 143 cycles, so more than about 48
 write-backs of one bank in one sweep lengthen that sweep at 12 entries. Random errors put about 16 in a
-bank per sweep. This is the second stated limit. The bank-burst bench run corrects 128 tiles of one
-bank in each of sweeps 0, 1 and 2 and measures 2,420 cycles a block (run *B3: drain at a half-rate
-sink*).
+bank per sweep. This is the second stated limit. The bank-burst pattern corrects 128 tiles of one
+bank in each of sweeps 0, 1 and 2. Its rates are in the table above.
+
+At 24 entries a finished block can wait for the decode of the next one. The write-back read port
+offers the lowest-index ready entry (see `Flip buffer`_), and a slot drains only when none
+of its entries is valid. When the next block keeps bank 0 busy with entries in lower indices, an
+entry of the finished block in one of the top indices is offered only once that decode ends. In the
+one-bank streams of run B5 the drain of a finished block starts up to 2,655 cycles after its decode
+ended at 24 entries, against at most 3 cycles at 16 and none at 12, and 12 of the 65 streams are
+slower at 24 entries than at 12. The output stays bit-exact. The same priority holds in every stream. In the bench's
+sustained and write-back stress runs and in 16 more write-back stress streams of twelve blocks, with
+up to 157 write-backs of one bank in a block and 50 tiles of one bank in a sweep, the drain started
+at most 86 cycles after the decode ended at 24 entries and at most 37 at 12 and 16, and every rate
+held (run B5).
 
 Stall
 -----
@@ -587,8 +621,17 @@ One block every 2,048 cycles means 0.5 tile a cycle on each line port.
 
 The rate holds for up to 1,024 write-backs a block with at most 372 in any one bank and no sweep that
 corrects more than 48 tiles of one bank, as derived under `Bank budget`_. It holds at a sink that
-takes a tile every other cycle, the lowest rate that can carry it. The sustained bench run measures it
-and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in cycles per block:
+takes a tile every other cycle, the lowest rate that can carry it.
+
+The bench measures the rate in steady state. A run that measures it streams the blocks of its case
+over and over, passes x count + 5 blocks in all (``+passes``, 1 by default), with the source always
+offering. The first two blocks carry the pipeline start, and the last two decode and drain with
+nothing filling behind them, so both pairs are left out. The rate is the time from the last tile of
+stream block 2 to the last tile of block N - 3, divided by the passes x count blocks in between and
+rounded up. Every block so measured has a block draining ahead of it and one filling behind it, and
+each block of the case counts equally. The sustained run prints this window as ``steady_start_ns``
+and ``steady_end_ns``, and the power analysis takes its activity from it. Run *B5: steady-state
+block rates* measures, in cycles per block:
 
 .. list-table::
    :header-rows: 1
@@ -597,38 +640,35 @@ and prints the cycles per block. Run *B2: elastic engine pipeline* measures, in 
      - 12 entries (default)
      - 16 entries
      - 24 entries
-   * - ``+test=workload``
-     - 1,361
-     - 1,358
-     - 1,356
+   * - ``+test=workload``, the sustained run
+     - 1,404
+     - 1,399
+     - 1,398
    * - ``+test=wbstress``
-     - 1,883
-     - 1,758
-     - 1,646
+     - 2,014
+     - 1,893
+     - 1,799
    * - ``+test=onebank``
-     - 2,749
-     - 2,712
-     - 2,605
-
-The sustained and write-back stress runs hold 2,048 cycles a block at every size. The one-bank run
-exceeds it, as stated under `Bank budget`_.
-
-Run *B3: drain at a half-rate sink* adds runs with the sink taking a tile every other cycle and the
-bank-burst pattern, at 12 entries:
-
-.. list-table::
-   :header-rows: 1
-
-   * - bench run
-     - cycles per block
+     - 2,863
+     - 2,811
+     - 2,736
+   * - ``+test=bankburst``
+     - 2,545
+     - 2,462
+     - 2,407
    * - ``+test=workload +sink=half``
+     - 2,048
+     - 2,048
      - 2,048
    * - ``+test=wbstress +sink=half``
      - 2,048
-   * - ``+test=bankburst``
-     - 2,420 (stated limit)
+     - 2,048
+     - 2,048
 
-At that sink the drain itself needs 2,048 cycles a block, so these runs show a drain without gaps.
+The sustained and write-back stress runs hold 2,048 cycles a block at every size, the write-back
+stress run with 34 cycles to spare at 12 entries. The one-bank and bank-burst runs exceed it, as
+stated under `Bank budget`_. At the half-rate sink the drain itself needs 2,048 cycles a block, so
+those runs show a drain without gaps.
 
 Registers and crossings
 -----------------------
@@ -1155,9 +1195,9 @@ hold repair after clock-tree synthesis, which has not run yet.
 placed cell count comes nearest 50,000, which is 12, the smallest legal size. With the global hold of
 the first RTL, the write-back stress run took 2,131 cycles per block at 12 entries, above 2,048 (run
 *B1: block rate of the RTL*), so the default stayed at 16 until the rate held at 12. The elastic engine
-pipeline drops decode chunks only when the engines refuse one, and the stress run now takes 1,883
-cycles per block at 12 entries (run *B2: elastic engine pipeline*). The rate holds at 12, 16 and 24
-entries, so the default is 12.
+pipeline drops decode chunks only when the engines refuse one, and the stress run now takes 2,014
+cycles per block at 12 entries in steady state (run *B5: steady-state block rates*). The rate holds
+at 12, 16 and 24 entries, so the default is 12.
 
 .. list-table::
    :header-rows: 1
@@ -1202,7 +1242,8 @@ and every register read against the model.
        cleared by the ``clk_dec`` reset
    * - ``+test=workload``
      - sustained stream of blocks with random errors at the line rate, bit-exact, prints
-       ``FIGURE cycles_per_block`` and ``FIGURE flip_peak`` and gives the activity for power
+       ``FIGURE cycles_per_block`` and ``FIGURE flip_peak`` and gives the activity for power, both
+       over the steady state as defined under `Block rate`_
    * - ``+test=wbstress``
      - about 1,024 write-backs a block spread over the banks, line input at full rate, 2,048 cycles a
        block
@@ -1259,7 +1300,11 @@ Beyond the bench, we run
 - placed and routed timing at the slow corner, and hold at the fast corner,
 - the sustained and write-back stress runs built at 12, 16 and 24 entries, outside sign-off, both at
   2,048 cycles a block, with a monitor bound into the design that gives the longest posting latency
-  without contention, the cycles with a full flip buffer and the refused chunks and posts,
+  without contention, the cycles with a full flip buffer and the refused chunks and posts
+  (``make rate-sizes``),
+- streams of the one-bank and bank-burst patterns built at 12, 16 and 24 entries, each held to the
+  stated rate of its pattern and size under `Bank budget`_, with a monitor bound into the design that
+  gives the longest time from a block's decode end to its drain start (``make pattern-rates``),
 - the hand-off checks: the stand-alone constraints and the timing models against the block's own
   timing, the scan description against the netlist, and the LEF against the layout,
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
@@ -1280,7 +1325,9 @@ Each of the project's own checks was seen to fail on a planted fault:
 - the reserved-track check on a layout with one wire added on a reserved track,
 - the floorplan check on a placed layout with ``line_in_valid`` moved to the east edge,
 - the LEF check on an abstract with ``line_out_data[5]`` on M5, and the scan description on a netlist
-  with a broken chain.
+  with a broken chain,
+- the pattern-rate check with a stated one-bank rate of 100 cycles at 12 entries
+  (``ONEBANK_LIMIT_12=100 make pattern-rates``).
 
 The sign-off command plants the layout faults among these in a copy of the project on every whole run
 (its ``faults`` check).

@@ -740,3 +740,23 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 57,098 cells (grade); DEFs equal to those of 879222e
      - R21 to R23: release runs of release 1.6
+   * - B5
+     - dd8b616, a786424 (RTL of 0fcbd87, frozen)
+     - RTL bench in steady state at 12, 16 and 24 entries, one-bank and bank-burst streams
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - B5 and R24: steady-state block rates and power
+   * - R24
+     - 0c0efe2
+     - sign-off bench, power and drop on the five layouts of release 1.6, figures recorded
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - power 76.93 mW (release 1.1) to 86.69 mW (grade) over the steady state
+     - B5 and R24: steady-state block rates and power

@@ -36,11 +36,11 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 |---|---|---|---|
 | clock `clk_dec` | 941 ps, setup met in every mode | func +100.4 ps, shift +2,700.9 ps at SS after routing | R12 |
 | hold | met at the fast corner | +5.4 ps at FF in both modes | R12 |
-| block rate, sustained run | at most 2,048 cycles per block | 1,361 | R12 |
-| block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 1,883 at 12, 1,758 at 16, 1,646 at 24 | R12, B4 |
-| block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress | R12 |
-| flip-buffer peak, sustained run | recorded | 12 of 12, full in 3 of 13,394 cycles, no post refused | R12, B4 |
-| one-bank and bank-burst patterns | stated limits, held by the bench | 2,749 and 2,420 cycles per block | R12 |
+| block rate, sustained run | at most 2,048 cycles per block, in steady state | 1,404 | R24, B5 |
+| block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 2,014 at 12, 1,893 at 16, 1,799 at 24 | R24, B5 |
+| block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress, at 12, 16 and 24 entries | R24, B5 |
+| flip-buffer peak, sustained run | recorded | 12 of 12, full in 6 of the run's 20,417 cycles, no post refused | R24, B5 |
+| one-bank and bank-burst patterns | stated limits, held by the bench and `make pattern-rates` | one-bank 2,876, 2,813 and 2,999 cycles per block at 12, 16 and 24 entries, the largest of 65 streams; bank-burst 2,545, 2,462 and 2,407 | B5 |
 | placed cells | about 50,000; at most 54,000 for release 1.1 | 48,671 synthesized, 53,560 after the tree, balance, repair and ECO | R12 |
 | hold delay cells | at most 1,000 for release 1.1, each counted by class | 655: 445 on scan inputs, 153 on data inputs, 1 on a bank input, 56 on other pins (2,251 in R7) | R12 |
 | clock skew `clk_dec`, SS, `func` | at most 30 ps for release 1.1 | **33.0 ps** by the sign-off command, **31.1 ps** register spread by the hold-cell report (47.9 and 49.5 in R7); open | R12 |
@@ -52,12 +52,12 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 | clock gating | every group of 8 or more registers with one enable gated | no ungated group; 94.4% of registers behind 170 gates | R12 |
 | reserved M7 tracks | free of any shape | none on any of 988 tracks in DEF, GDS and LEF | R12 |
 | scan | 16 chains, 15 on `clk_dec` within one flop | 476 to 477 flops and 81 on `clk_cfg`, in halves by clock arrival; shift simulation passes | R12 |
-| posting of a band's flips | within 16 cycles of its last read, without contention | RTL assertion; longest 13 cycles in the sustained run and 14 under write-back stress, at 12, 16 and 24 entries | B4 |
+| posting of a band's flips | within 16 cycles of its last read, without contention | RTL assertion; longest 13 cycles in the sustained run and 14 under write-back stress, at 12, 16 and 24 entries | B5 |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | R12 |
 | bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 29 of 30, 18 of 20 | R12 |
 | equivalence | proved | final netlist equal to the synthesized one with `scan_en` at 0; against the RTL 7,096 of 7,228 register next states and every output proved, 132 engine syndrome bits by random cycles only; placed netlist proved equal to the RTL in CI | R12, CI |
-| static IR drop | at most 2% per rail | 1.25% | R12 |
-| power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **73.9 mW**, of it 4.09 mW in the clock tree (73.4 and 3.52 in R7); open | R12 |
+| static IR drop | at most 2% per rail | 1.26% | R24 |
+| power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **76.9 mW** over the steady state, of it 4.57 mW in the clock tree; over the whole of the earlier eight-block run 73.9 mW, against release 1.0's 73.4 mW over the same run (R7); open | R24, R12 |
 | DRC, LVS, routing | clean | no violation; the DRC deck ran on the command's sample of windows, and 28,800 markers in rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R12 |
 
 ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (run R12):
@@ -73,11 +73,11 @@ ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (ru
 | clock skew `clk_dec` | not above release 1.1's 33.0 ps | 33.0 ps (32.96) | E6 |
 | port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.0 ps (`clk_cfg` register inputs at SS), line ports within 0.1 ps | E6 |
 | LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | E6 |
-| block rate, sustained run | unchanged | 1,361 cycles a block | E6 |
-| SLVT share, gating, drop, M7 tracks | as in release 1.1 | 4.8%, no ungated group, 1.25%, none on any reserved track | E6 |
+| block rate, sustained run | unchanged | 1,404 cycles a block | R24 |
+| SLVT share, gating, drop, M7 tracks | as in release 1.1 | 4.8%, no ungated group, 1.26% (1.2610 against 1.2609, R24), none on any reserved track | E6, R24 |
 | equivalence | final netlist against the resynthesized and the patched RTL | both pass; against the patched RTL 134 of 22,482 compare points by random cycles only: release 1.1's 132 engine syndrome bits (R12) and two more of engines 6 and 7, which the proof left undecided | E6 |
 | bench on the patched RTL and the ECO's netlist | passes, with mutants and coverage | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | E6 |
-| power, sustained run | recorded against release 1.1's 73.9 mW | 73.9 mW (73.91 against 73.93) | E6 |
+| power, sustained run | recorded against release 1.1's 76.9 mW | 76.9 mW (76.94 against 76.93) | R24 |
 
 The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
 
@@ -95,10 +95,10 @@ The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
 | scan | 16 chains, 15 on `clk_dec` within one flop | 483 or 484 flops, 83 on `clk_cfg`; shift simulation passes | C11 |
 | port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.35 ps (`clk_cfg` register inputs at SS), line ports within 0.31 ps | C11 |
 | LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | C11 |
-| block rate, sustained run | unchanged | 1,361 cycles a block | C11 |
-| SLVT share, gating, drop, M7 tracks | as in release 1.3 | 4.9%, no ungated group, 1.2550% (1.2543% in E6: the spares' 0.31 mW add 0.005 mV), none on any reserved track | C11 |
+| block rate, sustained run | unchanged | 1,404 cycles a block | R24 |
+| SLVT share, gating, drop, M7 tracks | as in release 1.3 | 4.9%, no ungated group, 1.2617% (1.2610% for ECO 1, R24), none on any reserved track | C11, R24 |
 | equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | both pass; the RTL's 7,260 registers, 102 outputs and 600 bank inputs as in E6, all proved; the 76 spare flops add 46 register next states (equal flops merged), each proved 0; against the patched RTL 132 of 22,528 compare points by random cycles (134 of 22,482 in E6) | C11 |
-| power, sustained run | recorded against release 1.3's 73.91 mW, with the spares' share | 74.22 mW (+0.31): the stage's cells take 0.261 mW, of it 0.100 mW in the spares (99 uW at the spare flops' clock pins, 1 uW of leakage in all) and 0.158 mW in the flops' gates and leaf buffers | C11 |
+| power, sustained run | recorded against release 1.3's 76.94 mW, with the spares' share | 77.25 mW (+0.31, R24); over the whole earlier run 74.22 against 73.91 mW, of which the stage's cells took 0.261 mW, 0.100 mW in the spares (99 uW at the spare flops' clock pins, 1 uW of leakage in all) and 0.158 mW in the flops' gates and leaf buffers (C11) | R24, C11 |
 
 
 ECO 2 of release 1.5, STATUS [2] in the metal and via layers of release 1.4, against release 1.4
@@ -117,10 +117,10 @@ ECO 2 of release 1.5, STATUS [2] in the metal and via layers of release 1.4, aga
 | clock skew `clk_dec` | not above release 1.4's 32.891 ps | 32.891 ps, release 1.4's (in L6 the goal, written as that decimal, failed on binary rounding; now 0.0328915 ns, the figure to the report's 1 fs) | L6 |
 | port insertion | mean within 2 ps of release 1.1's at SS and FF | largest move +1.36 ps (`clk_cfg` register inputs at SS) | L6 |
 | LEF | equal to release 1.1's in size and every pin | equal, compared pin by pin | L6 |
-| block rate, SLVT, gating, drop, M7 tracks | as in release 1.4 | 1,361 cycles a block, 4.9%, no ungated group, 1.2550%, none on any reserved track | L6 |
+| block rate, SLVT, gating, drop, M7 tracks | as in release 1.4 | 1,404 cycles a block, 4.9%, no ungated group, 1.2617% as release 1.4's (R24), none on any reserved track | L6, R24 |
 | equivalence | final netlist against the resynthesized and the patched RTL | both pass; against the patched RTL 133 of 22,531 compare points by random cycles (132 of 22,528 in C11) | L6 |
 | bench, mutants, coverage | as for the other registers | 16 of 16 bench items, gate simulation 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6%, no line or branch of `reg_file` uncovered | L6 |
-| power, sustained run | recorded against release 1.4's 74.22 mW | 74.22 mW (74.2176 against 74.2175) | L6 |
+| power, sustained run | recorded against release 1.4's 77.25 mW | 77.25 mW (77.2506 against 77.2505) | R24 |
 
 The 1.25 GHz grade of release 1.6, `clk_dec` at 800 ps, a full layout of release 1.5's function
 on release 1.1's floorplan (run G13; record *G1 to G13: the 1.25 GHz grade*):
@@ -138,20 +138,22 @@ on release 1.1's floorplan (run G13; record *G1 to G13: the 1.25 GHz grade*):
 | hold delay cells | at most 1,000, counted by class | 756: 665 at scan inputs, 71 at data inputs, 7 at bank inputs, 13 at other pins | G13 |
 | SLVT share | at most 35% of cells, by class | 17.0% (9,725 of 57,098): logic 5,807 of 36,180, buffers and inverters 3,367 of 11,783, registers 1 of 7,339, clock gates 2 of 230, clock tree 548 of 1,566 | G13 |
 | clock gating | no ungated group of 8 or more registers | none; 94.1% of registers behind 230 gates | G13 |
-| static IR drop | within 2% | 1.34% | G13 |
+| static IR drop | within 2% | 1.35% | R24 |
 | reserved M7 tracks | free | none on any of 988 tracks in DEF, GDS and LEF | G13 |
 | scan | 16 chains, 15 on `clk_dec` within one flop | 484 and 483 flops, 83 on `clk_cfg`; shift simulation passes | G13 |
 | spare cells | release 1.4's rules, `make check-spares` | 798 in 36 clusters; `make check-grade-spares` passes | G13 |
-| block rate | at most 2,048 cycles; at 12, 16 and 24 entries as release 1.1's | 1,361 in the sustained run; under write-back stress 1,883, 1,758 and 1,646 | G13 |
-| power, sustained run | at most 90 mW, split by kind and flavour against release 1.5's | 82.9 mW (60.5 in the banks, 5.6 in the clock tree) against 74.2 mW | G13 |
+| block rate | at most 2,048 cycles; at 12, 16 and 24 entries as release 1.1's | 1,404 in the sustained run; under write-back stress 2,014, 1,893 and 1,799 | R24, B5 |
+| power, sustained run | at most 90 mW, split by kind and flavour against release 1.5's | 86.7 mW (60.6 in the banks, 6.2 in the clock tree) against 77.3 mW | R24 |
 | equivalence | final netlist against the patched RTL and its resynthesis | final netlist equal to the grade's synthesis (7,307 of 7,307 registers, every output, `scan_en` at 0); synthesis against the patched RTL: every output and 7,176 of 7,307 registers' next states proved, 131 of 22,531 compare points (engine syndrome bits) by 20,000 random cycles only (132 in release 1.5) | G13 |
 | bench, gate simulation, mutants, coverage | release 1.5's bars | 16 of 16, 24 of 24, mutants 29 of 30 and 18 of 20, lines 99.8% and branches 99.6% | G13 |
 | DRC, LVS, routing | clean | no violation, as for release 1.1 (the deck's sample of windows; 28,403 stock markers not judged) | G13 |
 
-In the sustained run at 12 entries the flip buffer is full in 3 of the run's 13,394 cycles, and no
-post or decode chunk is refused, so the full buffer costs no cycle: the run takes 1,361 cycles a
-block at 12 entries against 1,358 at 16 and 1,356 at 24, and none of that difference comes from
-waits on the buffer (record B4).
+Every rate is measured in steady state: a run streams its case's blocks over and over and leaves
+out the first two and the last two (*fec_slice specification*, section Block rate). The power is
+taken over the same window of the sustained run. In that run at 12 entries the flip buffer is full
+in 6 of the run's 20,417 cycles, and no post or decode chunk is refused, so the full buffer costs no
+cycle: the run takes 1,404 cycles a block at 12 entries against 1,399 at 16 and 1,398 at 24, and
+none of that difference comes from waits on the buffer (record B5).
 
 Runs are recorded in *Runs* and its records under `runs/`. The design is specified in *fec_slice
 specification*, its ports and registers in *fec_slice interface*, the review of the architecture in
@@ -163,11 +165,22 @@ The worst path of each class and what limits it are in records *R7: worst paths 
 
 - Write-backs packed into one bank slow the block down. The block rate is given for blocks with at
   most 372 write-backs in the tiles of one bank and no sweep that corrects more than 48 tiles of one
-  bank. Beyond that a block can take longer than 2,048 cycles: the one-bank pattern (992 corrections a
-  block in the tiles of bank 0, as defined in *fec_slice specification*, section Bank budget) 2,749
-  and the bank-burst pattern 2,420. Each write-back reads and
-  writes its single-port bank, so no schedule within the required banks and buffer sizes serves such
-  patterns at the block rate. The output is bit-exact in every case.
+  bank. Beyond that a block can take longer than 2,048 cycles. The one-bank pattern (992 corrections
+  a block in the tiles of bank 0, as defined in *fec_slice specification*, section Bank budget)
+  takes up to 2,876 cycles a block at 12 entries, 2,813 at 16 and 2,999 at 24 in steady state, and
+  the bank-burst pattern 2,545, 2,462 and 2,407 (run B5). These are the largest over the streams
+  measured (65 one-bank streams of which 64 of twelve blocks, each from its own seed), not bounds
+  derived for every block of the pattern. Each write-back reads and writes its single-port bank, so
+  no schedule within the required banks and buffer sizes serves such patterns at the block rate.
+  The output is bit-exact in every case.
+- At 24 entries the last entry of a finished block can wait for the next block's decode. The
+  write-back read port offers the lowest-index ready entry, so while the next block keeps the same
+  bank busy with entries in lower indices, an entry of the finished block in a top index, and with
+  it the block's drain, waits until that decode ends: up to 2,655 cycles after the decode end in the
+  one-bank streams of run B5, 12 of 65 of which are slower at 24 entries than at 12 (at 16 entries
+  the wait is at most 3 cycles, at 12 none). In the sustained and write-back stress runs and in 16 more write-back stress
+  streams the wait was at most 86 cycles at 24 entries, and every rate held. A stream in which more
+  blocks wait can be slower than the figures above. The output is bit-exact.
 - Three mutants survive the bench. Two change no signal that is ever read while they differ, and the
   third can only move a drain start by one cycle, which the interface leaves free (record R5).
 - The block's own output slacks include the credit for the clock path that the port budgets'
@@ -182,10 +195,12 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   The `clk_dec` skew is 33.0 ps by the sign-off command and the register spread 31.1 ps, against
   30 ps: the deep branches of the merge units and the flip buffer come out later on the routed wires
   than on the estimates that the balance after the tree works on, and on the routed wires only SLVT
-  buffers can take them earlier (best 30.8 ps, run R9). The power is 73.9 mW against below 73.4 mW:
-  the 216 balance buffers toggle at the clock rate and add 0.57 mW to the clock, while the 1,596 hold
-  delay cells that went took 0.14 mW in all (records *T1 to T7: clock balance trials*, *R9: balanced
-  clock branches* and *R12: release 1.1 layout*).
+  buffers can take them earlier (best 30.8 ps, run R9). The power is 73.9 mW over the whole of the
+  earlier eight-block sustained run against below 73.4 mW, release 1.0's over the same run: the 216
+  balance buffers toggle at the clock rate and add 0.57 mW to the clock, while the 1,596 hold delay
+  cells that went took 0.14 mW in all (records *T1 to T7: clock balance trials*, *R9: balanced clock
+  branches* and *R12: release 1.1 layout*). Over the steady state of the present sustained run
+  release 1.1 takes 76.9 mW (run R24); release 1.0's layout was not measured over that window.
 - STATUS [2] of release 1.5: the bench cannot place a register read in a given `clk_dec` cycle, so
   the rule for a read in the cycle of a block's end rests on the unit test and the proof, and two
   wrong versions that differ only there pass the bench. The sustained run has no failed block, so it
@@ -221,8 +236,8 @@ make views
 database, writes the GDS and the hand-off views, runs `signoff run signoff/fec_slice.toml`, and then
 the project's own checks of what the command does not measure: the scan shift simulation through
 every chain, the cell check (SLVT share, clock gating, utilization), the clock insertion at the line
-port registers, the hand-off checks, the four-state simulation and the block rate at 12, 16 and 24
-entries. It then does the same for ECO 1 (`make eco-signoff`): it builds the ECO on the final
+port registers, the hand-off checks, the four-state simulation, the block rate at 12, 16 and 24
+entries and the rates of the one-bank and bank-burst patterns at those sizes (`make pattern-rates`). It then does the same for ECO 1 (`make eco-signoff`): it builds the ECO on the final
 database in `build/eco1`, writes its views, runs `signoff run signoff/fec_slice_eco1.toml` and the
 own checks on the ECO's layout, where the LEF is also compared with release 1.1's pin by pin and the
 port clock insertion held within 2 ps of release 1.1's. Last it builds the spare cells of release
@@ -310,8 +325,8 @@ a clean clone of the release commit 9c3be6e, is run R13 (record *R13: release 1.
 **SIGNOFF PASS** with the release bars (30 checks passed, the planted faults 7 of 7, the recorded
 figures of R12 all equal, the final DEF equal to R12's), and every own check passed. Open:
 
-- the `clk_dec` skew (33.0 ps against 30 ps) and the power (73.9 mW against below 73.4 mW), in
-  `tb/pending` and under Known limits;
+- the `clk_dec` skew (33.0 ps against 30 ps) and the power (73.9 mW against below 73.4 mW over the
+  whole earlier sustained run), in `tb/pending` and under Known limits;
 - the stated limits and open items of release 1.0 above, which stand as they were.
 
 Release 1.0 stays buildable from its commit: its lock check passes against the present lock.
