@@ -11,6 +11,11 @@ the run that made them; the runs are in *Runs*.
 Views
 -----
 
+Release 1.7 changes no view. It measures the block rate and the power in steady state (see
+`Performance and power`_), and its views are those of run R25, built from a clean clone of its
+release commit 0c0efe2 (tag ``v1.7``), whose final DEFs of all five layouts are byte-equal to
+those built from release 1.6's layout inputs.
+
 Release 1.6 adds the 1.25 GHz grade (see `Release 1.6: the 1.25 GHz grade`_). ``make grade-views``
 writes its views to ``build/g1250_spares/views/``, with the same names and contents as below and
 the spare list, from the final database of the grade's spare stage. Its layout is run G13 (record
@@ -115,8 +120,8 @@ changes for the top:
   The spare list ``fec_slice_spares.txt`` is new.
 - the scan chains: the 74 spare flops on ``clk_dec`` join chains 0 to 14, which now hold 483 or 484
   flops, and the two on ``clk_cfg`` join chain 15, which holds 83 (see `Scan`_).
-- the power: 77.25 mW in the sustained run against 76.94 mW (run R24), 0.26 mW of it in the stage's
-  cells, mostly the spare flops' clock pins and their gates and leaf buffers (run C11).
+- the power: 77.25 mW in the sustained run against 76.94 mW, 0.26 mW of it in the stage's cells,
+  mostly the spare flops' clock pins and their gates and leaf buffers (run R24).
 
 What does not change: the register map, the outline, the LEF's size and every pin's shape and layer
 (``make check-lef`` compares the new abstract with release 1.1's pin by pin), the constraints, the

@@ -171,7 +171,8 @@ goals aside, which were set from this run). Activity from 6,055 to 16,621 ns of 
      - 1.34%
 
 The steady state has no reset, no pipeline start and no idle tail, so every layout draws about
-3 mW more. ECO 1 now takes 0.013 mW more than release 1.1, where over the whole earlier run it took
+3 mW more. ``make spares-power SPARES_SIGNOFF_OUT=build/b5/so_fec_slice_spares`` gives the spare
+stage's cells 0.262 mW (0.261 in C11), 0.100 mW of it in the spares. ECO 1 now takes 0.013 mW more than release 1.1, where over the whole earlier run it took
 0.02 mW less; its drop is 0.0001 points higher. The goals of the ECO configurations that carried
 figures of the earlier run follow this run: the sustained rate 1,404, ECO 1's and the spares' drop
 at release 1.1's and release 1.3's 1.26% as given (the rule of the spares' goal before), ECO 2's drop

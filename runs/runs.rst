@@ -760,3 +760,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - power 76.93 mW (release 1.1) to 86.69 mW (grade) over the steady state
      - B5 and R24: steady-state block rates and power
+   * - R25
+     - 0c0efe2, v1.7
+     - make signoff with the release bars from a clean clone, two sign-offs side by side: five configurations SIGNOFF PASS, every own check passes
+     - +100.4 (1.0625 GHz layouts), +71.6 (grade; func, SS, sign-off)
+     - 0
+     - +5.4 and +6.6 (FF, both modes, sign-off)
+     - 0
+     - 0
+     - 57,098 cells (grade); DEFs equal to release 1.6's
+     - R25: release run of release 1.7

@@ -21,8 +21,9 @@ its spare cells, and signs it off with a fourth configuration (run L6, and run R
 bars). From release 1.6 it also builds and signs off a 1.25 GHz grade of the slice, `clk_dec` at
 800 ps in the same outline with the same pins, a full layout of release 1.5's function (run G13,
 and run R23 with the release bars, which signed off all five layouts on the release 1.6 commit
-00988c8; see Release 1.6). The paths through the SRAM banks rest on the kit's typical-only
-view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
+00988c8; see Release 1.6). Release 1.7 measures every block rate and the power in steady state,
+with the same five layouts (run R25; see Release 1.7). The paths through the SRAM banks rest on the
+kit's typical-only view of the SRAM, so their slack is an estimate. Release 1.1 balances the branches of the clock tree
 and drops two thirds of the hold delay cells of release 1.0; two of its own targets, the clock skew
 and the power, are open (see Known limits). Both releases are described below.
 
@@ -98,7 +99,7 @@ The spare cells of release 1.4 on ECO 1's layout, against release 1.3 (run E6):
 | block rate, sustained run | unchanged | 1,404 cycles a block | R24 |
 | SLVT share, gating, drop, M7 tracks | as in release 1.3 | 4.9%, no ungated group, 1.2617% (1.2610% for ECO 1, R24), none on any reserved track | C11, R24 |
 | equivalence | final netlist against the resynthesized and the patched RTL; no compare point added or changed | both pass; the RTL's 7,260 registers, 102 outputs and 600 bank inputs as in E6, all proved; the 76 spare flops add 46 register next states (equal flops merged), each proved 0; against the patched RTL 132 of 22,528 compare points by random cycles (134 of 22,482 in E6) | C11 |
-| power, sustained run | recorded against release 1.3's 76.94 mW, with the spares' share | 77.25 mW (+0.31, R24); over the whole earlier run 74.22 against 73.91 mW, of which the stage's cells took 0.261 mW, 0.100 mW in the spares (99 uW at the spare flops' clock pins, 1 uW of leakage in all) and 0.158 mW in the flops' gates and leaf buffers (C11) | R24, C11 |
+| power, sustained run | recorded against release 1.3's 76.94 mW, with the spares' share | 77.25 mW (+0.31): the stage's cells take 0.262 mW, of it 0.100 mW in the spares and 0.158 mW in the spare flops' gates and leaf buffers (`make spares-power` on R24's table) | R24 |
 
 
 ECO 2 of release 1.5, STATUS [2] in the metal and via layers of release 1.4, against release 1.4
@@ -222,8 +223,8 @@ eco2-unit eco2-bench`), the check that the 1.25 GHz grade's constraints are the 
 only the period and line budgets changed (`make check-grade-sdc`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
-On a clean checkout of commit c324b24, with an empty HOME, through `.ci/run` on an otherwise idle
-machine, it passed (13 passed) in 556 s, 554 s of them in `make ci`.
+On a clean checkout of commit b10224c, with an empty HOME, through `.ci/run`, it passed (13
+passed) in 568 s, while a release run took most of the machine's cores beside it.
 
 ## Sign-off and hand-off
 
@@ -481,6 +482,33 @@ for all five, every own check passing (record *R21 to R23: release runs of relea
 synthesized netlists and final databases are byte-equal to those built from commit 879222e, whose
 bank-store assertions differ. Open: the two targets of release 1.1 and the stated limits above.
 Release 1.5 stays buildable from its commit 6a638a8 (tag `v1.5`).
+
+## Release 1.7
+
+Release 1.7 measures the block rate and the power in steady state, and states the rates of the
+one-bank and bank-burst patterns from streams of them. It changes no RTL, constraint or layout
+script, and `make` builds the five layouts of release 1.6 as before. What changes:
+
+- the bench's rate runs stream their case's blocks over and over and take the rate from the end of
+  stream block 2 to the end of block N - 3, whole passes over the case, so that the pipeline start
+  and the run-out with nothing filling behind are left out (*fec_slice specification*, section
+  Block rate). The sustained run takes 1,404 cycles a block at 12 entries, where a single pass gave
+  1,361, and the write-back stress run 2,014, where it gave 1,883;
+- every sign-off configuration takes the power's activity over that window: 76.9 mW for release
+  1.1, 77.3 mW for release 1.5 and 86.7 mW for the grade (run R24), against 73.9, 74.2 and 82.9
+  mW over the whole earlier run;
+- `make pattern-rates` streams the one-bank and bank-burst patterns at 12, 16 and 24 entries and
+  holds each stream to the stated rate of its pattern and size, one of the own checks of every
+  configuration; the wait of a finished block's last entry at 24 entries is listed under Known
+  limits (record *B5 and R24: steady-state block rates and power*);
+- the goals of the ECO configurations and the grade that carried figures of the earlier run take
+  those of R24: the sustained rate 1,404, and the drop of ECO 1, the spares and ECO 2.
+
+Run R25, the release run (`make signoff SIGNOFF_ARGS=--release` from a clean clone of the release
+commit 0c0efe2, tagged `v1.7`), built the five layouts, their final DEFs byte-equal to those built
+from release 1.6's layout inputs, and gave SIGNOFF PASS with the release bars for all five, every
+own check passing, in 6,203 s (record *R25: release run of release 1.7*). Open: the two targets of
+release 1.1 and the stated limits above.
 
 ## Tools
 
