@@ -633,7 +633,7 @@ Performance and power
      - R24, B5
    * - power in the sustained run, over its steady state
      - 76.9 mW at the typical corner, of which the sign-off command counts 56.3 mW for the eight
-       SRAMs and 4.57 mW for the clock tree
+       SRAMs and 4.57 mW for the clock tree (76.4 and 3.96 mW for release 1.0's layout)
      - R24
    * - setup at SS, hold at FF
      - +100.4 ps and +5.4 ps in ``func``, +2,700.9 ps and +5.4 ps in ``shift``

@@ -177,8 +177,11 @@ stage's cells 0.262 mW (0.261 in C11), 0.100 mW of it in the spares. ECO 1 now t
 figures of the earlier run follow this run: the sustained rate 1,404, ECO 1's and the spares' drop
 at release 1.1's and release 1.3's 1.26% as given (the rule of the spares' goal before), ECO 2's drop
 at release 1.4's to the report's precision. The grade keeps its 90 mW bound. The release 1.1 power
-target, below release 1.0's 73.4 mW over the whole earlier run, stays open at 73.9 mW on that run;
-release 1.0's layout was not measured over the new window.
+target, below release 1.0's power, stays open on either window. R24 also took the power of release
+1.0's layout, built by ``make views`` in a clone at tag ``v1.0`` and judged with the present bench
+and configuration (``signoff run signoff/fec_slice.toml --only power -D flow=...``): 76.39 mW, of
+it 3.96 mW in the clock tree, against release 1.1's 76.93 and 4.57 mW, where the whole earlier run
+gave 73.4 against 73.9 mW (R7, R12).
 
 Not run: the half-rate and stall runs at other sizes than 12 in sign-off, the pattern streams on
 the netlists (the sign-off bench runs only the bench's own cases there), and a bound on the one-bank

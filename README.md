@@ -58,7 +58,7 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 | bench against mutants | 26 of 30 caught (all modules), 14 of 20 (control) | 29 of 30, 18 of 20 | R12 |
 | equivalence | proved | final netlist equal to the synthesized one with `scan_en` at 0; against the RTL 7,096 of 7,228 register next states and every output proved, 132 engine syndrome bits by random cycles only; placed netlist proved equal to the RTL in CI | R12, CI |
 | static IR drop | at most 2% per rail | 1.26% | R24 |
-| power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **76.9 mW** over the steady state, of it 4.57 mW in the clock tree; over the whole of the earlier eight-block run 73.9 mW, against release 1.0's 73.4 mW over the same run (R7); open | R24, R12 |
+| power, sustained run | recorded, 4 mW per SRAM; below 73.4 mW for release 1.1 | **76.9 mW** over the steady state, of it 4.57 mW in the clock tree, against release 1.0's 76.4 mW and 3.96 mW over the same window; over the whole of the earlier eight-block run 73.9 against 73.4 mW (R12, R7); open | R24, R12 |
 | DRC, LVS, routing | clean | no violation; the DRC deck ran on the command's sample of windows, and 28,800 markers in rules that stock blocks also break are not judged; LVS traces metal to the cells' pins, since the kit has no LVS deck | R12 |
 
 ECO 1 (release 1.3, the BLOCKS register) on that layout, against release 1.1 (run R12):
@@ -201,7 +201,8 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   balance buffers toggle at the clock rate and add 0.57 mW to the clock, while the 1,596 hold delay
   cells that went took 0.14 mW in all (records *T1 to T7: clock balance trials*, *R9: balanced clock
   branches* and *R12: release 1.1 layout*). Over the steady state of the present sustained run
-  release 1.1 takes 76.9 mW (run R24); release 1.0's layout was not measured over that window.
+  release 1.1 takes 76.9 mW against release 1.0's 76.4 mW, 0.54 mW more, and its clock tree 4.57
+  against 3.96 mW (run R24).
 - STATUS [2] of release 1.5: the bench cannot place a register read in a given `clk_dec` cycle, so
   the rule for a read in the cycle of a block's end rests on the unit test and the proof, and two
   wrong versions that differ only there pass the bench. The sustained run has no failed block, so it
