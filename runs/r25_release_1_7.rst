@@ -71,4 +71,5 @@ the tree of commit f53209d, whose layout inputs equal release 1.6's (R24 ran on 
 are those of earlier runs, with the same three survivors (record R5). The power and drop figures
 equal R24's, and the timing figures those of R23.
 
-Not run here: the release runs of older tags, and CI, which ran on commit b10224c beside this run.
+Not run here: the release runs of older tags, and CI, which ran on commit b10224c beside this run
+and on b721599 after it.

@@ -224,8 +224,8 @@ eco2-unit eco2-bench`), the check that the 1.25 GHz grade's constraints are the 
 only the period and line budgets changed (`make check-grade-sdc`), the flow through
 placement with its floorplan check, the equivalence of the placed netlist with the RTL, the early
 sign-off run on the placed DEF and a four-state simulation. It ends with a line `N passed, M failed`.
-On a clean checkout of commit b10224c, with an empty HOME, through `.ci/run`, it passed (13
-passed) in 568 s, while a release run took most of the machine's cores beside it.
+On a clean checkout of commit b721599, with an empty HOME, through `.ci/run` on an otherwise idle
+machine, it passed (13 passed) in 525 s, 523 s of them in `make ci`.
 
 ## Sign-off and hand-off
 
