@@ -3,11 +3,12 @@ set -euo pipefail
 
 # STATED BOUNDS
 # Cycles per block of the one-bank and bank-burst patterns by FB_ENTRIES, from the fec_slice
-# specification, section Bank budget. A bound of 0 is not stated and fails the check.
+# specification, section Bank budget. A bound of 0 is not stated and fails the check. The one-bank
+# rate at 24 entries is derived instead (scripts/block_flow.py): its bound depends on the blocks in
+# the rate window, and each stream's log is checked against the premises of the derivation.
 declare -A stated=(
   [onebank_12]=2876
   [onebank_16]=2813
-  [onebank_24]=2999
   [bankburst_12]=2545
   [bankburst_16]=2462
   [bankburst_24]=2407
@@ -32,7 +33,8 @@ top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"][
 status=0
 
 # The monitors reach inside the slice, so they go into these builds and not into the sign-off bench.
-monitors=("$bench_dir/drain_monitor.sv" "$bench_dir/flip_monitor.sv" "$bench_dir/drain_wait_monitor.sv")
+monitors=("$bench_dir/drain_monitor.sv" "$bench_dir/flip_monitor.sv" "$bench_dir/drain_wait_monitor.sv"
+          "$bench_dir/block_flow_monitor.sv")
 
 for value in "$streams" "$blocks" "$burst_streams" "$jobs" "$run_timeout"; do
   if ! [[ $value =~ ^[1-9][0-9]*$ ]]; then
@@ -42,10 +44,16 @@ for value in "$streams" "$blocks" "$burst_streams" "$jobs" "$run_timeout"; do
 done
 
 # BOUNDS
+# A derived bound is given per run, as "derived"; ONEBANK_LIMIT_24 or the like sets a fixed one.
 declare -A bound=()
 for pattern in onebank bankburst; do
   for size in $sizes; do
     name=${pattern^^}_LIMIT_$size
+    if [[ -z ${!name:-} && $pattern == onebank ]] && python3 scripts/block_flow.py bound --entries "$size" \
+         --window 1 > /dev/null 2>&1; then
+      bound[${pattern}_$size]=derived
+      continue
+    fi
     bound[${pattern}_$size]=${!name:-${stated[${pattern}_$size]:-0}}
     if ! [[ ${bound[${pattern}_$size]} =~ ^[0-9]+$ ]]; then
       echo "$name is ${bound[${pattern}_$size]}, not a number of cycles"
@@ -56,6 +64,11 @@ done
 
 rm -rf "$build/cases" "$build/runs" "$build"/fb* "$build"/pattern_rates*.tsv
 mkdir -p "$build/cases" "$build/runs"
+
+# blocks of a case folder's pattern, from the header of its input file
+case_blocks() {
+  sed -n 's|^// \([0-9][0-9]*\) blocks of 1024 tiles.*|\1|p' "$1" | head -n 1
+}
 
 # last value of a figure, empty when the log has no such line
 figure() {
@@ -166,7 +179,8 @@ run_one() {
   local log=$build/fb$size/$pattern-$stream.log
   local code=0
   local problem=""
-  local rate start_max start_block wait_max wait_block verdict out
+  local rate start_max start_block wait_max wait_block verdict out window limit
+  local premises=-
 
   # The bench holds its own bound for 12 entries only, so the bound of this size is judged here.
   timeout -k 10 "$run_timeout" "$build/fb$size/verilator/bench" "+test=$pattern" "+cases=$folder" \
@@ -178,6 +192,22 @@ run_one() {
   wait_block=$(figure_block drain_wait_max "$log")
   out=$(sed -n "s/^test $pattern: [0-9]* blocks in, \([0-9]*\) blocks out.*/\1/p" "$log" | tail -n 1)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+
+  # A derived bound holds for the stream's window and only while the log keeps every premise.
+  limit=${bound[${pattern}_$size]}
+  if [[ $limit == derived ]]; then
+    window=$(case_blocks "$folder/${pattern}_in.hex")
+    limit=-
+    premises=FAIL
+    if [[ -n $window ]]; then
+      limit=$(python3 scripts/block_flow.py bound --entries "$size" --window "$window" \
+                | sed -n 's/^window [0-9]* \([0-9][0-9]*\)$/\1/p')
+      if python3 scripts/block_flow.py check --entries "$size" --window "$window" "$log" \
+           > "$log.premises" 2>&1; then
+        premises=PASS
+      fi
+    fi
+  fi
 
   if (( code == 124 || code == 137 )); then
     problem="timed out after $run_timeout s"
@@ -191,11 +221,18 @@ run_one() {
   if [[ -z $rate || -z $start_max || -z $wait_max || -z $start_block || -z $wait_block ]]; then
     problem+="${problem:+, }figures missing"
   fi
+  if [[ -z $limit || $limit == - ]]; then
+    problem+="${problem:+, }no derived bound"
+    limit=-
+  fi
+  if [[ $premises == FAIL ]]; then
+    problem+="${problem:+, }premises of the derived bound broken ($log.premises)"
+  fi
   verdict=${verdict:-no verdict}
 
-  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$size" "$pattern" "$stream" "${out:--}" "${rate:--}" \
-    "${start_max:--}" "${start_block:--}" "${wait_max:--}" "${wait_block:--}" "$verdict" "${problem:--}" \
-    > "$build/runs/fb$size-$pattern-$stream.tsv"
+  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$size" "$pattern" "$stream" "${out:--}" \
+    "${rate:--}" "$limit" "$premises" "${start_max:--}" "${start_block:--}" "${wait_max:--}" "${wait_block:--}" \
+    "$verdict" "${problem:--}" > "$build/runs/fb$size-$pattern-$stream.tsv"
   echo "FB_ENTRIES $size, $pattern $stream: ${rate:-no} cycles per block, ${out:-no} blocks out," \
     "drain start max ${start_max:-no} (block ${start_block:-no}), drain wait max ${wait_max:-no}" \
     "(block ${wait_block:-no}), ${verdict}${problem:+ [$problem]} (log $log)"
@@ -214,7 +251,7 @@ echo "runs: $((SECONDS - start)) s"
 
 # A run whose row is missing ended without a result.
 rows=$build/pattern_rates_runs.tsv
-printf 'entries\tpattern\tstream\tblocks_out\tcycles_per_block\tdrain_start_max\tdrain_start_block' > "$rows"
+printf 'entries\tpattern\tstream\tblocks_out\tcycles_per_block\tbound\tpremises\tdrain_start_max\tdrain_start_block' > "$rows"
 printf '\tdrain_wait_max\tdrain_wait_block\tverdict\tproblem\n' >> "$rows"
 for size in "${built[@]}"; do
   for run in "${runs[@]}"; do
@@ -223,7 +260,7 @@ for size in "${built[@]}"; do
     if [[ -s $row ]]; then
       cat "$row" >> "$rows"
     else
-      printf '%s\t%s\t%s\t-\t-\t-\t-\t-\t-\tno verdict\tno result\n' "$size" "$pattern" "$stream" >> "$rows"
+      printf '%s\t%s\t%s\t-\t-\t-\t-\t-\t-\t-\t-\tno verdict\tno result\n' "$size" "$pattern" "$stream" >> "$rows"
     fi
   done
 done
@@ -238,7 +275,8 @@ import csv
 import sys
 
 rows_path, table_path, sizes = sys.argv[1], sys.argv[2], [int(size) for size in sys.argv[3].split()]
-bounds = {key: int(value) for key, value in (item.split("=") for item in sys.argv[4:])}
+# a fixed bound in cycles, or "derived": each row then carries the bound of its own window
+bounds = {key: value for key, value in (item.split("=") for item in sys.argv[4:])}
 rows = list(csv.DictReader(open(rows_path), delimiter="\t", quoting=csv.QUOTE_NONE))
 failures = []
 
@@ -271,13 +309,22 @@ for pattern in ("onebank", "bankburst"):
         group = [row for row in rows if row["pattern"] == pattern and int(row["entries"]) == size]
         if not group:
             continue
-        bound = bounds[f"{pattern}_{size}"]
+        given = bounds[f"{pattern}_{size}"]
+        derived = given == "derived"
+
+        def row_bound(row):
+            if derived:
+                return int(row["bound"]) if row["bound"].isdigit() else 0
+            return int(given)
+
+        bound = "derived " + "/".join(sorted({row["bound"] for row in group})) if derived else int(given)
         rates = [int(row["cycles_per_block"]) for row in group if row["cycles_per_block"].isdigit()]
         failed = sum(row["problem"] != "-" for row in group)
         slowest = largest(group, "cycles_per_block")
         start = largest(group, "drain_start_max")
         wait = largest(group, "drain_wait_max")
-        over = [row for row in group if row["cycles_per_block"].isdigit() and int(row["cycles_per_block"]) > bound]
+        over = [row for row in group if row["cycles_per_block"].isdigit() and row_bound(row) > 0
+                and int(row["cycles_per_block"]) > row_bound(row)]
         if bound == 0:
             check = "no stated bound"
             failures.append(f"FB_ENTRIES {size}, {pattern}: no stated bound")
@@ -287,10 +334,9 @@ for pattern in ("onebank", "bankburst"):
             check = f"FAIL, {len(over)} over"
         else:
             check = "PASS"
-        if bound > 0:
-            for row in over:
-                failures.append(f"FB_ENTRIES {size}, {pattern} {row['stream']}: {row['cycles_per_block']} cycles "
-                                f"per block, over the stated {bound}")
+        for row in over:
+            failures.append(f"FB_ENTRIES {size}, {pattern} {row['stream']}: {row['cycles_per_block']} cycles "
+                            f"per block, over the {'derived' if derived else 'stated'} {row_bound(row)}")
         table.append([
             pattern, str(size), str(len(group)), str(failed),
             str(min(rates)) if rates else "-", str(max(rates)) if rates else "-",
