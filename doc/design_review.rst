@@ -151,7 +151,8 @@ fixed R3-3 and found R4-1 to R4-4, all in the text.
        whatever the schedule. The limit is stated under *Bank budget* in the specification.
      - ``+test=onebank,bankburst``: bit-exact, bankburst reports 2,545 cycles a block in steady state
        (run B5). ``make pattern-rates`` holds both patterns to their stated rates at 12, 16 and 24
-       entries.
+       entries, the one-bank pattern at 24 entries to its derived bound and the derivation's premises
+       (run B6).
    * - R3-2
      - With 15 interlock cycles a sweep, a bank cannot be busy in every cycle of a block, so 384
        write-backs in one bank cannot all be served.

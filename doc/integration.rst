@@ -647,7 +647,10 @@ no sweep that corrects more than 48 tiles of one bank. Beyond that a block can t
 block into the tiles of bank 0, and 2,545 for the bank-burst pattern, the largest over the streams
 of run B5 (*fec_slice specification*, section Bank budget, which gives them at 16 and 24 entries
 too). At 24 entries the last entry of a finished block can wait for the decode of the next one, and
-the block's drain with it, up to 2,655 cycles in the one-bank streams of run B5. The output is
+the block's drain with it, up to 2,655 cycles in the one-bank streams of run B5. The one-bank rate
+at 24 entries is therefore derived, not measured: at most 3,581 cycles a block in a long stream of
+blocks that decode within 2,876 cycles, the longest decode measured, and at most 3,898 over the
+bench's twelve-block window (run B6; the measured streams reach 3,050). The output is
 bit-exact in every case, and ``line_in_ready`` holds the source back (the README, section Known
 limits).
 

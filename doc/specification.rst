@@ -327,17 +327,18 @@ state (see `Block rate`_). Run *B5: steady-state block rates* gives:
    * - one-bank, 65 streams
      - 2,799 to 2,876
      - 2,751 to 2,813
-     - 2,666 to 2,999
+     - 2,666 to 2,999 measured; at most 3,581 in a long stream, derived below
    * - bank-burst, 5 streams
      - 2,545
      - 2,462
      - 2,407
 
-The largest figure of each size is the stated rate of the pattern, and ``make pattern-rates`` fails a
-stream that exceeds it. It is the largest over the streams measured, not a bound derived for every
-block of the pattern. At 24 entries it depends on a wait of the finished block, described below, and
-a stream in which more blocks wait can take longer. The bank-burst pattern places its errors the same
-way in every block, so its streams differ only in their codewords and give one figure.
+At 12 and 16 entries, and for the bank-burst pattern, the largest figure of each size is the stated
+rate of the pattern, and ``make pattern-rates`` fails a stream that exceeds it. These are the largest
+over the streams measured. At 24 entries the stated rate is the derived bound below, since there a
+stream's rate depends on how many of its blocks wait (see the end of this section), and the largest
+measured figure does not bound it. The bank-burst pattern places its errors the same way in every
+block, so its streams differ only in their codewords and give one figure.
 
 The flip buffer holds a sweep's corrections only until they are written back, and a sweep ends only
 when the buffer has taken every post. A sweep that corrects W tiles of one bank therefore lasts at
@@ -359,6 +360,44 @@ sustained and write-back stress runs and in 16 more write-back stress streams of
 up to 157 write-backs of one bank in a block and 50 tiles of one bank in a sweep, the drain started
 at most 86 cycles after the decode ended at 24 entries and at most 37 at 12 and 16, and every rate
 held (run B5).
+
+One-bank rate at 24 entries
+  The bound follows from the rules above, with the source always offering and the sink taking every
+  tile, and from one measured premise: no block of the pattern decodes in more than D = 2,876 cycles
+  at 24 entries, the longest of 8,713 decodes in 512 streams of twelve blocks and the bench's blocks
+  (run *B6: derived one-bank rate*). N is ``FB_ENTRIES``.
+
+  1. The decoder takes a block one cycle after the later of its slot being full and the block before
+     it being done. Each block therefore costs its decode, one cycle, and a gap g in which the
+     decoder waits for the fill.
+  2. Once a decode ends, nothing is posted until a block decodes in the other slot. A finished
+     block's entries are therefore gone at the latest 4N + 8 cycles after the next block's decode
+     ends (at most N write-backs of one bank, four cycles each), since the fill and the drain are
+     then both idle.
+  3. The slot then drains, and the next block fills behind the drain at nine cycles a group, with at
+     most six cycles more for each of the at most N write-backs left. So g is at most G = 4N + 8 +
+     1,160 + 6N = 1,408 cycles.
+  4. A gap over 12N + 8 cycles, the longest that the buffer's write-backs can take beside a fill and
+     a drain, lets the block done before it write back every entry before the next block posts, so
+     that block does not wait, and the next gap is zero. This needs decodes longer than a fill and a
+     drain, 1,940 cycles, which every block of the pattern measured takes.
+  5. At most every other gap is long. A long stream therefore takes at most D + 1 + G / 2 = 3,581
+     cycles a block.
+  6. A rate window of n blocks (see `Block rate`_) ends n blocks after it starts, but a block at its
+     end can wait for the decode of the block after it, and the drain of a block takes 1,028 to
+     1,544 cycles. The window therefore spans at most (n + 1)(D + 1) + ceil(n / 2) G + (12N + 8) +
+     (4N + 8) + 516 cycles: 3,898 cycles a block for the twelve-block streams of ``make
+     pattern-rates``, 4,530 for the bench's four blocks.
+
+  ``scripts/block_flow.py`` holds these figures. ``make pattern-rates`` holds every 24-entry
+  one-bank stream to the bound of its window and checks each step above on the stream's own cycle
+  log (``tb/block_flow_monitor.sv``): every decode within 1,940 to D cycles, the start one cycle
+  after the slot is full and the block before done, every gap within G and a zero gap after each
+  long one, a finished block's entries gone within 4N + 8 cycles of the next block's decode end, the
+  drain start as soon as the slot is clear and the drain free, and the fills and drains within their
+  spans. A stream that breaks one fails, since the bound then no longer holds for it. D is measured,
+  not derived: each cycle of decode over it raises the window bound by (n + 1) / n cycles a block.
+  The measured rates of run B6 at 24 entries reach 3,050 cycles a block.
 
 Stall
 -----
@@ -1304,7 +1343,9 @@ Beyond the bench, we run
   (``make rate-sizes``),
 - streams of the one-bank and bank-burst patterns built at 12, 16 and 24 entries, each held to the
   stated rate of its pattern and size under `Bank budget`_, with a monitor bound into the design that
-  gives the longest time from a block's decode end to its drain start (``make pattern-rates``),
+  gives the longest time from a block's decode end to its drain start, and at 24 entries a second
+  one that logs each block's fill, decode, clear and drain, against which the one-bank streams are
+  checked for the premises of the derived rate (``make pattern-rates``),
 - the hand-off checks: the stand-alone constraints and the timing models against the block's own
   timing, the scan description against the netlist, and the LEF against the layout,
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
@@ -1327,7 +1368,9 @@ Each of the project's own checks was seen to fail on a planted fault:
 - the LEF check on an abstract with ``line_out_data[5]`` on M5, and the scan description on a netlist
   with a broken chain,
 - the pattern-rate check with a stated one-bank rate of 100 cycles at 12 entries
-  (``ONEBANK_LIMIT_12=100 make pattern-rates``).
+  (``ONEBANK_LIMIT_12=100 make pattern-rates``),
+- the check of the derived one-bank rate's premises with a longest decode of 2,500 cycles in place
+  of the measured one (``scripts/block_flow.py check --decode-max 2500``, run B6).
 
 The sign-off command plants the layout faults among these in a copy of the project on every whole run
 (its ``faults`` check).

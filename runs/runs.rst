@@ -750,6 +750,16 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - n/a
      - B5 and R24: steady-state block rates and power
+   * - B6
+     - this commit (RTL of 0fcbd87, frozen)
+     - RTL bench at 24 entries, one-bank streams logged block by block, derived rate and its premises
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - B6: derived one-bank rate at 24 entries
    * - R24
      - 0c0efe2
      - sign-off bench, power and drop on the five layouts of release 1.6, figures recorded

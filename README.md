@@ -41,7 +41,7 @@ outline as goals. A later RTL change needs a reason from a report, a review or a
 | block rate, about 1,012 write-backs a block | at most 2,048 at 12 to 24 entries | 2,014 at 12, 1,893 at 16, 1,799 at 24 | R24, B5 |
 | block rate, sink at half rate | at most 2,048 | 2,048 sustained and under write-back stress, at 12, 16 and 24 entries | R24, B5 |
 | flip-buffer peak, sustained run | recorded | 12 of 12, full in 6 of the run's 20,417 cycles, no post refused | R24, B5 |
-| one-bank and bank-burst patterns | stated limits, held by the bench and `make pattern-rates` | one-bank 2,876, 2,813 and 2,999 cycles per block at 12, 16 and 24 entries, the largest of 65 streams; bank-burst 2,545, 2,462 and 2,407 | B5 |
+| one-bank and bank-burst patterns | stated limits, held by the bench and `make pattern-rates` | one-bank 2,876 and 2,813 cycles per block at 12 and 16 entries, the largest of 65 streams; at 24 entries at most 3,581 in a long stream, derived (up to 3,050 measured over 512 streams); bank-burst 2,545, 2,462 and 2,407 | B5, B6 |
 | placed cells | about 50,000; at most 54,000 for release 1.1 | 48,671 synthesized, 53,560 after the tree, balance, repair and ECO | R12 |
 | hold delay cells | at most 1,000 for release 1.1, each counted by class | 655: 445 on scan inputs, 153 on data inputs, 1 on a bank input, 56 on other pins (2,251 in R7) | R12 |
 | clock skew `clk_dec`, SS, `func` | at most 30 ps for release 1.1 | **33.0 ps** by the sign-off command, **31.1 ps** register spread by the hold-cell report (47.9 and 49.5 in R7); open | R12 |
@@ -168,10 +168,13 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   most 372 write-backs in the tiles of one bank and no sweep that corrects more than 48 tiles of one
   bank. Beyond that a block can take longer than 2,048 cycles. The one-bank pattern (992 corrections
   a block in the tiles of bank 0, as defined in *fec_slice specification*, section Bank budget)
-  takes up to 2,876 cycles a block at 12 entries, 2,813 at 16 and 2,999 at 24 in steady state, and
-  the bank-burst pattern 2,545, 2,462 and 2,407 (run B5). These are the largest over the streams
-  measured (65 one-bank streams of which 64 of twelve blocks, each from its own seed), not bounds
-  derived for every block of the pattern. Each write-back reads and writes its single-port bank, so
+  takes up to 2,876 cycles a block at 12 entries and 2,813 at 16 in steady state, and the
+  bank-burst pattern 2,545, 2,462 and 2,407 (run B5). These are the largest over the streams
+  measured (65 one-bank streams of which 64 of twelve blocks, each from its own seed). At 24 entries
+  the one-bank rate is derived instead, for every stream of the pattern whose blocks decode within
+  2,876 cycles, the longest decode measured (run B6): at most 3,581 cycles a block in a long stream,
+  and at most 3,898 over a window of twelve blocks as the bench measures it (*fec_slice
+  specification*, section Bank budget). The measured streams reach 3,050. Each write-back reads and writes its single-port bank, so
   no schedule within the required banks and buffer sizes serves such patterns at the block rate.
   The output is bit-exact in every case.
 - At 24 entries the last entry of a finished block can wait for the next block's decode. The
@@ -180,8 +183,9 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   it the block's drain, waits until that decode ends: up to 2,655 cycles after the decode end in the
   one-bank streams of run B5, 12 of 65 of which are slower at 24 entries than at 12 (at 16 entries
   the wait is at most 3 cycles, at 12 none). In the sustained and write-back stress runs and in 16 more write-back stress
-  streams the wait was at most 86 cycles at 24 entries, and every rate held. A stream in which more
-  blocks wait can be slower than the figures above. The output is bit-exact.
+  streams the wait was at most 86 cycles at 24 entries, and every rate held. The derived one-bank
+  rate at 24 entries above covers the waits: the block after one that waited does not wait. The
+  priority is not mended. The output is bit-exact.
 - Three mutants survive the bench. Two change no signal that is ever read while they differ, and the
   third can only move a drain start by one cycle, which the interface leaves free (record R5).
 - The block's own output slacks include the credit for the clock path that the port budgets'
@@ -499,7 +503,9 @@ script, and `make` builds the five layouts of release 1.6 as before. What change
   1.1, 77.3 mW for release 1.5 and 86.7 mW for the grade (run R24), against 73.9, 74.2 and 82.9
   mW over the whole earlier run;
 - `make pattern-rates` streams the one-bank and bank-burst patterns at 12, 16 and 24 entries and
-  holds each stream to the stated rate of its pattern and size, one of the own checks of every
+  holds each stream to the stated rate of its pattern and size, at 24 entries the one-bank streams
+  to the derived bound of their window and to the premises of the derivation, checked on each
+  stream's cycle log (`scripts/block_flow.py`, run B6), one of the own checks of every
   configuration; the wait of a finished block's last entry at 24 entries is listed under Known
   limits (record *B5 and R24: steady-state block rates and power*);
 - the goals of the ECO configurations and the grade that carried figures of the earlier run take
