@@ -751,7 +751,7 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - n/a
      - B5 and R24: steady-state block rates and power
    * - B6
-     - this commit (RTL of 0fcbd87, frozen)
+     - 5d277b3, 1f6faaf (RTL of 0fcbd87, frozen)
      - RTL bench at 24 entries, one-bank streams logged block by block, derived rate and its premises
      - n/a
      - n/a
