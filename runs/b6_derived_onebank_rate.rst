@@ -16,6 +16,10 @@ Runs
   scripts/pattern_rates.sh``, 317 s of runs. 8,713 decodes (each stream of 17 blocks).
 - 64 streams (seeds 2001 to 2064) and the bench's blocks with the check as committed:
   ``SIZES=24 STREAMS=64 BURST_STREAMS=1 JOBS=14 bash scripts/pattern_rates.sh``, PASS.
+- ``make pattern-rates`` on a clean clone of 1ddc359 (defaults: 16 one-bank and 4 bank-burst
+  streams and the bench's blocks at 12, 16 and 24 entries): PASS in 78 s of runs; the 24-entry
+  one-bank streams gave 2,667 to 2,876 cycles a block against their derived bounds of 3,898 and
+  4,530, every premise held.
 
 In the 512-stream run the monitor numbered a slot's clear by the order of clears, and two blocks
 can clear in the other order: the later block's slot cleared first when the earlier one waited.
@@ -43,7 +47,7 @@ Figures
      - 0 to 1,165
      - at most G = 1,408
    * - finished block's entries after the next block's decode end
-     - at most 11 (324 blocks)
+     - at most 13 (58 blocks of the 64-stream run; this one figure depends on the numbering)
      - at most 4N + 8 = 104
    * - fill, full slot after its first group
      - 1,150 to 1,261
