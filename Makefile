@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place check-floorplan picture cts route finish views signoff clean \
-  model-test unit bench equiv early four-state rate-sizes pattern-rates ci
+  model-test unit bench equiv early four-state rate-sizes pattern-rates via-deck ci
 
 all: place
 
@@ -166,6 +166,11 @@ rate-sizes:
 
 pattern-rates:
 	BUILD_DIR=$(CURDIR)/$(CI_DIR)/pattern_rates DESIGN_JSON=$(RATE_DESIGN) BENCH_DIR=$(RATE_BENCH_DIR) bash scripts/pattern_rates.sh
+
+# The via enclosure deck that the sign-off's drc check runs over the whole layout, on a small layout
+# of cuts that each meet or miss one of its rules by a nanometre or so.
+via-deck:
+	python3 tests/drc/via_enclosure_cases.py --out $(CI_DIR)/via_deck
 
 # CONTINUOUS INTEGRATION
 ci:

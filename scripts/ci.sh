@@ -8,7 +8,7 @@ logs=$ci_dir/logs
 results=$ci_dir/results
 rm -rf "$logs" "$results"
 mkdir -p "$logs" "$results"
-steps=(model-test unit bench eco-unit eco-bench eco2-unit eco2-bench check-grade-sdc place check-floorplan equiv early four-state)
+steps=(model-test via-deck unit bench eco-unit eco-bench eco2-unit eco2-bench check-grade-sdc place check-floorplan equiv early four-state)
 start_all=$SECONDS
 
 run_step() {
@@ -37,6 +37,7 @@ passed() {
 # early constraint check both read the placed design.
 simulation_lane() {
   run_step model-test
+  run_step via-deck
   run_step unit
   run_step four-state
   run_step bench

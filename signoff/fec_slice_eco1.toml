@@ -11,6 +11,12 @@ synth = "$eco/synth/fec_slice.v"
 def = "$eco/final/fec_slice.def"
 gds = "$eco/final/fec_slice.gds"
 
+# DECKS
+# The enclosure of every via cut on each of its sides, over the whole layout, as the design rule
+# manual gives it; the drc check's own deck reads only some windows of the die.
+[decks]
+own = ["signoff/via_enclosure.drc"]
+
 # MODES
 [[mode]]
 name = "func"
