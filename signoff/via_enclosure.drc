@@ -12,6 +12,7 @@
 # Run by the sign-off command as an own deck, and alone by
 #   klayout -b -r signoff/via_enclosure.drc -rd input=GDS -rd top_cell=TOP -rd report=LYRDB [-rd threads=N]
 
+# The markers are flattened, so that each stands at its place in the die.
 source($input, $top_cell)
 report("via enclosure", $report)
 deep
@@ -53,8 +54,8 @@ metal[1] = metal[1].interacting(cut[1])
 
 (1..8).each do |n|
   c = cut[n].raw
-  c.not_inside(metal[n]).output("V#{n}.AUX.1 (M#{n})", "V#{n} outside M#{n}")
-  c.not_inside(metal[n + 1]).output("V#{n}.AUX.1 (M#{n + 1})", "V#{n} outside M#{n + 1}")
+  c.not_inside(metal[n]).flatten.output("V#{n}.AUX.1 (M#{n})", "V#{n} outside M#{n}")
+  c.not_inside(metal[n + 1]).flatten.output("V#{n}.AUX.1 (M#{n + 1})", "V#{n} outside M#{n + 1}")
 end
 
 RULES.each do |n, m, name, a, b|
@@ -66,5 +67,5 @@ RULES.each do |n, m, name, a, b|
       held = held ? (held + ok) : ok
     end
   end
-  c.not_overlapping(held).output(name, "V#{n} enclosed by M#{m} by less than #{a} & #{b} nm on two opposite sides")
+  c.not_overlapping(held).flatten.output(name, "V#{n} enclosed by M#{m} by less than #{a} & #{b} nm on two opposite sides")
 end
