@@ -880,8 +880,10 @@ Routing layers
   of M7.
 
 Power
-  M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks, and M8 and M9 straps that are
-  the block's supply pins. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
+  M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks and over the die's full
+  height, and M8 and M9 straps that are the block's supply pins. Every via cut, of the grid and of the
+  signal wires, meets the enclosure rules of the kit's design rule manual on each of its sides,
+  measured over the whole layout. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
   slice is one level, so the 2% is its share from its M8 and M9 pins down. The top's drop above those
   pins adds to it and is budgeted by the top. The analysis feeds each rail over its M9 pin straps,
   17 a rail, 1.6 um wide at a 10.8 um pitch across the whole die, where the top's grid joins the block,
@@ -1348,6 +1350,10 @@ Beyond the bench, we run
   checked for the premises of the derived rate (``make pattern-rates``),
 - the hand-off checks: the stand-alone constraints and the timing models against the block's own
   timing, the scan description against the netlist, and the LEF against the layout,
+- a deck of the via enclosure rules of the kit's design rule manual, which the sign-off command's
+  drc check runs over the whole layout of each configuration (its own deck samples windows of the
+  die), with a small layout of cases that meet or miss each rule by a nanometre or so (``make
+  via-deck``),
 - unit benches of the engine and of the register port with both clocks and their resets, and a formal
   proof of the register port's handshake and counters,
 - a unit bench of the whole slice, with assertions on, that drops ``rst_dec_n`` 130 ps into a cycle in
@@ -1370,7 +1376,10 @@ Each of the project's own checks was seen to fail on a planted fault:
 - the pattern-rate check with a stated one-bank rate of 100 cycles at 12 entries
   (``ONEBANK_LIMIT_12=100 make pattern-rates``),
 - the check of the derived one-bank rate's premises with a longest decode of 2,500 cycles in place
-  of the measured one (``scripts/block_flow.py check --decode-max 2500``, run B6).
+  of the measured one (``scripts/block_flow.py check --decode-max 2500``, run B6),
+- the via enclosure deck on the layout built before the M7 straps ran the die's full height, where
+  it found the 35 V7 cuts that M7 enclosed by 1 nm, and the cases of ``make via-deck`` on a copy of
+  the deck whose V7 enclosure by M7 was lowered to 10 nm, where the case of 10 nm passed (run V1).
 
 The sign-off command plants the layout faults among these in a copy of the project on every whole run
 (its ``faults`` check).

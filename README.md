@@ -211,6 +211,13 @@ The worst path of each class and what limits it are in records *R7: worst paths 
   the rule for a read in the cycle of a block's end rests on the unit test and the proof, and two
   wrong versions that differ only there pass the bench. The sustained run has no failed block, so it
   checks the bit at rest only; the fail and iters runs mix failed and good blocks (record *L1 to L7*).
+- The sign-off command's drc check runs its deck on some windows of the die only (57 of its 285
+  windows of 10 um), and passed a layout with 35 V7 cuts short of their M7 enclosure, which only
+  another draw of windows met (record *V1: via enclosure over the whole layout*). This stands in the
+  pending list as a 'tool:' row. The project's own deck `signoff/via_enclosure.drc`, which the same
+  check runs over the whole layout of every configuration, measures every via cut's enclosure on
+  each side as the kit's design rule manual gives it; the other rules of the kit are measured in
+  the sampled windows only.
 - The flip-buffer figures (posting latency, full cycles, refusals) come from a monitor bound into the
   design in the project's own bench builds (`make rate-sizes`, `make four-state`). The sign-off
   command's bench may not reach inside the design and does not print them.
@@ -221,7 +228,7 @@ The worst path of each class and what limits it are in records *R7: worst paths 
 make ci
 ```
 
-runs the model's tests, the unit benches and proof, the sign-off checks of the RTL and bench
+runs the model's tests, the cases of the via enclosure deck (`make via-deck`), the unit benches and proof, the sign-off checks of the RTL and bench
 (`signoff run signoff/fec_slice.toml --only lock,design,bench,mutants,coverage`), the unit benches,
 proof and bench on the patched sources of ECO 1 (`make eco-unit eco-bench`) and of ECO 2 (`make
 eco2-unit eco2-bench`), the check that the 1.25 GHz grade's constraints are the base part's with
@@ -239,7 +246,8 @@ make views
 ```
 
 `make signoff` synthesizes, places, builds the clock tree, routes, runs the hold ECO on the routed
-database, writes the GDS and the hand-off views, runs `signoff run signoff/fec_slice.toml`, and then
+database, writes the GDS and the hand-off views, runs `signoff run signoff/fec_slice.toml`, whose
+drc check also runs the project's via enclosure deck over the whole GDS, and then
 the project's own checks of what the command does not measure: the scan shift simulation through
 every chain, the cell check (SLVT share, clock gating, utilization), the clock insertion at the line
 port registers, the hand-off checks, the four-state simulation, the block rate at 12, 16 and 24
@@ -522,8 +530,8 @@ release 1.1 and the stated limits above.
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in
 *Tools* under `tools/` (synthesis, place and route, simulation and equivalence), OpenROAD-flow-scripts
 with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, Yosys, SymbiYosys and Python 3 with NumPy and pytest. `.ci/run` installs the Python
-packages.
+KLayout for the via enclosure deck, Verilator, Yosys, SymbiYosys and Python 3 with NumPy, pytest and
+KLayout's module. `.ci/run` installs the Python packages.
 
 ## Layout of the repository
 
@@ -532,12 +540,12 @@ packages.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking bench, the simulation models of the SRAM and clock-gate cells, and the pending list (`tb/pending`) |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases, model tests, unit benches, formal proof, faults for the own checks |
+| `tests/` | generated cases, model tests, unit benches, formal proof, faults for the own checks, the cases of the via enclosure deck |
 | `eco/` | the patches of ECO 1 to the RTL, bench and tests |
 | `constraints/` | SDC for the `func` and `shift` modes; `constraints/grade_1250/` those of the 1.25 GHz grade, written by `scripts/grade_sdc.py` |
 | `flow/` | the layout scripts (floorplan, pins, banks, taps, grid, scan, clock tree, routing, hold ECO, views), the ECO and spare-cell stages (`flow/eco/`), the 1.25 GHz grade's settings and hooks (`flow/grade*.mk`, `flow/*_1250.mk`, `flow/grade/`), the hand-off timing sessions and the reports |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations (release, ECO 1, spare cells, ECO 2, the 1.25 GHz grade) and the locked limits |
+| `signoff/` | the sign-off configurations (release, ECO 1, spare cells, ECO 2, the 1.25 GHz grade), the locked limits and the via enclosure deck |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and the layout picture |
