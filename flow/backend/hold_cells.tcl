@@ -74,8 +74,23 @@ proc clock_branch {inst} {
   return none
 }
 
+# The clock pin of a register (CLK) or of a bank (clk), or none.
+proc clock_pin {inst} {
+  foreach name {CLK clk} {
+    set pin [get_pins -quiet [$inst getName]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return {}
+}
+
 proc clock_name {inst} {
-  set clocks [get_property [get_pins -quiet [$inst getName]/CLK] clocks]
+  set pin [clock_pin $inst]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     return ""
   }
@@ -275,7 +290,7 @@ foreach {end cells} $ends {
   } else {
     set launch_inst [sta::sta_to_db_inst [get_cells [string map {\[ \\[ \] \\]} $start_name]]]
     set launch_branch [branch_of $launch_inst]
-    set launch_pin [get_pins -quiet [$launch_inst getName]/CLK]
+    set launch_pin [clock_pin $launch_inst]
     if {[llength $launch_pin] == 0} {
       set skew 0
     } else {
