@@ -42,7 +42,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/columns.tcl
 # TAPS AND SUPPLY GRID
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # Every third M7 track belongs to the top: x = 0.016 + 0.192 n um from the block origin.
 export RESERVED_M7_OFFSET_UM = 0.016

@@ -20,16 +20,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7 straps take the two free tracks between reserved tracks n and n + 1: VDD centred on
 # 0.080 + 0.192 n and VSS on 0.144 + 0.192 n um from the block origin, 28 reserved pitches apart.
-# They are as narrow as a signal wire, so the top's wires keep the ordinary spacing to them. They run
-# the die's full height: the last VDD strap on M8 reaches past the core's top edge, and an M7 strap
-# that ended at the core would leave the end cut of each V7 array there without its enclosure.
+# They are as narrow as a signal wire, so the top's wires keep the ordinary spacing to them. Their
+# ends are carried over the M8 straps that reach past the core after the grid is built
+# (strap_ends.tcl).
 set reserved_pitch $::env(RESERVED_M7_PITCH_UM)
 set reserved_offset $::env(RESERVED_M7_OFFSET_UM)
 set m7_width 0.032
 set m7_first [expr {$reserved_offset + $reserved_pitch / 3}]
 set m7_first [expr {$m7_first + ceil(($core_llx - $m7_first) / $reserved_pitch) * $reserved_pitch}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$reserved_pitch / 3 - $m7_width}] \
-  -pitch [expr {28 * $reserved_pitch}] -offset [expr {$m7_first - $core_llx}] -extend_to_boundary
+  -pitch [expr {28 * $reserved_pitch}] -offset [expr {$m7_first - $core_llx}]
 
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
