@@ -298,9 +298,6 @@ joins from above:
      - 17, at x 6.56 to 179.36
 
 The static drop analysis feeds each rail over its M9 straps, where the top's grid joins the block.
-The block's own M7 straps, between the reserved tracks, run the die's full height and end on its
-north and south edges, so that copies abutted there join them VDD to VDD and VSS to VSS; the LEF
-covers them with its M7 obstruction.
 It takes the power of the sustained run over its steady state and 4 mW for each SRAM, and gives
 1.26% of the supply on the worse rail, 8.8 mV, against the block's 2% (run R24). The drop in the top's grid above the M9
 straps comes on top and is the top's to budget.

@@ -880,8 +880,8 @@ Routing layers
   of M7.
 
 Power
-  M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks and over the die's full
-  height, and M8 and M9 straps that are the block's supply pins. Every via cut, of the grid and of the
+  M1 and M2 rails, M5 and M6 straps, M7 straps only between reserved tracks, carried over the M8 straps
+  that reach past the core, and M8 and M9 straps that are the block's supply pins. Every via cut, of the grid and of the
   signal wires, meets the enclosure rules of the kit's design rule manual on each of its sides,
   measured over the whole layout. Static IR drop is at most 2% per rail, with 4 mW per SRAM in the analysis. The
   slice is one level, so the 2% is its share from its M8 and M9 pins down. The top's drop above those
@@ -1377,8 +1377,8 @@ Each of the project's own checks was seen to fail on a planted fault:
   (``ONEBANK_LIMIT_12=100 make pattern-rates``),
 - the check of the derived one-bank rate's premises with a longest decode of 2,500 cycles in place
   of the measured one (``scripts/block_flow.py check --decode-max 2500``, run B6),
-- the via enclosure deck on the layout built before the M7 straps ran the die's full height, where
-  it found the 35 V7 cuts that M7 enclosed by 1 nm, and the cases of ``make via-deck`` on a copy of
+- the via enclosure deck on the layout built before the M7 straps were carried over the M8 straps
+  past the core, where it found the 35 V7 cuts that M7 enclosed by 1 nm, and the cases of ``make via-deck`` on a copy of
   the deck whose V7 enclosure by M7 was lowered to 10 nm, where the case of 10 nm passed (run V1).
 
 The sign-off command plants the layout faults among these in a copy of the project on every whole run

@@ -15,9 +15,18 @@ strap; its rule for M7 asks for no enclosure of its own, so the top cut (y = 144
 had 1 nm of M7 above it, and none beside it, the strap being as wide as the cut. That is one cut for
 each of the 35 VDD straps, at x = 2.192 + 5.376 n um, n = 0 to 34.
 
-Fix (commit f6a30c1): the M7 straps run the die's full height (``-extend_to_boundary``), so that each
-strap passes the whole M8 strap; the array there is then 21 cuts over the strap's 1.6 um, each with
-the M7 strap running on past it.
+Fix: a first change (commit f6a30c1) ran the M7 straps the die's full height
+(``-extend_to_boundary``). That cured the cuts, but the grid then made the straps' ends on the die's
+edge supply pins, 140 M7 pin shapes for each net in the DEF, and the LEF check of the release run
+started on commit b09cd83 failed both configurations that it reached (``VDD on ['M7', 'M8', 'M9'],
+expected M8 and M9``). That run signed nothing off: it gave the sign-off command ``--release`` and
+``--record`` together, which the command refuses. On its grade layout the hold-cell report also
+stopped on 54 data ends launched by a bank (mended in commit 655f4ab, 955 delay cells within the
+limit of 1,000 there). The change that stands (commit 596d9f5) leaves the straps ending at the core
+and, after the grid is built, carries each strap end that lies inside an M8 strap of its own net
+over that strap and 0.1 um on (``flow/strap_ends.tcl``): 35 pieces of M7, one on each VDD strap,
+from y = 143.76 to 145.46 um, shapes of the net and not pins. The V7 arrays stay as they were, 13
+cuts, and the top cut has 0.732 um of M7 past it.
 
 Checks
 ------
@@ -55,18 +64,21 @@ it runs on 57 of the die's 285 windows of 10 um.
        gave the marker once, in the via cell's coordinates, and from commit 0e32841 the deck
        flattens its markers, which then stand at their 35 places in the die (seen with a copy of
        the deck limited to V7 on the same layout)
-   * - built from f6a30c1 with the same scripts otherwise (``build/pdntest``)
+   * - built from f6a30c1 (straps to the die's edge)
      - the same deck
      - no marker in any of the 32 items
+   * - built from 596d9f5 (strap ends carried over the M8 strap)
+     - the same deck (372 s on four threads)
+     - no marker in any of the 32 items; supply pins in the DEF on M8 and M9 only
    * - the 24 cases of ``make via-deck``
      - the deck as committed, and a copy with V7.M7.EN.1 at 10 nm
      - 24 of 24 as expected; with the copy, 23 of 24: the case of a strap that ends 10 nm past the
        cut gave no marker
 
-The layout of f6a30c1 routed with no violation from the router. Its final report read the worst
-setup slack at 79.8 ps against 90.2 ps for the layout of 29affe2, on the flow's own extraction; the
-sign-off figures of the five layouts are those of the release run (record *R26: release run of
-release 1.8*).
+Both layouts routed with no violation from the router. Their final reports read the worst setup
+slack at 79.8 ps (f6a30c1) and 91.0 ps (596d9f5) against 90.2 ps for the layout of 29affe2, on the
+flow's own extraction; the sign-off figures of the five layouts are in record *R26: sign-off runs
+of release 1.8*.
 
 Not run here: the sign-off command's own deck on the cases of ``make via-deck``; this record does not
 say which of them it would mark.
