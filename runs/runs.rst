@@ -780,3 +780,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0
      - 57,098 cells (grade); DEFs equal to release 1.6's
      - R25: release run of release 1.7
+   * - V1
+     - 29affe2, f6a30c1, 596d9f5
+     - via enclosure deck over the whole GDS of release 1.7's layout, of straps to the die's edge and of strap ends carried over the M8 strap; drc check with --seed 5
+     - 79.8 (f6a30c1), 91.0 (596d9f5; flow's final report)
+     - 0
+     - n/a
+     - 0
+     - 35 cuts under V7.M7.EN.1 on release 1.7's layout, none on either fix
+     - n/a
+     - V1: via enclosure over the whole layout
