@@ -790,3 +790,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 35 cuts under V7.M7.EN.1 on release 1.7's layout, none on either fix
      - n/a
      - V1: via enclosure over the whole layout
+   * - R26
+     - 596d9f5
+     - make signoff with --record from a clean clone: release 1.1 and grade SIGNOFF PASS; ECO 1 and spares FAIL their hold goal, spares port-clocks FAIL; ECO 2 not signed off
+     - +99.4 (release 1.1), +75.1 (grade)
+     - 0
+     - +2.8 (release 1.1), +6.6 (grade), +2.3 (ECO 1), +2.1 (spares)
+     - 0
+     - 0 (own via deck over the whole GDS)
+     - n/a
+     - R26: sign-off runs with the M7 strap ends
