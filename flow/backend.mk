@@ -43,12 +43,15 @@ route: cts
 # extracted wires get delay cells, which are placed and routed without moving anything else. The
 # result takes the place of the routed database, so the finish starts from it.
 ECO_HOLD_MARGIN ?= 8
+# Added to it on the paths from and to the ports, whose budgets sign-off counts from another
+# register (see eco_hold_repair.tcl).
+ECO_PORT_HOLD_MARGIN ?= 6
 
 ECO_HOOKS ?=
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/backend/eco_hold.tcl flow/backend/eco_setup.tcl \
   flow/backend/eco_hold_repair.tcl $(ECO_HOOKS)
 	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/backend/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
 	cp $@ $(RESULTS)/5_route.odb
 
 eco: route
@@ -284,7 +287,8 @@ signoff-release-run:
 # which the ECOs' and the grade's own checks compare with, and the sources patched by both ECOs.
 # Then the three later layouts of the 1.0625 GHz part, each on the one before, and the 1.25 GHz
 # grade's, which needs none of them, are built side by side, and all five are signed off, two side
-# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads. A sign-off run takes up to about 12 GB
+# by side, each sign-off run on SIGNOFF_PARALLEL_JOBS threads; make keeps going past a failed one
+# (-k), so that every configuration gets its verdict. A sign-off run takes up to about 12 GB
 # with its timing and routing sessions, so four side by side can run out of the machine's 47 GB.
 .PHONY: release-eco-views
 release-eco-views:
@@ -302,7 +306,7 @@ signoff:
 	  wait $$eco || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+	  $(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
 	    grade-signoff-run signoff-release-run eco-signoff-run spares-signoff-run eco2-signoff-run || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every configuration and own check passed"; \

@@ -13,8 +13,57 @@ set tool_options {}
 if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
   set tool_options $::env(ECO_REPAIR_OPTIONS)
 }
+
+# PORT MARGIN
+# Sign-off counts each port's budget from the register nearest the mean clock arrival, chosen on
+# the extracted wires in a session of each corner, and times the clock gates' arcs without their
+# conditions. The layout's constraints name the register chosen after the tree, on estimated
+# wires. On port paths the two disagreed at the fast corner by 5.5 ps (run R26: line_in_data[5] to
+# its fill register at +8.3 ps here and +2.8 ps at sign-off; 3.0 ps of it from the reference
+# register). So the repair sees every hold budget of a port ECO_PORT_HOLD_MARGIN ps tighter, and
+# the constraints are put back as they were once it is done. Register paths, which the ECO margin
+# alone covers, came out 1.5 to 2.4 ps under it at sign-off (run R27).
+proc port_hold_budgets {margin} {
+  set file [file join $::env(RESULTS_DIR) eco_port_budgets.sdc]
+  write_sdc $file
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  file delete $file
+  set budgets {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay (\S+) (.* -min .*)$} $line -> kind value rest]} {
+      continue
+    }
+    if {![regexp {\-clock (\[get_clocks \{[^\}]*\}\])} $rest -> clock] ||
+        ![regexp {(\[get_ports \{[^\}]*\}\])$} $rest -> ports]} {
+      utl::error FLW 963 "A port delay that this script can't read: $line"
+    }
+    # An earlier input arrival, or a later required time at an output, leaves less hold slack.
+    set tighter [expr {$value - $margin}]
+    lappend budgets [list "unset_${kind}_delay -min -clock $clock $ports" "set_${kind}_delay $value $rest" \
+      "set_${kind}_delay $tighter $rest"]
+  }
+  if {$margin > 0 && ![llength $budgets]} {
+    utl::error FLW 962 "No hold budget of a port found in the constraints."
+  }
+  return $budgets
+}
+set port_budgets [port_hold_budgets $::env(ECO_PORT_HOLD_MARGIN)]
+foreach budget $port_budgets {
+  eval [lindex $budget 0]
+  eval [lindex $budget 2]
+}
+set file [open $report a]
+puts $file "Port hold budgets tightened by $::env(ECO_PORT_HOLD_MARGIN) ps for the repair: [llength $port_budgets]\n"
+close $file
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -skip_pin_swap -skip_gate_cloning \
   -skip_vt_swap {*}$tool_options
+foreach budget $port_budgets {
+  eval [lindex $budget 0]
+  eval [lindex $budget 1]
+}
 
 set added {}
 foreach inst [$block getInsts] {
