@@ -523,6 +523,9 @@ proc cluster_clock_net {port x y} {
     lassign [centre [$gate getBBox]] gx gy
     set d [expr {abs($gx - $x) + abs($gy - $y)}]
     set expected [expr {$arrival + $::gate_offset + $::env(SPARE_CLOCK_WIRE_PS_PER_UM) * $d / $::dbu}]
+    if {$port in $::env(SPARE_CLOCK_TAP_CLOCKS)} {
+      set expected [expr {$expected + $::stage_delay}]
+    }
     set extra [expr {max(0, min($::env(SPARE_CLOCK_STAGES), round(($middle - $expected) / $::stage_delay)))}]
     set expected [expr {$expected + $extra * $::stage_delay}]
     set cost [expr {$d <= $reach ? abs($expected - $middle) + $extra : 1e6 + $d}]
@@ -577,12 +580,27 @@ proc cluster_clock_net {port x y} {
 
 # A gate of the flops' own beside a gate of the design, on the same clock net, and a leaf buffer
 # at the cluster. The gate's enable stays open until the stage's timing is done, since the timer
-# passes no clock through a gate whose enable is held high, and is then tied high.
+# passes no clock through a gate whose enable is held high, and is then tied high. On the clocks in
+# SPARE_CLOCK_TAP_CLOCKS the new gate hangs on a small buffer beside the design's gate, whose input
+# loads the design's clock net about a quarter as much as the gate's clock pin: the clk_cfg tree
+# has one or two loads a net, and on the layout of run R26 the new gate's own pin and wire made
+# the clk_cfg register input registers 3.7 ps later at SS (release 1.1's are the reference, and
+# the port clock check allows 2 ps). The cluster's estimate counts the buffer as one more stage.
 proc gate_copy {gate id x y extra} {
   lassign [centre [$gate getBBox]] gx gy
   set copy [add_cell ICGx2_ASAP7_75t_L clock_spares_c${id}_gate $gx $gy]
   set tie [add_cell TIEHIx1_ASAP7_75t_L clock_spares_c${id}_tie $gx $gy]
-  [$copy findITerm CLK] connect [pin_net $gate CLK]
+  if {[dict get $::cluster_clock $id] in $::env(SPARE_CLOCK_TAP_CLOCKS)} {
+    set tap [add_cell $::env(SPARE_CLOCK_TAP_BUFFER) clock_spares_c${id}_tap $gx $gy]
+    set tapped [add_net clock_spares_c${id}_tapped]
+    $tapped setSigType CLOCK
+    [$tap findITerm A] connect [pin_net $gate CLK]
+    [$tap findITerm Y] connect $tapped
+    [$copy findITerm CLK] connect $tapped
+    lappend ::clock_buffers $tap
+  } else {
+    [$copy findITerm CLK] connect [pin_net $gate CLK]
+  }
   [$copy findITerm SE] connect [nearest_scan_enable [dict get $::cluster_clock $id] $gx $gy]
   set gated [add_net clock_spares_c${id}_gated]
   $gated setSigType CLOCK
@@ -939,7 +957,8 @@ dict for {id arrival} $cluster_arrival {
   lassign [dict get $windows $port] early late
   set buffers {}
   foreach inst $clock_buffers {
-    if {[string match "clock_spares_c${id}*" [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match "clock_spares_c${id}*" [$inst getName]] && ![string match "*_tap" [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]]} {
       lappend buffers $inst
     }
   }
