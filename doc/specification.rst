@@ -899,7 +899,11 @@ Routing and closure
   footprint to the logic of register paths under 90 ps of setup slack at SS, and puts delay cells on
   the ends under 8 ps of hold slack at the fast corner, with no other cell moved or resized. The
   margin covers the 4.3 ps by which the sign-off extraction read hold worse than the flow's in run
-  *R2*. Fill and the final database follow the ECO.
+  *R2*. On paths from and to the ports the repair sees each hold budget 6 ps tighter: sign-off
+  counts a port's budget from the register nearest the mean clock arrival at each corner on the
+  extracted wires, and times the clock gates' arcs without their conditions, and on the layout of
+  run *R26* it read an input port path 5.5 ps worse than the flow (run *R27*). Fill and the final
+  database follow the ECO.
 
 RTL freeze
   The RTL is frozen at commit 0fcbd87, with the outline above. Runs *R4* and *R5* sign it off. Later RTL changes

@@ -800,3 +800,13 @@ without taps. The commit is the one whose RTL and scripts made the run.
      - 0 (own via deck over the whole GDS)
      - n/a
      - R26: sign-off runs with the M7 strap ends
+   * - R27
+     - bbf0702
+     - make signoff with --record, release 1.1, ECO 1 and spares layouts reused from the same sources: release 1.1, grade, ECO 1 and spares SIGNOFF PASS; ECO 2 FAIL goal ir_drop_pct (1.2621%, at most 1.2617%); spares port-clocks FAIL (+2.62 ps)
+     - +99.4 (release 1.1), +75.05 (grade)
+     - 0
+     - +6.5 (release 1.1), +6.6 (grade), +6.5 (ECO 1), +5.6 (spares)
+     - 0
+     - 0 (own via deck over the whole GDS)
+     - n/a
+     - R27: sign-off runs with the port hold margin

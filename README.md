@@ -164,13 +164,15 @@ The worst path of each class and what limits it are in records *R7: worst paths 
 
 ## Known limits
 
-- On the present commit `make signoff` fails. The layout with the M7 strap ends carried over the M8
-  straps (record *V1: via enclosure over the whole layout*) signs off for release 1.1 and the 1.25
-  GHz grade, but release 1.1's hold at FF fell from +5.4 to +2.8 ps on the new route, so ECO 1 and
-  the spares miss their hold goal of 5 ps (+2.3 and +2.1 ps), the spares' port register insertion
-  moved by 3.61 ps against at most 2 ps, and ECO 2 was not signed off (record *R26: sign-off runs
-  with the M7 strap ends*). The release figures below are release 1.7's, on the layout that broke
-  V7.M7.EN.1.
+- On the present commit `make signoff` fails on one own check and one goal. The spares' clock insertion at the
+  `clk_cfg` register input registers is 2.62 ps later at SS than release 1.1's, against at most
+  2 ps (`make port-clocks`). Release 1.1, the 1.25 GHz grade, ECO 1 and the spares give SIGNOFF
+  PASS on the layout with the M7 strap ends carried over the M8 straps, hold at FF +6.5, +6.6, +6.5
+  and +5.6 ps; ECO 2 fails its static drop goal, 1.2621% against at most 1.2617% (record *R27: sign-off runs with the port hold margin*). Three spares
+  stages were tried (+3.70, +2.62 and +2.52 ps); the move comes mostly from coupling of the dense
+  spare cluster's wires onto the light `clk_cfg` tree, and not from the spares' clock load, as the
+  record gives. No run with the release bars was made on this commit. The release figures below
+  are release 1.7's, on the layout that broke V7.M7.EN.1.
 - Write-backs packed into one bank slow the block down. The block rate is given for blocks with at
   most 372 write-backs in the tiles of one bank and no sweep that corrects more than 48 tiles of one
   bank. Beyond that a block can take longer than 2,048 cycles. The one-bank pattern (992 corrections
